@@ -1,0 +1,609 @@
+..
+   ---------------------------------------------------------------------
+   interface.rst    Ports, fields and visible outcomes
+   ---------------------------------------------------------------------
+
+=====================================
+Sundress-ESP Interface Specification
+=====================================
+
+Sundress-ESP (``esp_cluster``) performs the per-packet ESP work of a
+four-port gigabit VPN gateway. It receives classified header regions and
+descriptors from the packet buffer, builds cipher jobs for the crypto
+subsystem, applies the anti-replay and lifetime rules, and returns one
+egress descriptor with a new header region for every packet. This document
+defines every port, field and register-visible outcome, fully enough to
+verify the design from it. Bit 0 is the least significant bit of every
+field, and every multi-byte header field on the wire is big-endian.
+
+1. Clock, Reset and Test
+========================
+
+Every register and SRAM is clocked by ``clk`` (125 MHz in function, 25 MHz
+in scan shift). There is no other clock.
+
+The following table lists the clock, reset and test ports of the top.
+
+=================  =====  ==========================================================
+Port               Dir    Function
+=================  =====  ==========================================================
+``clk``            in     Clock
+``rst_n``          in     Datapath reset, active low, asserted asynchronously
+``scan_en``        in     Scan shift enable
+``test_mode``      in     Static test mode: reset synchronizer bypass, clock gates open
+``scan_in[19:0]``  in     Scan chain inputs (chains 0 to 3 top, 4e+4 to 4e+7 engine e)
+``scan_out[19:0]`` out    Scan chain outputs, driven low in function
+=================  =====  ==========================================================
+
+1.1 Reset
+---------
+
+``rst_n`` is the gateway's datapath reset. It is asserted together with the
+interface resets of the packet buffer and the crypto subsystem, so no job,
+completion or partly sent packet survives it on either side. Assertion
+clears every flip-flop at once. Release passes through a two-stage
+synchronizer (``esp_reset_sync``), and the engines receive the synchronized
+reset. SRAM contents are not reset.
+
+``rst_n`` must stay low for at least 4 rising edges of ``clk``. Because
+assertion is asynchronous, this length covers the synchronizer (2 edges)
+with a margin of 2, and every pipeline and handshake of the cluster is
+cleared by the assertion itself.
+
+After release the top sweeps every SA table, replay and lifetime entry to
+zero (the invalid state). The sweep starts in the second cycle after the
+synchronized reset is released and lasts 512 cycles. ``ing_tready``,
+``cpl0_ready`` and ``cpl1_ready`` stay low from the assertion of
+``rst_n`` until the sweep ends, and ``egr_tvalid``, ``job0_valid`` and
+``job1_valid`` stay low over the same interval. The first transfer can be
+accepted in the cycle after the sweep ends, which is at most 520 cycles
+after the release of ``rst_n``. Packets inside the cluster at the
+assertion are lost, and the packet buffer frees their slots on its own
+reset.
+
+1.2 Scan
+--------
+
+Scan is full scan with 20 chains. Chains 0 to 3 are in the top, and engine
+e owns chains 4e+4 to 4e+7. ``test_mode`` is held high in every test mode.
+It bypasses the reset synchronizer and opens every clock gate through its
+test enable. In function, ``scan_en`` and ``test_mode`` are low and
+``scan_out`` is driven low.
+
+2. Ports of the Top
+===================
+
+The following table lists the data ports of the top. Every output is driven
+by a flip-flop, and every input is captured by a flip-flop before any logic
+that feeds an output.
+
+======================  =====  ======  ==========================================
+Port                    Dir    Width   Function
+======================  =====  ======  ==========================================
+``ing_tvalid``          in     1       Ingress stream from the packet buffer
+``ing_tready``          out    1
+``ing_tdata``           in     128     Header region bytes, byte 0 in bits 7:0
+``ing_tkeep``           in     16      Byte qualifiers
+``ing_tlast``           in     1       Last beat of a packet
+``ing_tuser``           in     64      Ingress descriptor, valid on the first beat
+``egr_tvalid``          out    1       Egress stream to the packet buffer
+``egr_tready``          in     1
+``egr_tdata``           out    128     New header region or response data
+``egr_tkeep``           out    16
+``egr_tlast``           out    1
+``egr_tuser``           out    64      Egress descriptor, valid on the first beat
+``job0_valid``          out    1       Cipher job to crypto lane 0
+``job0_ready``          in     1
+``job0_data``           out    256     Cipher job
+``job1_*``                             Lane 1, as lane 0
+``cpl0_valid``          in     1       Completion from crypto lane 0
+``cpl0_ready``          out    1
+``cpl0_data``           in     64      Completion
+``cpl1_*``                             Lane 1, as lane 0
+======================  =====  ======  ==========================================
+
+2.1 Streams
+-----------
+
+Ingress and egress are AXI4-Stream. Byte n of a header region is carried in
+``tdata[8n+7:8n]`` of beat n/16. The descriptor in ``tuser`` is read on the
+first beat of a packet and ignored on the others. A packet has 1 to 8
+beats. ``tkeep`` is contiguous from byte 0, and is all ones except on the
+last beat. A beat with ``tkeep`` all zero is a null beat. Every egress
+packet has at least one beat, and a packet with no header bytes is one null
+beat.
+
+2.2 Ingress descriptor
+----------------------
+
+The following table defines ``ing_tuser``.
+
+=========  ===========  ===================================================================
+Bits       Field        Meaning
+=========  ===========  ===================================================================
+1:0        ``kind``     0 inbound ESP packet, 1 outbound packet, 2 control packet, 3 reserved
+10:2       ``sa``       SA index (0 to 511)
+18:11      ``hdr_len``  Bytes in the header region (1 to 128)
+34:19      ``pkt_len``  Inbound: whole outer packet. Outbound: inner packet. Control: 0
+50:35      ``slot``     Packet buffer slot, returned in the egress descriptor
+51         ``inner6``   Outbound: the inner packet is IPv6 (next header 41, else 4)
+55:52      ``op``       Control packet operation (Section 5)
+63:56      reserved     Ignored
+=========  ===========  ===================================================================
+
+The header region of an inbound packet is the first ``hdr_len`` bytes of
+the packet, from the outer IP header through at least the ESP header. The
+header region of an outbound packet is the outer-header template that the
+classifier chose for the SA: an IPv4 (20 bytes) or IPv6 (40 bytes) header,
+followed by a UDP header (8 bytes) when the SA uses UDP encapsulation. The
+template's length, checksum and protocol fields are rewritten by the
+engine, and its other fields are sent as given.
+
+2.3 Egress descriptor
+---------------------
+
+The following table defines ``egr_tuser``.
+
+=========  ============  =================================================================
+Bits       Field         Meaning
+=========  ============  =================================================================
+1:0        ``status``    0 forward, 1 drop, 2 response, 3 notice
+5:2        ``reason``    Drop reason (Section 2.4), notice kind (Section 6), else 0
+14:6       ``sa``        SA index of the packet or notice
+22:15      ``hdr_len``   Bytes of new header region in the data beats (0 to 56)
+38:23      ``slot``      Slot from the ingress descriptor (notice: 0)
+46:39      ``pay_off``   Forward: first payload byte in the slot, else 0
+62:47      ``pay_len``   Forward: payload bytes from ``pay_off``, else 0
+63         reserved      0
+=========  ============  =================================================================
+
+A forwarded inbound packet has ``hdr_len`` 0 and one null beat. Its payload
+is the inner packet: ``pay_off`` is the length of the outer header, UDP
+header, ESP header and IV, and ``pay_len`` is ``pkt_len`` less ``pay_off``,
+the ICV, the pad length and 2. A forwarded outbound packet carries its new
+outer header, UDP header and ESP header (SPI and sequence number) in its
+``hdr_len`` bytes. Its ``pay_off`` is 0, and ``pay_len`` counts the bytes
+that the crypto subsystem wrote after the ESP header: the IV, the
+ciphertext of ``pkt_len`` plus pad plus 2 bytes, and the ICV.
+
+2.4 Drop reasons
+----------------
+
+Every drop names exactly one reason. The checks are made in the order of
+their codes, and the first that fails gives the reason. The following table
+lists the codes.
+
+=====  =====================  ============================================================
+Code   Name                   Cause
+=====  =====================  ============================================================
+1      ``bad_descriptor``     ``kind`` 3, ``hdr_len`` 0 or over 128, a beat count other
+                              than ``hdr_len``/16 rounded up, or an unknown control ``op``
+2      ``bad_header``         Inbound: outer header neither IPv4 (version 4, IHL 5) nor
+                              IPv6, IPv4 header checksum wrong, a fragment (MF or offset
+                              set), protocol or next header neither 50 nor 17, UDP
+                              present where the SA has no ``udp`` or absent where it has,
+                              UDP destination port not 4500, SPI 0, or ``hdr_len`` short
+                              of the headers, the ESP header and the IV. Outbound:
+                              template neither IPv4 (IHL 5) nor IPv6, or ``hdr_len`` other
+                              than its IP header plus 8 with ``udp``
+3      ``bad_length``         Inbound: IPv4 total length, or IPv6 payload length plus 40,
+                              differs from ``pkt_len``, or the UDP length differs from
+                              ``pkt_len`` less the IP header
+4      ``sa_invalid``         SA entry not valid, its direction differs from ``kind``, or
+                              a reserved ``icv``, ``iv`` or ``block`` code
+5      ``sa_expired``         SA entry marked expired
+6      ``spi_mismatch``       Inbound SPI differs from the SA entry
+7      ``bad_payload``        Inbound: ESP payload less IV and ICV under 2 bytes or not a
+                              multiple of the block size. Outbound: outer length over 65,535
+8      ``replay``             Check failed: too old, already received, or number 0
+9      ``seq_overflow``       Outbound assign would wrap the counter
+10     ``icv_fail``           Completion reports a bad ICV, or a crypto error
+11     ``bad_padding``        Pad-valid flag clear, or pad length plus 2 over the plaintext
+12     ``bad_next_header``    Next header neither 4 nor 41
+13     ``replay_commit``      Commit failed: the number was received since the check
+=====  =====================  ============================================================
+
+A bad descriptor found at ingress (``kind`` 3, a bad ``hdr_len`` or a bad
+control packet) is answered by the configuration unit. A beat count that
+disagrees with ``hdr_len`` on a data packet is found by the engine. The
+cluster ignores ``tkeep`` on ingress and derives ``egr_tkeep`` from the
+egress descriptor's ``hdr_len``.
+
+3. Engine Ports
+===============
+
+Every engine port is registered inside the engine next to its pin, and
+every top endpoint of an engine port is a flip-flop, so each crossing is
+one register-to-register path. ``esp_engine`` has no parameter override
+and no identity input: the top adds the engine number where it is needed.
+The following table lists the ports of ``esp_engine``. Edges are those of
+the engine in its R0 placement.
+
+=========================  =====  =====  =====================================================
+Port                       Dir    Width  Function
+=========================  =====  =====  =====================================================
+``clk``                    in     1      Clock
+``rst_n``                  in     1      Synchronized reset from the top
+``scan_en``                in     1
+``test_mode``              in     1
+``scan_in``                in     4
+``scan_out``               out    4
+``pkt_valid``              in     1      Beat for this engine (select of the broadcast bus)
+``pkt_sop``                in     1      First beat of a packet
+``pkt_eop``                in     1      Last beat of a packet
+``pkt_data``               in     128    Header region beat
+``pkt_desc``               in     64     Ingress descriptor, valid with ``pkt_sop``
+``pkt_credit``             out    1      One-cycle pulse: a thread context is free
+``out_valid``              out    1      Egress beat
+``out_data``               out    64     Descriptor on the first beat, then header bytes
+``out_last``               out    1      Last beat
+``out_ordered``            out    1      First beat: an outbound packet that holds an order entry
+``out_thread``             out    4      First beat: the packet's thread
+``out_credit``             in     1      One-cycle pulse: one beat of merge buffer is free
+``out_permit_valid``       in     1      The engine's oldest order entry may leave
+``out_permit_thread``      in     4      Thread of that entry
+``fill_req_valid``         out    1      One-cycle pulse: fill request
+``fill_req_sa``            out    9
+``fill_rsp_valid``         in     1      Broadcast fill response or invalidation
+``fill_rsp_own``           in     1      The response answers this engine's request
+``fill_rsp_inval``         in     1      Invalidation, not fill data
+``fill_rsp_sa``            in     9
+``fill_rsp_data``          in     128    SA entry, word 0 in bits 63:0
+``life_valid``             out    1      Lifetime update, held until acknowledged
+``life_sa``                out    9
+``life_bytes``             out    16     ``pkt_len`` of the forwarded packet
+``life_soft``              out    24     Soft limit from the SA entry
+``life_hard``              out    24     Hard limit from the SA entry
+``life_ack``               in     1      One-cycle pulse: update accepted
+``seq_slot``               in     1      Slot strobe (Section 3.4)
+``seq_req_valid``          out    1      Replay request
+``seq_req_op``             out    2      0 assign, 1 check, 2 commit
+``seq_req_sa``             out    9
+``seq_req_thread``         out    4
+``seq_req_esn``            out    1      The SA uses extended sequence numbers
+``seq_req_seq``            out    64     Check: header number in bits 31:0. Commit: full number
+``seq_rsp_valid``          in     1      Replay response
+``seq_rsp_thread``         in     4
+``seq_rsp_ok``             in     1
+``seq_rsp_seq``            in     64     Assign: new number. Check: full 64-bit number
+``job_valid``              out    1      Job beat
+``job_data``               out    128    Beat 0 then beat 1 of the job
+``job_credit``             in     1      One-cycle pulse: the lane arbiter took a whole job
+``cpl_valid``              in     1      Completion for one of this engine's threads
+``cpl_data``               in     64     Completion
+=========================  =====  =====  =====================================================
+
+West edge, between the two SRAM rows: ``pkt_*``, ``out_*``, ``fill_*``,
+``life_*``, ``clk``, ``rst_n``, ``scan_*`` and ``test_mode``. East edge, in
+the engine's local upper 180 um: ``seq_*``, ``job_*`` and ``cpl_*``.
+
+3.1 Packet bus
+--------------
+
+The dispatcher drives one ``pkt_`` bus to all four engines, and a packet's
+beats are marked by ``pkt_valid`` of its engine only. A beat carries 16
+header bytes, byte 0 in bits 7:0. The dispatcher sends at most one beat
+every two cycles on the bus, so an engine never receives beats in two
+consecutive cycles, and it sends a packet to an engine only when it holds
+a credit for that engine. The engine writes each beat into its header
+buffer as two 64-bit words in the two cycles that follow.
+
+Each engine starts with 16 credits after reset. An engine pulses
+``pkt_credit`` once for each thread that frees. A thread frees only after
+its packet's last egress beat has left the engine, and after its lifetime
+update, if any, has been acknowledged.
+
+3.2 Egress beats
+----------------
+
+An engine sends a packet on ``out_`` as a descriptor beat (the egress
+descriptor of Section 2.3) followed by ``hdr_len``/8 rounded up data beats,
+so at most 8 beats. The merge holds an 8-beat buffer for each engine, and
+the engine sends a beat only when it holds a beat credit (8 after reset).
+
+The merge keeps an order list (Section 4.5). For each engine it drives
+``out_permit_valid`` and ``out_permit_thread`` from a flip-flop: the
+engine's oldest list entry is thread T, and no older entry of any engine
+has its SA. The engine sends an ordered packet only when it is the head of
+its outbound queue, it is complete, and the permit names its thread with
+``out_permit_valid`` high. Because the permit is at least 4 cycles old when
+it is used, the engine ignores it for 8 cycles after it sends an ordered
+packet. A thread cannot return to the head of the outbound queue within 8
+cycles, because it frees only after its packet has left egress.
+
+Unordered packets (every inbound packet, and outbound packets that hold no
+list entry because they were dropped before or at assign) can be sent at
+any time.
+
+3.3 Fill and invalidation
+-------------------------
+
+An engine has at most one fill outstanding. It pulses ``fill_req_valid``
+with the SA index and waits for a response with ``fill_rsp_own`` high. The
+top serves fills from four request flip-flops round robin. The response
+leaves the SA table's DOUT flip-flops 3 cycles after the request cycle at
+the engine pin when it is served at once, and at most 6 cycles after it
+behind the other three engines. The engine captures the response in its
+input flip-flop one cycle later, so the fill latency is 4 to 7 cycles
+against the limit of 8.
+
+An invalidation (``fill_rsp_inval`` high, broadcast to every engine) names
+an SA whose table entry was just written. Fill reads and invalidations
+leave the table in program order with one fixed latency, so a fill that
+read old data always arrives before the invalidation that follows it.
+
+3.4 Replay requests
+-------------------
+
+The replay unit runs a free-running 8-cycle frame that starts at phase 0 in
+the first cycle after the sweep. Engine e owns the bank read slot (RD) in
+frame phase 2e, in whichever bank its SA selects (SA bit 0). The top drives
+``seq_slot`` of engine e high in phase (2e - 3) mod 8 at the engine pin. An
+engine drives ``seq_req_valid`` only in the cycle two after its strobe at
+the pin, and the request is in the top's request flip-flop in phase 2e,
+which is RD. The top asserts that every request arrives in its owner's
+phase. No request waits in the top.
+
+``seq_rsp_valid`` is high at the engine pin 4 cycles after the request
+cycle at the pin (RD, RX, EX and the response flip-flop), and the engine
+captures it one cycle later, so the sequence latency is 5 cycles against
+the limit of 8, for every engine and every load.
+
+3.5 Lifetime updates
+--------------------
+
+An engine raises ``life_valid`` with its fields and holds them until it
+sees ``life_ack``. The lifetime unit starts at most one update every 4
+cycles (RD, RX, EX, WR) and never overlaps two updates, so two updates of
+one SA cannot lose a count. It acknowledges an update when it starts it.
+
+3.6 Jobs and completions
+------------------------
+
+A job is two 128-bit beats on ``job_`` in consecutive cycles. The lane
+arbiter holds one job for each engine and pulses ``job_credit`` when that
+job has left on a lane, and the engine starts with one job credit.
+``cpl_valid`` is a completion routed by tag. The engine accepts one
+completion in every cycle.
+
+4. Behaviour
+============
+
+4.1 Dispatch
+------------
+
+A data packet goes to its home engine (SA index modulo 4) when that engine
+has a credit, otherwise to the engine with the most credits (lowest index
+on a tie), otherwise ingress stalls. A control packet goes to the
+configuration unit. A packet with ``kind`` 3 or a bad ``hdr_len`` is not
+sent to an engine, and the configuration unit returns its drop. Packets
+are dispatched in ingress order. A packet behind a configuration write is
+not dispatched until that write has ended (Section 5).
+
+4.2 Inbound processing
+----------------------
+
+An inbound packet is parsed, its SA is looked up in the engine's cache
+(filling on a miss), and it is checked in this order: header and lengths,
+SA valid and inbound, SA not expired, SPI, then the replay check. The
+check infers the high half of the sequence number from the window (RFC
+4303, Appendix A2, window of 64) and returns the full 64-bit number.
+The engine keeps it, uses it in the cipher job and sends it with the
+commit. After a good completion with good padding, the commit compares the
+kept 64-bit number with the current window without inferring the high half
+again. Of two packets with one number only the first commit succeeds. A
+packet whose check or commit fails is dropped with ``replay``.
+
+A forwarded inbound packet has ``pay_off`` at the first byte of the inner
+packet, which follows the outer header, the UDP header if any, the ESP
+header and the IV. The padding is correct when the pad-valid flag is set
+and pad length plus 2 plus the ICV length is at most the ciphertext length
+less the IV, and the next header is 4 or 41.
+
+4.3 Outbound processing
+-----------------------
+
+An outbound packet's template is parsed, its SA is looked up, and checked
+valid, outbound and not expired. Assign then returns the next sequence
+number (the stored number plus 1) and fails where the stored number is
+all ones (2^64 - 1 with ESN, 2^32 - 1 without). The job asks for pad
+length P, the least value with (``pkt_len`` + 2 + P) a multiple of the
+SA's block size. After a good completion the engine writes the template
+with these fields:
+
+* IPv4: total length, protocol (50, or 17 with UDP), header checksum
+  recomputed over the new header.
+* IPv6: payload length, next header (50, or 17 with UDP).
+* UDP: length, checksum 0.
+* ESP header appended: SPI and the low 32 bits of the sequence number.
+
+The outer length counts the outer headers, 8 bytes of ESP header, the IV,
+``pkt_len``, P, 2 trailer bytes and the ICV.
+
+4.4 Lifetime
+------------
+
+Each forwarded packet adds ``pkt_len`` to its SA's byte count and 1 to its
+packet count, both saturating. When the byte count reaches the soft limit
+(a non-zero limit, in units of 65,536 bytes) a soft notice is sent once.
+When it reaches the hard limit a hard notice is sent once, and the SA
+table entry is marked expired with an invalidation. A packet that
+finds its SA expired is dropped with ``sa_expired``. Packets already past
+their lookup when the SA expires are forwarded.
+
+4.5 Outbound order
+------------------
+
+When an assign succeeds, the replay unit appends {SA, engine, thread} to
+the merge's order list (64 entries). The merge lets an ordered packet leave
+only when no older list entry has its SA, and removes the entry when the
+packet's first beat leaves on egress, whether forwarded or dropped. So for
+every outbound SA, packets leave egress in sequence-number order, and a
+dropped packet never blocks its SA. Inbound packets, control responses and
+notices leave in any order.
+
+4.6 Egress merge
+----------------
+
+The merge serves the four engine buffers and the configuration unit round
+robin, one packet at a time, and packs two 64-bit beats into each egress
+beat.
+
+5. Control Packets
+==================
+
+A control packet has ``kind`` 2, its operation in ``op`` and its SA in
+``sa``. Its beats carry the values in the following layout.
+
+=====  ==================  ===================================================
+Op     Name                Beats
+=====  ==================  ===================================================
+1      ``install``         Beat 0: SA entry (word 0 in bits 63:0).
+                           Beat 1: ESN word (63:0), window word (127:64).
+                           Beat 2: lifetime word (63:0)
+2      ``remove``          One beat, ignored
+3      ``read``            One beat, ignored
+4      ``read_status``     One beat, ignored
+=====  ==================  ===================================================
+
+Every control packet leaves one egress descriptor with status response
+(or drop with ``bad_descriptor`` for an unknown ``op`` or a beat count
+other than the table's). The response's data beats are as follows, and its
+``hdr_len`` counts their bytes.
+
+=================  ======================================================
+Op                 Response data
+=================  ======================================================
+``install``        None (one null beat)
+``remove``         None (one null beat)
+``read``           Beat 0: SA entry. Beat 1: ESN and window words.
+                   Beat 2: lifetime word (63:0)
+``read_status``    Beat 0: stale completion count (31:0), replay
+                   requests discarded out of phase (63:32), longest
+                   fill latency of engines 0 to 3 (67:64 to 79:76),
+                   longest sequence latency of engines 0 to 3 (83:80
+                   to 95:92)
+=================  ======================================================
+
+``install`` writes the SA entry invalid with its invalidation, then waits
+until all 64 thread credits are back at the dispatcher and the replay and
+lifetime pipelines are idle, and then writes the replay entry, the lifetime
+entry and the new SA entry, in that order, the last with its invalidation.
+``remove`` writes the SA entry invalid with its invalidation. Ingress is held
+behind either operation until its last write and invalidation have reached
+every engine. A hard expiry of the SA is discarded from the time the
+``install`` is accepted until its new SA entry is written, so it can never
+mark the new SA expired, and the wait never depends on it.
+
+``read`` samples the three tables at some time after the control packet was
+accepted and before its response is sent. Whether a packet accepted before
+the control packet is counted in the values read is free.
+
+5.1 SA entry
+------------
+
+The following table defines the 128-bit SA entry.
+
+=========  ===============  ==================================================
+Bits       Field            Meaning
+=========  ===============  ==================================================
+0          ``valid``
+1          ``expired``      Set by the lifetime unit at the hard limit
+2          ``outbound``     1 outbound, 0 inbound
+3          ``esn``          Extended sequence numbers
+4          ``udp``          UDP encapsulation (port 4500)
+6:5        ``icv``          ICV length: 0 8 bytes, 1 12, 2 16
+8:7        ``iv``           IV length: 0 none, 1 8 bytes, 2 16
+10:9       ``block``        Block size: 0 4 bytes, 1 8, 2 16
+31:11      reserved         0
+63:32      ``spi``          SPI
+79:64      ``key``          Key handle for the crypto subsystem
+103:80     ``soft``         Soft byte limit in 65,536-byte units, 0 none
+127:104    ``hard``         Hard byte limit in 65,536-byte units, 0 none
+=========  ===============  ==================================================
+
+A code of 3 in ``icv``, ``iv`` or ``block`` makes the entry unusable, and its
+packets are dropped with ``sa_invalid``.
+
+5.2 Replay and lifetime words
+-----------------------------
+
+The ESN word of an inbound SA is the highest authenticated sequence number
+T, and bit i of its window word is set when T - i has been received. The
+ESN word of an outbound SA is the last assigned number. The lifetime word
+holds the byte count (39:0), the packet count (61:40), the soft notice flag
+(62) and the hard expiry flag (63).
+
+6. Notices
+==========
+
+A notice is an egress packet with status 3, its SA, ``reason`` 1 for a soft
+limit or 2 for a hard limit, slot 0, and one data beat holding the lifetime
+word (63:0).
+
+7. Cipher Jobs and Completions
+==============================
+
+The lane arbiter sends each engine's jobs to the lane that is free (lane 0
+first on a tie) and adds the engine number to the tag. The following table
+defines ``job0_data`` and ``job1_data``.
+
+===========  ==============  ================================================
+Bits         Field           Meaning
+===========  ==============  ================================================
+3:0          ``thread``
+5:4          ``engine``      Added by the lane arbiter
+6            ``encrypt``     1 outbound, 0 inbound
+7            ``esn``
+16:8         ``sa``
+31:17        reserved        0
+47:32        ``slot``
+63:48        ``key``
+79:64        ``offset``      First byte of the cipher region in the slot
+95:80        ``length``      Bytes of the cipher region
+103:96       ``pad``         Outbound: pad bytes to add. Inbound: 0
+111:104      ``next``        Outbound: next header (4 or 41). Inbound: 0
+113:112      ``icv``         ICV length code
+115:114      ``iv``          IV length code
+127:116      reserved        0
+159:128      ``spi``
+223:160      ``seq``         Full 64-bit sequence number
+255:224      reserved        0
+===========  ==============  ================================================
+
+Inbound, the cipher region starts at the IV and ends before the ICV.
+Outbound, it is the inner packet (``offset`` 0, ``length`` ``pkt_len``).
+
+The following table defines ``cpl0_data`` and ``cpl1_data``.
+
+=========  ==============  ==================================================
+Bits       Field           Meaning
+=========  ==============  ==================================================
+3:0        ``thread``
+5:4        ``engine``
+6          ``icv_ok``      Inbound: ICV good. Outbound: job done
+7          ``pad_valid``   Inbound: the padding bytes are 1, 2, 3 and so on
+15:8       ``pad_len``     Inbound: pad length from the trailer
+23:16      ``next``        Inbound: next header from the trailer
+24         ``error``       The crypto subsystem could not run the job
+63:25      reserved        0
+=========  ==============  ==================================================
+
+A completion whose tag names a thread that is not waiting for one is
+dropped and counted in the stale completion count. The lane arbiter keeps
+one outstanding bit for each of the 64 tags, set when a job leaves on a lane
+and cleared by its completion, so a completion from before a reset is
+always stale.
+
+8. Latency Monitors
+===================
+
+The top measures every fill and every replay request of each engine and
+keeps the longest latency since reset, saturating at 15, in the
+``read_status`` response. A latency counts from the cycle in which the
+request is at the engine pin to the cycle in which the engine's input
+flip-flop holds the response. The top counts from its request flip-flop to
+its response flip-flop and adds the two cycles of the engine's port
+flip-flops, which are fixed by structure. A replay request that arrives out
+of its owner's phase is discarded and counted, and the engine RTL asserts
+that each response comes at most 8 cycles after its request at the pins.
