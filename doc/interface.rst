@@ -24,16 +24,16 @@ in scan shift). There is no other clock.
 
 The following table lists the clock, reset and test ports of the top.
 
-=================  =====  ==========================================================
-Port               Dir    Function
-=================  =====  ==========================================================
-``clk``            in     Clock
-``rst_n``          in     Datapath reset, active low, asserted asynchronously
-``scan_en``        in     Scan shift enable
-``test_mode``      in     Static test mode: reset synchronizer bypass, clock gates open
-``scan_in[19:0]``  in     Scan chain inputs (chains 0 to 3 top, 4e+4 to 4e+7 engine e)
-``scan_out[19:0]`` out    Scan chain outputs, driven low in function
-=================  =====  ==========================================================
+===================  =====  ==========================================================
+Port                 Dir    Function
+===================  =====  ==========================================================
+``clk``              in     Clock
+``rst_n``            in     Datapath reset, active low, asserted asynchronously
+``scan_en``          in     Scan shift enable
+``test_mode``        in     Static test mode: reset synchronizer bypass, clock gates open
+``scan_in[19:0]``    in     Scan chain inputs (chains 0 to 3 top, 4e+4 to 4e+7 engine e)
+``scan_out[19:0]``   out    Scan chain outputs, driven low in function
+===================  =====  ==========================================================
 
 1.1 Reset
 ---------
@@ -132,7 +132,7 @@ Bits       Field        Meaning
 =========  ===========  ===================================================================
 
 The header region of an inbound packet is the first ``hdr_len`` bytes of
-the packet, from the outer IP header through at least the ESP header. The
+the packet, from the outer IP header through at least the ESP header and the IV. The
 header region of an outbound packet is the outer-header template that the
 classifier chose for the SA: an IPv4 (20 bytes) or IPv6 (40 bytes) header,
 followed by a UDP header (8 bytes) when the SA uses UDP encapsulation. The
@@ -335,8 +335,8 @@ read old data always arrives before the invalidation that follows it.
 3.4 Replay requests
 -------------------
 
-The replay unit runs a free-running 8-cycle frame that starts at phase 0 in
-the first cycle after the sweep. Engine e owns the bank read slot (RD) in
+The replay unit runs a free-running 8-cycle frame. Phase 0 is the first
+cycle after the sweep ends. Engine e owns the bank read slot (RD) in
 frame phase 2e, in whichever bank its SA selects (SA bit 0). The top drives
 ``seq_slot`` of engine e high in phase (2e - 3) mod 8 at the engine pin. An
 engine drives ``seq_req_valid`` only in the cycle two after its strobe at
@@ -469,7 +469,8 @@ Op     Name                Beats
 Every control packet leaves one egress descriptor with status response
 (or drop with ``bad_descriptor`` for an unknown ``op`` or a beat count
 other than the table's). The response's data beats are as follows, and its
-``hdr_len`` counts their bytes.
+``hdr_len`` counts their bytes (40 for ``read``, 12 for ``read_status``,
+0 otherwise).
 
 =================  ======================================================
 Op                 Response data
@@ -493,7 +494,8 @@ entry and the new SA entry, in that order, the last with its invalidation.
 behind either operation until its last write and invalidation have reached
 every engine. A hard expiry of the SA is discarded from the time the
 ``install`` is accepted until its new SA entry is written, so it can never
-mark the new SA expired, and the wait never depends on it.
+mark the new SA expired, and the wait never depends on it. Its hard notice
+is still sent.
 
 ``read`` samples the three tables at some time after the control packet was
 accepted and before its response is sent. Whether a packet accepted before
@@ -593,7 +595,8 @@ A completion whose tag names a thread that is not waiting for one is
 dropped and counted in the stale completion count. The lane arbiter keeps
 one outstanding bit for each of the 64 tags, set when a job leaves on a lane
 and cleared by its completion, so a completion from before a reset is
-always stale.
+always stale, provided that the crypto subsystem's interface is reset
+together with ``rst_n`` (Section 1.1).
 
 8. Latency Monitors
 ===================

@@ -1,0 +1,115 @@
+..
+   ---------------------------------------------------------------------
+   design_review.rst    Review findings on the plan and their cover
+   ---------------------------------------------------------------------
+
+==========================
+Sundress-ESP Design Review
+==========================
+
+The plan in the Sundress-ESP Design Specification was reviewed before any
+design work, by working concrete cases through it and recomputing its
+budgets. Findings R1 to R11 come from that review, and S1 to S5 from a
+second review of the same plan. Each fix is part of the Design
+Specification and of the Sundress-ESP Interface Specification.
+
+1. Findings
+===========
+
+The following table gives each finding with its failing case, severity,
+fix and the test or run that covers it. Bench runs are named by their test
+(``test=order`` and so on), the message and pipeline models run under
+``make model``, and a state stays open until its cover has passed.
+
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| ID    | Failing case                                   | Severity | Fix                                      | Covered by               | State        |
++=======+================================================+==========+==========================================+==========================+==============+
+| R1    | Two outbound packets of one SA in one engine   | High     | Each engine offers outbound threads in   | test=order, message      | open         |
+|       | complete out of order. The younger one reaches |          | grant order only, and inbound threads    | model                    |              |
+|       | the head of the egress queue, the older can    |          | separately, so the oldest order entry is |                          |              |
+|       | never pass it, and the engine, then the SA and |          | always at a queue head.                  |                          |              |
+|       | then ingress stall.                            |          |                                          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R2    | A packet passes its check, its SA is           | High     | An install writes the SA invalid,        | test=rewrite, message    | open         |
+|       | reinstalled, and its commit sets the new       |          | drains, then writes the replay, lifetime | model                    |              |
+|       | window top to the old number, so the new SA    |          | and SA entries in that order. Hard       |                          |              |
+|       | drops its first packets as replays. Its        |          | expiry uses the same write queue.        |                          |              |
+|       | lifetime update and a queued expiry also land  |          |                                          |                          |              |
+|       | on the new SA.                                 |          |                                          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R3    | An outbound IPv6 tunnel header cannot be built | High     | The classifier sends the outer-header    | test=templates           | open         |
+|       | from a 128-bit SA entry and a 64-bit           |          | template of the SA as the header region. |                          |              |
+|       | descriptor.                                    |          |                                          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R4    | A thread waiting for its completion has its    | Medium   | Each entry counts the threads that hold  | test=cache               | open         |
+|       | cache entry invalidated and refilled, and      |          | it and is refilled only at zero, in a    |                          |              |
+|       | builds its header from the new parameters.     |          | fully associative cache.                 |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R5    | The padding of an inbound packet stays in the  | Medium   | The completion carries pad length, next  | test=errors              | open         |
+|       | packet buffer, so the cluster cannot check it. |          | header and a pad-valid flag, which the   |                          |              |
+|       |                                                |          | completion stage checks.                 |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R6    | After a reset a completion from before it,     | High     | rst_n is asserted with the interface     | test=reset_mid,          | open         |
+|       | with a good ICV, reaches the new packet in the |          | resets of both neighbours, and a         | test=errors              |              |
+|       | same thread, which is forwarded                |          | completion for a thread that is not      |                          |              |
+|       | unauthenticated.                               |          | waiting is dropped and counted.          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R7    | A slot strobe sent one cycle ahead reaches the | Medium   | The strobe is at the engine pin in phase | Slot phase assertion,    | open         |
+|       | top three cycles late, so two engines meet in  |          | (2e - 3) mod 8, and the top asserts that | pipeline model,          |              |
+|       | one read slot and a request is lost.           |          | each request arrives in its owner's      | test=latency             |              |
+|       |                                                |          | phase.                                   |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R8    | Engine chains 4e to 4e+3 give engine 0 the     | Medium   | Engine e owns chains 4e+4 to 4e+7.       | Scan shift simulation    | open until   |
+|       | top's chains 0 to 3 and leave chains 16 to 19  |          |                                          | through all 20 chains    | scan         |
+|       | undriven.                                      |          |                                          |                          | stitching    |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R9    | The cut of the west strip between engines 1    | High     | One broadcast pkt\_ bus, 64-bit out\_    | First global route of    | open until   |
+|       | and 2 needs up to 975 wires beside the SRAM    |          | beats, dispatcher and merge at mid-      | the top, with its        | top global   |
+|       | column, which leaves about 947 tracks.         |          | height, SRAMs against the die edge, and  | overflow map             | route        |
+|       |                                                |          | a track budget for each cut.             |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R10   | Two R90 replay columns put the inner column's  | Medium   | The inner column is R270 and the outer   | Macro orientation check  | open         |
+|       | pins against the outer column's back, so the   |          | R90, pin to pin, with the RX, EX and WR  | of the placed top, slow- |              |
+|       | replay logic faces only SRAM backs.            |          | logic between them.                      | corner paths from replay |              |
+|       |                                                |          |                                          | DOUT                     |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| R11   | At 27,000 cells for each engine and 28,000 for | Medium   | The die is 2800 x (4h + 60) um, and      | First synthesis record   | open         |
+|       | the top, the nearest-to-130,000 rule keeps     |          | HDR_WIDTH is chosen only among widths    | in runs/                 |              |
+|       | width 128 and the die grows to 7.15 mm2.       |          | whose die stays within 7.0 mm2.          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| S1    | Commit infers the ESN high half again from a   | High     | Check returns the full 64-bit number,    | test=replay, pipeline    | open         |
+|       | window that has moved. A number checked near   |          | the engine keeps it for the job and the  | model                    |              |
+|       | the bottom of the window and committed after   |          | commit, and commit compares it with the  |                          |              |
+|       | the window has passed it is taken as 2^32      |          | window as it is.                         |                          |              |
+|       | higher and accepted, and every later packet of |          |                                          |                          |              |
+|       | the SA then fails its ICV.                     |          |                                          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| S2    | The last packet of an SA that is being         | High     | From acceptance of the install until its | test=rewrite, message    | open         |
+|       | reinstalled reaches the hard limit. Its expiry |          | new entry is written, expiry writes for  | model                    |              |
+|       | write either waits behind the install that     |          | that SA are discarded, and they never    |                          |              |
+|       | waits for it, or lands after the install and   |          | count as lifetime busy.                  |                          |              |
+|       | expires the new SA.                            |          |                                          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| S3    | An install that waits only for threads holding | High     | The install waits until all 64 credits   | test=rewrite, message    | open         |
+|       | the SA misses a packet that was dispatched     |          | are back at the dispatcher and the       | model                    |              |
+|       | before it but has not looked up its SA yet,    |          | replay and lifetime pipelines are idle.  |                          |              |
+|       | and that packet later commits into the new SA. |          |                                          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| S4    | Two lifetime updates of one SA one cycle apart | Medium   | The lifetime unit starts one update      | test=one_sa, test=config | open         |
+|       | read the same count, so one packet's bytes are |          | every 4 cycles and never overlaps two.   |                          |              |
+|       | lost and the hard limit is reached late.       |          |                                          |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| S5    | The pkt\_ bus delivers 128 bits a cycle, but   | High     | The dispatcher sends at most one pkt\_   | test=workload,           | open         |
+|       | an engine stores 64, so a header region sent   |          | beat every two cycles across the         | test=one_sa              |              |
+|       | in back-to-back beats overruns the engine.     |          | cluster, so 64 bytes take 8 cycles.      |                          |              |
++-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+
+2. Checked and Held
+===================
+
+The reviews recomputed and found sound the SRAM sizes and clock-to-DOUT
+times, the 512x64 capture margin, the replay pipeline's read and write
+phases with one step of forwarding, the 5-cycle sequence path and 7-cycle
+worst fill, the single-SA throughput, the order of fills and invalidations
+on one channel, the keep-out's effect on the top engine's pin band, the
+20 um channels and the IR-drop split.

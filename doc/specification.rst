@@ -1,0 +1,752 @@
+..
+   ---------------------------------------------------------------------
+   specification.rst    Design specification of the ESP cluster
+   ---------------------------------------------------------------------
+
+=================================
+Sundress-ESP Design Specification
+=================================
+
+Sundress-ESP (``esp_cluster``) is the IPsec ESP cluster of a four-port
+gigabit VPN gateway, built in IHP SG13G2 and clocked at 125 MHz. The top
+level holds the shared SA tables, the sequence and anti-replay unit, the
+lifetime counters, the dispatcher, the cipher-lane arbiter and the egress
+merge. Four instances of one hardened partition (``esp_engine``) do the
+per-packet work, and they share one netlist, one layout and one timing
+budget. The cluster contains 23 SRAMs, 7 in the top and 4 in each engine,
+and about 130,000 cells.
+
+Ports, fields and the outcomes seen at them are defined in the Sundress-ESP
+Interface Specification, which is cited below by section. Dispatch of each
+SA to a usual engine with occasional diversion is taken from Section IV of
+"High-level Architecture of an IPSec-dedicated System on Chip", and the
+modulo-interleaved SA banks from Section III.C of the same paper.
+
+1. Design Overview
+==================
+
+1.1 Data model
+--------------
+
+The packet buffer keeps every packet. The cluster sees only a packet's
+header region (at most 128 bytes) and its 64-bit descriptor, and never the
+payload. The header region of an inbound packet is the start of the packet,
+from the outer IP header through the ESP header and the IV. The header
+region of an outbound packet is the outer-header template that the
+classifier chose for the SA (IPv4 or IPv6, followed by a UDP header when the
+SA is encapsulated). A template is needed because a 128-bit SA entry cannot
+hold IPv6 tunnel addresses. The inner packet of an outbound packet stays in
+the packet buffer and is encrypted whole.
+
+The crypto subsystem holds the keys and does the cipher. It reads and writes
+the payload in the packet buffer as the cipher job directs, and writes the
+IV with the ciphertext. The cluster never sees a decrypted trailer, so an
+inbound completion carries the pad length, the next header and a pad-valid
+flag that the crypto subsystem computed over the padding.
+
+When the completion has been checked, the engine sends a new header region
+(at most 56 bytes: IPv6, UDP and ESP header) with an egress descriptor, and
+the packet buffer joins them with the processed payload. Every data or
+control packet that enters the cluster leaves exactly one egress
+descriptor, with status forward, drop or response, so the packet buffer can
+always free its slot. Expiry notices are additional egress packets with
+status notice and slot 0.
+
+ESP is handled in tunnel mode only, with an IPv4 or IPv6 outer header and
+optional UDP encapsulation on port 4500. Configuration writes, counter
+reads, read responses and expiry notices all travel as in-band packets.
+
+1.2 Packet flow
+---------------
+
+An inbound packet passes through the cluster in the following steps.
+
+1. The dispatcher takes the header region from ingress and sends it on the
+   broadcast packet bus to the SA's home engine, or to another engine when
+   the home engine has no free thread context.
+2. The engine writes the region into the header buffer of a free thread,
+   parses the outer headers, and looks up the SA in its cache, filling the
+   entry from the SA parameter table on a miss.
+3. The engine sends a check to the replay unit in its slot, and receives
+   the full 64-bit sequence number.
+4. The cipher-job builder sends a job through the lane arbiter to one of
+   the two crypto lanes, and the completion returns to the same thread.
+5. After a good ICV and good padding, the engine sends a commit, which
+   advances the SA's window.
+6. The completion stage sends the egress descriptor on the engine's egress
+   port, the lifetime update goes to the lifetime unit, and the thread
+   frees and returns its credit to the dispatcher.
+
+An outbound packet follows the same path with an assign in place of the
+check, no commit, and a header build in place of the strip. Its egress is
+held in sequence order for its SA (Section 4.6).
+
+1.3 Header datapath width
+-------------------------
+
+The parameter ``HDR_WIDTH`` of ``esp_engine`` sets how many header bits the
+parser and the completion stage handle in one cycle. It ranges from 32 to
+128 in steps of 32, with a default of 128, and it moves the engine's size
+more than any other choice. At 32 an engine needs about 36 cycles per
+minimum packet, so the cluster still meets the packet rate with all four
+engines busy. The top instantiates ``esp_engine`` without a parameter
+override, and the value is fixed from the first synthesis (Section 8.11).
+
+2. Units
+========
+
+2.1 Top
+-------
+
+The top contains the units in the following table.
+
+=================  ==================  ==========================================================
+Instance           Module              Function
+=================  ==================  ==========================================================
+``u_reset_sync``   ``esp_reset_sync``  Asynchronous assertion, synchronous release, test bypass
+``u_dispatch``     ``esp_dispatch``    Ingress stream, descriptor decode, home engine, diversion,
+                                       control packets to configuration, thread credits
+``u_config``       ``esp_config``      Control packets, ordered table writes, counter reads,
+                                       responses and notices, reset sweep
+``u_sa_table``     ``esp_sa_table``    512 SA entries of 128 bits, fill arbitration,
+                                       invalidation broadcast, fill latency monitor
+``u_replay``       ``esp_replay``      Two banks (even and odd SA), slot frame, assign, check
+                                       and commit, sequence latency monitor
+``u_lifetime``     ``esp_lifetime``    Byte and packet counts per SA, soft and hard limits
+``u_lane_arb``     ``esp_lane_arb``    Four engine job ports onto two lanes, completion routing
+                                       by tag, stale completion filter
+``u_egress``       ``esp_egress``      Four engines and the responses onto egress, order list,
+                                       outbound sequence order
+``u_engine0..3``   ``esp_engine``      Packet engines 0 to 3
+=================  ==================  ==========================================================
+
+2.2 Engine
+----------
+
+Each engine runs 16 packet threads and contains the units in the following
+table.
+
+==================  ===================  ========================================================
+Instance            Module               Function
+==================  ===================  ========================================================
+``u_thread_ctl``    ``esp_thread_ctl``   16 thread contexts, scheduling, credit return, one
+                                         clock gate per thread context
+``u_hdr_buf``       ``esp_hdr_buf``      Two 256x32 two-port SRAMs side by side (64-bit word),
+                                         address {thread, word}, 128 bytes per thread
+``u_parser``        ``esp_parser``       Outer IPv4 (with header checksum check) or IPv6, UDP
+                                         encapsulation, ESP header, length checks
+``u_sa_cache``      ``esp_sa_cache``     64 entries, tags, valid bits and hold counts in
+                                         flip-flops, parameters in two 64x64 SRAMs
+``u_job_builder``   ``esp_job_builder``  256-bit cipher job, sent as two 128-bit beats
+``u_completion``    ``esp_completion``   Padding and trailer check, tunnel header build with IPv4
+                                         checksum (outbound) or strip (inbound), egress descriptor
+==================  ===================  ========================================================
+
+2.3 Wrappers
+------------
+
+SRAMs, clock gates and the reset synchronizer are instantiated only through
+the wrappers in the following table.
+
+========================  ===================================  ==================================
+Wrapper                   Contents                             Notes
+========================  ===================================  ==================================
+``esp_sram_2p_256x32``    RM_IHPSG13_2P_256x32_c2_bm_bist      DOUT capture flop inside
+``esp_sram_1p_64x64``     RM_IHPSG13_1P_64x64_c2_bm_bist       DOUT capture flop inside
+``esp_sram_1p_256x64``    RM_IHPSG13_1P_256x64_c2_bm_bist      DOUT capture flop inside
+``esp_sram_1p_512x64``    RM_IHPSG13_1P_512x64_c2_bm_bist      DOUT capture flop inside
+``esp_clock_gate``        sg13g2_slgcp_1                       Test enable is scan_en or test_mode
+``esp_reset_sync``        Two flip-flops                       Bypassed when test_mode is high
+========================  ===================================  ==================================
+
+Every SRAM wrapper names its macro ``u_macro``, ties the BIST inputs
+inactive, drives A_DLY and B_DLY to 1 and the bit mask to all ones. The
+wrapper's read data output is the Q of its capture flip-flop (Section 3).
+
+3. Memories
+===========
+
+The design holds the 23 SRAMs of the following table. Clock-to-DOUT times
+are from the kit's slow-corner Liberty (1.08 V, 125 C) at the smallest
+load and the sharpest clock slew. The capture margin in nanoseconds is
+derived in Section 8.1.
+
+=========================  =====  ================================  ===============  =========  ======
+Use                        Count  Macro                             Size (um)        DOUT (ns)  Margin
+=========================  =====  ================================  ===============  =========  ======
+Header buffer, per engine  2 x 4  RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97  5.25       2.06
+SA cache, per engine       2 x 4  RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36   5.15       2.16
+SA parameter table         2      RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34  6.42       0.83
+Replay banks               4      RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78  5.15       2.16
+Lifetime counters          1      RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34  6.42       0.83
+=========================  =====  ================================  ===============  =========  ======
+
+The instances of the top are ``u_sa_table/u_sram_word0`` and
+``u_sram_word1`` (words 0 and 1 of each SA entry), ``u_replay/u_bank0`` and
+``u_bank1`` each with ``u_sram_esn`` and ``u_sram_window``, and
+``u_lifetime/u_sram``. The instances of an engine are
+``u_hdr_buf/u_sram_low`` and ``u_sram_high``, and ``u_sa_cache/u_sram_word0``
+and ``u_sram_word1``.
+
+Every SRAM output is captured by a flip-flop placed beside the macro, with
+no logic between the DOUT pin and the flip-flop. Logic on read data starts
+in the next cycle. For the 512x64 macros the margin of 0.83 ns must also
+cover the growth of the clock-to-DOUT time with wire load and clock slew,
+so their capture flops must be placed within about 100 um of the DOUT pins.
+All SRAM pins lie on one long edge of the macro, and that edge faces the
+logic that drives it. SRAM contents are not reset (Section 5.1).
+
+4. Operation
+============
+
+4.1 Dispatch
+------------
+
+The dispatcher keeps a credit count of free thread contexts for each engine,
+16 after reset. A data packet goes to its home engine (SA index modulo 4)
+when that engine has a credit, otherwise to the engine with the most
+credits (the lowest index on a tie), otherwise ingress stalls. Packets are
+dispatched in ingress order. An SA therefore stays with one engine while
+that engine keeps up, and its packets are spread over the other engines
+when it does not.
+
+One 128-bit ``pkt_`` bus is broadcast to the four engines with a select for
+each. The dispatcher sends at most one beat every two cycles on the bus,
+across the whole cluster, because an engine writes its header buffer 64
+bits a cycle and takes each beat as two words in the two cycles after it. A
+64-byte header region is 4 beats and takes 8 cycles. An engine returns a
+credit (``pkt_credit``) only when a thread frees, which is after the
+packet's last egress beat has left the engine and its lifetime update, if
+any, has been acknowledged.
+
+Control packets and bad descriptors go to ``esp_config``. After the last
+beat of a control packet the dispatcher sends nothing more until the
+configuration unit releases it. A read is released at once, and an install
+or remove only when its last table write and invalidation have reached the
+input flip-flops of every engine (Interface Specification, Section 5).
+
+4.2 SA coherence
+----------------
+
+The SA parameter table is the only owner of SA parameters, and the engine
+caches hold read-only copies. A table write from a control packet or a hard
+expiry is followed by an invalidation for that SA on the fill-response
+channel, which is broadcast to the four engines. Fill reads and
+invalidations leave the table in program order on this one channel with one
+fixed latency, so a fill that read old data always arrives at an engine
+before the invalidation that follows it.
+
+The cache is fully associative on the 9-bit SA index. Each entry counts the
+threads that hold it (0 to 16). A thread that looked up its SA before an
+invalidation completes with the old parameters, which stay in place while
+the count is not zero. An invalidated or replaced entry is refilled only
+when its count is zero. At most 16 of the 64 entries are held, so a free
+entry always exists. Each engine has at most one fill outstanding.
+
+4.3 SA install and drain
+------------------------
+
+An ``install`` changes an SA's parameters, its replay state and its lifetime
+state. It runs through the configuration unit's ordered write queue in the
+following steps.
+
+1. Write the SA entry invalid and send its invalidation.
+2. Wait until the dispatcher holds all 64 thread credits and the replay and
+   lifetime pipelines are idle.
+3. Write the replay entry (ESN and window words).
+4. Write the lifetime entry.
+5. Write the new SA entry and send its invalidation.
+
+Ingress is held behind the control packet from step 1 until the last
+invalidation has reached the engines. Step 2 is a drain of the whole
+cluster, because a packet of the old SA that has been dispatched but has
+not yet looked up its SA holds no cache entry, and waiting only for held
+entries would let it commit into the new SA. A thread returns its credit
+only after its commit has been answered and its lifetime update
+acknowledged, so when all credits are back every operation of the old SA
+has started, and idle pipelines show that each has finished. The engines
+need not report which SAs they hold. The drain lasts as long as the
+longest packet still in the cluster, which is set by the crypto latency,
+and is acceptable because installs are rare.
+
+A ``remove`` is step 1 alone. A hard expiry also goes through the ordered
+write queue as a write of the SA entry with its ``expired`` bit set, followed
+by its invalidation.
+
+4.4 Replay banks and slot schedule
+----------------------------------
+
+SA index bit 0 selects one of two banks, so the 512 SAs are interleaved
+modulo 2. Each bank holds a 64-bit ESN word and a 64-bit window word for
+each of its 256 SAs, in two single-port 256x64 SRAMs that are read and
+written together. An operation (assign for outbound, check at parse, commit
+after a good ICV) passes the stages in the following table.
+
+=====  ====================================================  ========================
+Stage  Work in the cycle                                     Registered at its end
+=====  ====================================================  ========================
+RD     Address from the top's request flip-flop to the SRAM  SRAM read address
+RX     SRAM access                                           Wrapper DOUT flip-flop
+EX     Check or advance on the read data, forwarding         Result flip-flop
+WR     Write-back from the result, response at the engine    SRAM write
+=====  ====================================================  ========================
+
+A bank reads in even frame phases and writes in odd ones, so it completes
+one operation every two cycles. An operation that reads the same SA two
+cycles after another reads the SRAM before that write-back, so the EX
+result of the older operation is forwarded to the younger one when both
+name the same SA. One step of forwarding is enough, because the operation
+four cycles behind reads after the write. Check never writes. Commit
+compares the 64-bit number returned by the check with the current window
+and does not infer the high half again, so of two threads with one
+sequence number only the first commit succeeds. Assign fails when the
+stored number is 2^64 - 1 with ESN, or 2^32 - 1 without.
+
+The replay unit runs a free-running 8-cycle frame, whose phase 0 is the
+first cycle after the sweep. Engine e owns the read slot in phase 2e, in
+whichever bank its SA selects. The top drives engine e's ``seq_slot`` high
+at the engine pin in phase (2e - 3) mod 8, and the engine drives
+``seq_req_valid`` only two cycles after its strobe, so the request reaches
+the top's request flip-flop in phase 2e. The top asserts that every request
+arrives in its owner's phase, and discards and counts one that does not. No
+request waits in the top, so the latency is 5 cycles for every engine and
+every load (Section 8.2). Configuration writes to a bank use a slot that no
+engine took.
+
+4.5 SA fill
+-----------
+
+Fill requests from the four engines and configuration writes share the SA
+table's single port, one access per cycle. Fills are served before writes,
+and the four engines' request flip-flops are served round robin. The
+response leaves the table's DOUT flip-flops on the broadcast fill-response
+channel with ``fill_rsp_own`` high for the requesting engine. The latency
+is 4 cycles unloaded and 7 cycles behind the other three engines (Section
+8.3).
+
+4.6 Outbound order
+------------------
+
+A successful assign appends {SA, engine, thread} to the order list in the
+egress merge (64 entries). The append path is 3 cycles, and the path from
+grant to egress (job, crypto, completion, header build) is far longer, so
+an entry is always in the list before its packet reaches the merge.
+
+Each engine keeps its outbound threads in grant order and offers only the
+oldest, once it is complete. Inbound packets and outbound packets without a
+list entry are offered separately, in any order. The merge gives an engine
+a permit for its oldest entry when no older entry of any engine has the same
+SA, and removes the entry when the packet's first beat leaves on egress,
+whether it is forwarded or dropped. The oldest entry in the list is then
+always at the head of its engine's outbound queue and can leave, so no cycle
+of waits can form when completions return out of order, and a dropped packet
+never blocks its SA. The permit is at least 4 cycles old when it is used, so
+an engine ignores it for 8 cycles after it sends an ordered packet.
+
+4.7 Lifetime
+------------
+
+Each forwarded packet sends {SA, bytes, soft limit, hard limit} to the
+lifetime unit, which keeps the byte and packet counts of the SA in one
+512x64 SRAM. The unit starts one update every 4 cycles (RD, RX, EX, WR) and
+never overlaps two, so back-to-back updates of one SA cannot lose a count.
+It acknowledges an update when it starts it, and the engine holds the update
+until then. Limits are carried in the update so that the unit never reads
+the SA table.
+
+A count that reaches the soft limit sends one soft notice. A count that
+reaches the hard limit sends one hard notice and queues a write of the SA
+entry as expired, with its invalidation. Notices leave through the
+configuration unit's response path. The flags in the lifetime word make each
+notice a one-time event for the life of the SA.
+
+4.8 Egress merge
+----------------
+
+Each engine sends a packet as 64-bit beats on ``out_``, with the egress
+descriptor as the first beat and at most 7 beats of header. The merge holds
+an 8-beat buffer for each engine and returns a beat credit for each beat
+that it drains. It serves the four engine buffers and the configuration
+unit round robin, one packet at a time, puts the descriptor into
+``egr_tuser`` and packs two header beats into each 128-bit egress beat. A
+forwarded outbound packet with a 56-byte header region leaves in 4 egress
+beats.
+
+5. Special Cases
+================
+
+5.1 Reset and sweep
+-------------------
+
+There is one clock and one reset. ``rst_n`` is the gateway's datapath reset
+and is asserted together with the interface resets of the packet buffer and
+the crypto subsystem, so no job, completion or partly sent packet survives
+it on either side. It is asserted asynchronously, clears every flip-flop at
+once, and is released through ``esp_reset_sync``. The engines take the
+synchronized reset. Packets inside the cluster are lost, and the packet
+buffer frees their slots on its own reset.
+
+The minimum length of ``rst_n`` is 4 rising edges of ``clk``. The assertion
+itself clears every pipeline and handshake, so the length needs only to
+cover the two synchronizer stages, with two edges of margin. No port accepts
+a transfer while the logic behind it is in reset: ``ing_tready``,
+``cpl0_ready`` and ``cpl1_ready`` stay low, and ``egr_tvalid``,
+``job0_valid`` and ``job1_valid`` stay low, from the assertion until the
+sweep ends (Interface Specification, Section 1.1).
+
+SRAM contents are not reset, and a write that was in progress at the
+assertion can leave one word corrupt. After release the configuration unit
+therefore writes every SA table, replay and lifetime entry to zero, which is
+the invalid state. The sweep takes 512 cycles, all tables in parallel, and
+starts in the second cycle after the synchronized reset is released. The
+replay frame starts at phase 0 in the first cycle after it. The cluster has
+one clock domain, so no transfer between clocks exists to be cut by a
+reset.
+
+A reset of the cluster while the crypto subsystem keeps running is outside
+the contract. Its pending completions would be dropped as stale as long as
+they return before a new job on their tag, but one that returns after a new
+job would be taken as that job's result.
+
+5.2 Hard expiry during an install
+---------------------------------
+
+From the time an ``install`` is accepted until its new SA entry is written,
+a hard-expiry table write for that SA is discarded, and expiry writes never
+count as a busy lifetime pipeline. Without this rule a hard limit reached
+by the last packet of the old SA would either wait in the write queue behind
+the install that waits for it, or land after the install and mark the new
+SA expired. The hard notice itself is still sent, because it reports the
+count of the SA that was replaced.
+
+5.3 Stale completions
+---------------------
+
+The lane arbiter keeps one outstanding bit for each of the 64 tags {engine,
+thread}. The bit is set when the job leaves on a lane and cleared by its
+completion. A completion whose tag has no outstanding bit is dropped and
+counted in the stale completion count of ``read_status``. Reset clears the
+bits, and the crypto subsystem's interface reset removes its pending jobs,
+so a completion from before a reset can never reach a new packet.
+
+5.4 Errors
+----------
+
+Every drop names one reason, and the checks are made in the order of their
+codes (Interface Specification, Section 2.4). A bad descriptor at ingress
+is answered by the configuration unit with a drop, without using an engine.
+A crypto error is reported as ``icv_fail``. An outbound packet whose assign
+fails is dropped with ``seq_overflow`` and holds no order entry.
+
+A replay request that arrives out of its owner's phase is discarded and
+counted, and the RTL assertions on slot phase and on latency stop
+simulation. Such a request can only come from a design fault, and its
+thread does not recover. Back-pressure on egress fills the merge buffers
+and then stalls the engines, which then return no credits, so ingress stalls
+and nothing is lost.
+
+6. Clocks, Modes and Test
+=========================
+
+6.1 Clock and timing modes
+--------------------------
+
+The clock port ``clk`` drives every register and SRAM, and there are no
+asynchronous clocks. The timing modes and corners are given in the
+following table.
+
+=================  ====================================================
+Item               Value
+=================  ====================================================
+Mode ``func``      125 MHz (8 ns), derived from the ports' byte rate
+Mode ``shift``     25 MHz (40 ns), scan shift
+Uncertainty        240 ps setup, 50 ps hold
+Setup corner       Slow, 1.08 V, 125 C, maximum RC, 5% OCV
+Hold corners       Slow, and fast (1.32 V, -40 C, minimum RC), 5% OCV
+Skew at flops      0.7 ns across both levels
+=================  ====================================================
+
+The kit characterizes its SRAMs for the fast corner at -55 C, against
+-40 C for the standard cells, and the fast corner pairs the two views as
+they are.
+
+The top's clock tree drives its own flip-flops, its 7 SRAMs and the four
+engine clock pins. It is balanced against the engine insertion delay that
+the partition budget states, so that the skew across both levels stays
+within 0.7 ns. The engine budget (port delays, clock latency at ports,
+transitions and loads) is one constraint file that holds in all four
+placements, mirrored ones included, and it is revised once from flat timing
+with extracted parasitics.
+
+6.2 Scan
+--------
+
+Scan is full scan with 20 chains, four in the top and four in each engine.
+The chains are numbered as in the following table.
+
+==========  =================  ==========================================
+Chains      Level              Ports at the top
+==========  =================  ==========================================
+0 to 3      ``esp_cluster``    ``scan_in[3:0]``, ``scan_out[3:0]``
+4 to 7      ``u_engine0``      ``scan_in[7:4]``, ``scan_out[7:4]``
+8 to 11     ``u_engine1``      ``scan_in[11:8]``, ``scan_out[11:8]``
+12 to 15    ``u_engine2``      ``scan_in[15:12]``, ``scan_out[15:12]``
+16 to 19    ``u_engine3``      ``scan_in[19:16]``, ``scan_out[19:16]``
+==========  =================  ==========================================
+
+Engine e owns chains 4e+4 to 4e+7, and its ports ``scan_in[3:0]`` and
+``scan_out[3:0]`` connect to those bits of the top's ports. The scan ports
+exist in the RTL with their outputs tied low, and the flip-flops are
+replaced and stitched by location after a first global placement.
+
+6.3 Clock gates and test mode
+-----------------------------
+
+Each thread context has its registers behind one ``esp_clock_gate``, 16 in
+each engine, and an idle thread's gate is closed. The parent drives the
+gate's test enable with ``scan_en`` or ``test_mode``. The static input
+``test_mode`` is held high in every test mode. It opens every clock gate and
+bypasses the reset synchronizer, so that ``rst_n`` reaches the flip-flops
+directly during test.
+
+7. Floorplan
+============
+
+The floorplan follows the data flow from west to east, and its detail is in
+the Sundress-ESP Floorplan document. Packets come from the packet buffer on
+the west edge, pass through an engine, leave for the crypto lanes on the
+east edge and return to the same engine. The four engines stand in one
+column between a west strip and an east strip of top logic. The planned
+regions are listed in the following table.
+
+==============  ===================  ====================================================
+Region          Size or place (um)   Contents
+==============  ===================  ====================================================
+Die             2800 x 2420          6.78 mm2 against the ceiling of 7.0 mm2
+Engine          1900 x 590 each      Header buffer SRAMs along the north edge, SA cache
+                                     SRAMs along the south edge, logic between them
+Engine column   x 400 to 2300        Engines 0 to 3 from the south, R0, MX, R0, MX, with
+                                     20 um channels
+West strip      x 0 to 400           SA table and lifetime SRAMs turned R90 against the
+                                     die edge, dispatcher and egress merge at mid-height
+East strip      x 2300 to 2800       Replay SRAMs in two columns facing pin to pin
+                                     (inner R270, outer R90), lane arbiter by the pins
+Keep-out        500 x 400            North-east corner, no cells and no signal routing
+==============  ===================  ====================================================
+
+The mirrored engines put their SRAM backs against those of their
+neighbours, so the channels carry no pins. Engine west-edge pins lie between
+the two SRAM rows. The keep-out lies along the upper 400 um of the top
+engine's east edge, so engine east-edge pins lie in the engine's local upper
+180 um, which in the MX placement at position 3 is the part below the
+keep-out. Engines route signals on Metal1 to Metal5 with their grid on
+Metal5 and TopMetal1. The top routes signals up to TopMetal1, and TopMetal2
+carries its power straps across the whole die, the keep-out included.
+
+8. Sizes and Margins
+====================
+
+8.1 SRAM capture margin
+-----------------------
+
+The read path from a 512x64 macro to its capture flip-flop leaves the
+margin in the following table at the slow corner.
+
+===========================================  =========
+Item                                         ns
+===========================================  =========
+Clock period                                 8.00
+Setup uncertainty                            -0.24
+Clock to DOUT (512x64, smallest load)        -6.42
+Derate of 5% on that delay                   -0.32
+Flip-flop setup (sharp slews)                -0.19
+Left for the DOUT wire                       0.83
+===========================================  =========
+
+The clock-to-DOUT time grows by about 0.08 ns at a 34 fF load and by more
+with a slow clock edge, and the setup time of the capture flop grows with
+the slew at its input. About 0.8 ns is therefore left only for a short wire,
+and the capture flop must be placed within about 100 um of the pin. The same
+sum gives about 2.1 ns for the other macros (Section 3).
+
+8.2 Sequence path
+-----------------
+
+The sequence request to grant path, counted from the engine's request pin to
+the engine's input flip-flop, takes the cycles in the following table.
+
+=====  ==========  =========================================================
+Cycle  Phase       Event for engine e
+=====  ==========  =========================================================
+0      2e - 1      Request at the engine pin, from the engine's output flop
+1      2e          RD, request in the top's request flip-flop
+2      2e + 1      RX, SRAM access
+3      2e + 2      EX, on the DOUT flip-flop
+4      2e + 3      WR, response flip-flop drives the engine pin
+5      2e + 4      Response in the engine's input flip-flop
+=====  ==========  =========================================================
+
+The path is 5 cycles against the specification's limit of 8, and it is the
+same for every engine because no request waits. Each of the two crossings is
+one register-to-register path of one cycle, so the distance from the
+farthest engine to the replay unit (about 1.8 mm more than the nearest) must
+close within one cycle, and it cannot be hidden by pipelining. The strobe is
+at the engine pin three cycles before the slot because it passes the
+engine's input flip-flop, the engine's output flip-flop and the top's
+request flip-flop on its way to RD.
+
+8.3 Fill path
+-------------
+
+A fill served at once takes 4 cycles: the top's request flip-flop, the SRAM
+access, the DOUT flip-flop (at the engine pin) and the engine's input
+flip-flop. Each engine has at most one fill outstanding and fills are served
+before writes, so a fill waits at most behind the three other engines. The
+worst fill is 4 + 3 = 7 cycles against the specification's limit of 8.
+
+8.4 Packet rate
+---------------
+
+The cluster must sustain one 64-byte packet every 10 cycles. The limits
+that each stage sets are compared in the following table.
+
+==============================  ==============================  =================
+Stage                           Work per packet                 Cycles per packet
+==============================  ==============================  =================
+Ingress and ``pkt_`` bus        4 beats, one per 2 cycles       8
+Header buffer write             8 words, one per cycle          8 in one engine
+Egress                          at most 4 beats                 4
+Lifetime unit                   1 update, one per 4 cycles      4
+Replay slots of the cluster     2 operations, 4 slots per 8     4
+Replay slots of one engine      2 operations, 1 slot per 8      16
+==============================  ==============================  =================
+
+The bus and the header buffer set the rate at 8 cycles, within the limit
+of 10. A 128-byte header region takes 16 cycles on the bus, and the rate is
+not required for it. The frame gives the cluster four replay operations in
+8 cycles whichever banks they use, so the two banks add no operations and
+serve to keep each SRAM at 256 words. One engine's slot allows one inbound
+packet every 16 cycles, so inbound traffic at the full rate must use at
+least two engines. Mixed SAs spread over their home engines, and a single SA
+spreads by diversion (Section 8.5).
+
+The 64 threads of the cluster can hold each packet for a mean of up to 640
+cycles (5.1 us) at one packet every 10 cycles. This bounds the mean crypto
+round trip at which the rate holds.
+
+8.5 Single-SA throughput
+------------------------
+
+A bank completes one operation every 2 cycles, and a packet needs at most
+two (check and commit inbound, assign outbound), so one SA can carry one
+packet every 4 cycles across the cluster. Each engine owns one slot per
+8-cycle frame, which is one inbound packet per 16 cycles or one outbound
+packet per 8 cycles. Single-SA inbound traffic at one packet every 10
+cycles therefore fills the home engine's 16 threads, diversion then
+spreads the SA over the engines with the most credits, and the four engines
+together reach one packet every 4 cycles. The bench figure
+``one_sa_cycles_per_packet`` measures this case against the limit of 10.
+
+8.6 Header buffer
+-----------------
+
+A thread holds the largest header region of 128 bytes, so an engine's 16
+threads need 2048 bytes, which is 256 words of 64 bits. Two 256x32 two-port
+macros side by side give this with the address {thread[3:0], word[3:0]}.
+The write port takes ingress beats while the read port serves the parser
+and the completion stage.
+
+8.7 SA cache
+------------
+
+At most 16 entries are held at once, so 17 entries would be enough for the
+cache to make progress. The 64x64 macro is the smallest single-port 64-bit
+macro of the kit, and two of them hold 64 entries of 128 bits at no cost
+over any smaller cache. The 128 SAs whose home is one engine then share 64
+entries. The tags (9 bits), valid bits and hold counts (5 bits) of the 64
+entries are about 960 flip-flops.
+
+8.8 Order list
+--------------
+
+An outbound thread holds at most one order entry, from its assign until its
+packet leaves, so the cluster's 64 threads need at most 64 entries and the
+list cannot overflow. An entry holds 15 bits (SA, engine and thread).
+
+8.9 Die size
+------------
+
+The die is 2800 um wide, made of the west strip (400 um), the engine
+(1900 um) and the east strip (500 um, set by the keep-out). The engine
+width must hold the SA cache row of two 784.48 um macros, and 1900 um gives
+the engine its estimated area at a height within the limit. The die is
+4h + 60 um tall for an engine height h, with three 20 um channels. The
+sizes that follow from the formula are given in the following table.
+
+=================  ==============  ================  ====================
+Engine height h    Die height      Die area          Engine area
+=================  ==============  ================  ====================
+590 um (planned)   2420 um         6.78 mm2          1.121 mm2
+610 um (limit)     2500 um         7.00 mm2          1.159 mm2
+=================  ==============  ================  ====================
+
+The ceiling of 7.0 mm2 allows h up to 610 um. An engine of 1.159 mm2 less
+its four SRAMs (0.294 mm2) leaves 0.865 mm2 before halos, which at 62%
+utilization holds 0.536 mm2 of cells. At the average cell of 20 um2 that the
+specification's estimate implies (25,000 cells in 1.1 mm2), this is about
+26,800 cells before halos are taken off. The height also has a lower bound:
+the west strip's column of three 512x64 macros turned R90 is 2353 um tall,
+so h below about 574 um does not fit it without moving a macro.
+
+``HDR_WIDTH`` is set to the value, within its range, whose cluster total
+comes nearest 130,000 cells among those whose die stays within 7.0 mm2 at
+62% utilization.
+
+8.10 IR drop
+------------
+
+The static IR-drop limit of 3% per rail is split as 1.5% inside an engine,
+from its TopMetal1 supply pins to its cells, and 1.5% in the top, from the
+die supply to the engine pins and the top's own cells. The drops of the two
+levels add along the path to an engine cell, so each level is checked
+against its own half. At the slow corner's 1.08 V each half is 16.2 mV.
+
+8.11 Synthesis results
+----------------------
+
+The cell and area figures of the planning estimate are replaced by the
+first synthesis. The rows of the following table are entered from that run,
+which is named below the table and recorded in the runs table.
+
+==========  ============  ==========  =============  ===========  ============
+HDR_WIDTH   Engine cells  Top cells   Cluster cells  Engine h     Die (mm2)
+==========  ============  ==========  =============  ===========  ============
+32          pending       pending     pending        pending      pending
+64          pending       pending     pending        pending      pending
+96          pending       pending     pending        pending      pending
+128         pending       pending     pending        pending      pending
+==========  ============  ==========  =============  ===========  ============
+
+Run: not yet run. Chosen ``HDR_WIDTH``: not yet chosen.
+
+9. Protocol Models
+==================
+
+The coherence, install and order rules of Section 4 and the replay
+pipeline are model-checked at the smallest size at which requests collide.
+The models are listed in the following table, and ``make model`` runs them.
+
+===================  ===========================================  ============
+Model                Scope                                        Result
+===================  ===========================================  ============
+Message model        Fill, invalidation, install with its drain,  Not yet run
+                     hard expiry, order list and permits
+Pipeline model       One replay bank cycle by cycle with its      Not yet run
+                     tables, slot frame and forwarding
+===================  ===========================================  ============
+
+The message model treats a message that a state does not expect as an
+error, and both models check ownership, data, order and deadlock. Their
+findings, the choices made in writing them and what they leave out are
+added to this section when they have run, and each counterexample becomes
+a testbench case.
