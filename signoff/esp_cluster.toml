@@ -22,10 +22,22 @@ sdc  = ["constraints/esp_cluster.shift.sdc"]
 
 # Macros
 [[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "esp_engine"
+lef  = "build/layout/esp_engine/esp_engine.lef"
+gds  = "build/layout/esp_engine/final.gds"
+lib  = { slow = "build/layout/esp_engine/esp_engine_slow.lib", typical = "build/layout/esp_engine/esp_engine_typ.lib", fast = "build/layout/esp_engine/esp_engine_fast.lib" }
 
 # Scan
 [[inserted]]
@@ -40,3 +52,20 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the top releases the reset through its synchronizer, and the engine takes it as an asynchronous clear"
+
+# Clock, reset and scan pins in function, every pin in shift
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10

@@ -40,3 +40,20 @@ scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "the top releases the reset through its synchronizer, and the engine takes it as an asynchronous clear"
+
+# Partition budget, derived in the specification from the floorplan
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 50
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 50
