@@ -1,0 +1,870 @@
+-- ------------------------------------------------------------------------
+-- esp_coherence.m    SA coherence, replay commit and outbound order
+-- ------------------------------------------------------------------------
+
+-- ------------------------------------------------------------------------
+-- Sizes and fault switch
+-- ------------------------------------------------------------------------
+
+const
+  ENGINES    : 2;
+  THREADS    : 2;     -- per engine
+  ENTRIES    : 2;     -- SA cache entries per engine
+  SAS        : 2;     -- SA 0 inbound, SA 1 outbound
+  MAXSEQ     : 2;     -- sequence numbers 1 to MAXSEQ, assign fails at MAXSEQ
+  WINDOW     : 2;     -- replay window bits
+  HARD       : 1;     -- forwarded packets per generation to the hard limit
+  MAX_CONFIG : 1;     -- control packets in one run
+  PACKETS    : 3;     -- data packets in one run
+  CHANNEL    : 6;     -- fill-response channel depth (assertion bound)
+
+  -- FAULT selects one deliberately wrong design (0 is the design):
+  --   1 install does not wait for the thread credits
+  --   2 an expiry raised in the install window may still wait when the
+  --     new SA entry is written
+  --   3 ingress released before the invalidation reaches the engines
+  --   4 engines offer any complete outbound thread, in completion order
+  --   5 invalidations overtake fill responses
+  --   6 fills may replace an entry that threads still hold
+  --   7 install does not wait for the lifetime unit
+  FAULT      : 0;
+
+-- ------------------------------------------------------------------------
+-- Types
+-- ------------------------------------------------------------------------
+
+type
+  engine_t  : scalarset(ENGINES);
+  thread_t  : scalarset(THREADS);
+  entry_t   : scalarset(ENTRIES);
+  sa_t      : 0..SAS-1;
+  seq_t     : 0..MAXSEQ;
+  gen_t     : 0..MAX_CONFIG;
+  hold_t    : 0..THREADS;
+  slot_t    : 0..CHANNEL-1;
+  count_t   : 0..CHANNEL;
+  order_t   : 0..ENGINES*THREADS-1;
+  olen_t    : 0..ENGINES*THREADS;
+  bit_t     : 0..WINDOW-1;
+
+  params_t : record
+    valid   : boolean;
+    expired : boolean;
+    gen     : gen_t;      -- stands for every other parameter of the entry
+  end;
+
+  thread_state_t : enum { T_FREE, T_LOOKUP, T_FILL, T_SEQ, T_CRYPTO,
+                          T_COMMIT, T_DONE, T_LIFE };
+
+  thread_rec_t : record
+    state    : thread_state_t;
+    sa       : sa_t;
+    seq      : seq_t;      -- inbound number, or outbound assigned number
+    holds    : boolean;    -- holds a cache entry
+    entry    : entry_t;
+    gen      : gen_t;      -- generation of the parameters it looked up
+    dispatch : gen_t;      -- table generation when it was dispatched
+    forward  : boolean;
+    ordered  : boolean;    -- holds an order list entry
+  end;
+
+  cache_rec_t : record
+    valid : boolean;       -- can be hit by a lookup
+    sa    : sa_t;
+    data  : params_t;
+    hold  : hold_t;
+  end;
+
+  engine_rec_t : record
+    cache       : array [entry_t] of cache_rec_t;
+    thread      : array [thread_t] of thread_rec_t;
+    fill_busy   : boolean;
+    fill_served : boolean;
+    fill_sa     : sa_t;
+    fill_thread : thread_t;
+    offer       : thread_t;     -- FAULT 4 only
+  end;
+
+  message_t : record
+    inval  : boolean;
+    sa     : sa_t;
+    data   : params_t;
+    engine : engine_t;
+  end;
+
+  replay_rec_t : record
+    gen  : gen_t;
+    top  : seq_t;               -- inbound highest number, outbound last assigned
+    bits : array [bit_t] of boolean;
+  end;
+
+  life_rec_t : record
+    gen   : gen_t;
+    count : 0..HARD;
+    hard  : boolean;
+  end;
+
+  order_rec_t : record
+    sa     : sa_t;
+    engine : engine_t;
+    thread : thread_t;
+  end;
+
+  config_state_t : enum { C_IDLE, C_INVALID, C_WAIT, C_ENTRY, C_RELEASE };
+  config_op_t    : enum { OP_INSTALL, OP_REMOVE };
+
+-- ------------------------------------------------------------------------
+-- State
+-- ------------------------------------------------------------------------
+
+var
+  table        : array [sa_t] of params_t;
+  replay       : array [sa_t] of replay_rec_t;
+  life         : array [sa_t] of life_rec_t;
+  engine       : array [engine_t] of engine_rec_t;
+
+  channel      : array [slot_t] of message_t;
+  channel_len  : count_t;
+  early        : array [slot_t] of message_t;   -- FAULT 5 invalidation path
+  early_len    : count_t;
+
+  order_list   : array [order_t] of order_rec_t;
+  order_len    : olen_t;
+
+  held         : boolean;       -- dispatcher held behind a control packet
+  configs_left : 0..MAX_CONFIG;
+  packets_left : 0..PACKETS;
+  config_state : config_state_t;
+  config_op    : config_op_t;
+  config_sa    : sa_t;
+
+  life_busy    : boolean;
+  life_sa      : sa_t;
+  life_gen     : gen_t;
+  expiry_valid : boolean;
+  expiry_sa    : sa_t;
+  expiry_gen   : gen_t;
+
+  accepted     : array [seq_t] of boolean;      -- SA 0 numbers committed
+  last_out     : seq_t;                         -- SA 1 last number on egress
+
+-- ------------------------------------------------------------------------
+-- Helpers
+-- ------------------------------------------------------------------------
+
+function is_inbound(s : sa_t) : boolean;
+begin
+  return s = 0;
+end;
+
+function inval_pending(s : sa_t) : boolean;
+begin
+  for i : slot_t do
+    if i < channel_len & channel[i].inval & channel[i].sa = s then
+      return true;
+    end;
+    if i < early_len & early[i].sa = s then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function fill_waiting() : boolean;
+begin
+  return exists e : engine_t do
+    engine[e].fill_busy & !engine[e].fill_served
+  end;
+end;
+
+function all_free() : boolean;
+begin
+  return forall e : engine_t do forall t : thread_t do
+    engine[e].thread[t].state = T_FREE
+  end end;
+end;
+
+function quiescent() : boolean;
+begin
+  return all_free() & config_state = C_IDLE & channel_len = 0 & early_len = 0
+         & !life_busy & !expiry_valid;
+end;
+
+function install_window(s : sa_t) : boolean;
+begin
+  return config_state != C_IDLE & config_state != C_RELEASE
+         & config_op = OP_INSTALL & config_sa = s;
+end;
+
+function replay_ok(s : sa_t; n : seq_t) : boolean;
+begin
+  if n = 0 then
+    return false;
+  end;
+  if n > replay[s].top then
+    return true;
+  end;
+  if replay[s].top - n >= WINDOW then
+    return false;
+  end;
+  return !replay[s].bits[replay[s].top - n];
+end;
+
+procedure replay_advance(s : sa_t; n : seq_t);
+var shift : seq_t;
+begin
+  if n > replay[s].top then
+    shift := n - replay[s].top;
+    for i : bit_t do
+      if WINDOW - 1 - i >= shift then
+        replay[s].bits[WINDOW - 1 - i] := replay[s].bits[WINDOW - 1 - i - shift];
+      else
+        replay[s].bits[WINDOW - 1 - i] := false;
+      end;
+    end;
+    replay[s].bits[0] := true;
+    replay[s].top := n;
+  else
+    replay[s].bits[replay[s].top - n] := true;
+  end;
+end;
+
+procedure send_inval(s : sa_t);
+begin
+  if FAULT = 5 then
+    assert early_len < CHANNEL "invalidation path overflow";
+    early[early_len].inval := true;
+    early[early_len].sa := s;
+    early_len := early_len + 1;
+  else
+    assert channel_len < CHANNEL "fill-response channel overflow";
+    channel[channel_len].inval := true;
+    channel[channel_len].sa := s;
+    channel_len := channel_len + 1;
+  end;
+end;
+
+procedure send_fill(s : sa_t; e : engine_t);
+begin
+  assert channel_len < CHANNEL "fill-response channel overflow";
+  channel[channel_len].inval := false;
+  channel[channel_len].sa := s;
+  channel[channel_len].data := table[s];
+  channel[channel_len].engine := e;
+  channel_len := channel_len + 1;
+end;
+
+procedure table_write(s : sa_t; d : params_t);
+begin
+  table[s] := d;
+  send_inval(s);
+end;
+
+procedure invalidate(s : sa_t);
+begin
+  for e : engine_t do
+    for i : entry_t do
+      if engine[e].cache[i].valid then
+        if engine[e].cache[i].sa = s then
+          engine[e].cache[i].valid := false;
+          if engine[e].cache[i].hold = 0 then
+            undefine engine[e].cache[i].sa;
+            undefine engine[e].cache[i].data;
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- The thread must still see the parameters of the generation it looked up.
+procedure check_params(e : engine_t; t : thread_t);
+begin
+  if engine[e].thread[t].holds then
+    alias c : engine[e].cache[engine[e].thread[t].entry] do
+      assert c.hold > 0 "held entry has no hold count";
+      assert c.sa = engine[e].thread[t].sa & c.data.gen = engine[e].thread[t].gen
+        "parameters replaced under a holding thread";
+    end;
+  end;
+end;
+
+procedure free_thread(e : engine_t; t : thread_t);
+begin
+  if engine[e].thread[t].holds then
+    alias c : engine[e].cache[engine[e].thread[t].entry] do
+      c.hold := c.hold - 1;
+      if c.hold = 0 & !c.valid then
+        undefine c.sa;
+        undefine c.data;
+      end;
+    end;
+  end;
+  undefine engine[e].thread[t];
+  engine[e].thread[t].state := T_FREE;
+end;
+
+-- Lookup result, taken from a hit or from the thread's own fill.
+procedure looked_up(e : engine_t; t : thread_t; i : entry_t);
+begin
+  alias th : engine[e].thread[t]; c : engine[e].cache[i] do
+    assert c.data.gen >= th.dispatch
+      "lookup returned parameters older than a completed write";
+    if !c.data.valid | c.data.expired then
+      th.holds := false;
+      th.forward := false;
+      th.ordered := false;
+      th.state := T_DONE;
+    else
+      c.hold := c.hold + 1;
+      th.holds := true;
+      th.entry := i;
+      th.gen := c.data.gen;
+      th.state := T_SEQ;
+    end;
+  end;
+end;
+
+function holders(e : engine_t; i : entry_t) : hold_t;
+var n : hold_t;
+begin
+  n := 0;
+  for t : thread_t do
+    alias th : engine[e].thread[t] do
+      if th.state != T_FREE & th.state != T_LOOKUP & th.state != T_FILL then
+        if th.holds then
+          if th.entry = i then
+            n := n + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+procedure order_remove(e : engine_t; t : thread_t);
+var found : boolean;
+begin
+  found := false;
+  for k : order_t do
+    if k < order_len then
+      if !found & order_list[k].engine = e & order_list[k].thread = t then
+        found := true;
+      end;
+      if found then
+        if k + 1 < order_len then
+          order_list[k] := order_list[k + 1];
+        else
+          undefine order_list[k];
+        end;
+      end;
+    end;
+  end;
+  assert found "ordered packet has no order entry";
+  order_len := order_len - 1;
+end;
+
+-- Oldest order entry of engine e is thread t, and no older entry has its SA.
+function may_leave(e : engine_t; t : thread_t) : boolean;
+begin
+  for k : order_t do
+    if k < order_len then
+      if order_list[k].engine = e & order_list[k].thread = t then
+        return true;
+      end;
+      if order_list[k].sa = engine[e].thread[t].sa then
+        return false;
+      end;
+      if FAULT != 4 & order_list[k].engine = e then
+        return false;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- ------------------------------------------------------------------------
+-- Start state
+-- ------------------------------------------------------------------------
+
+startstate
+begin
+  for s : sa_t do
+    table[s].valid := true;
+    table[s].expired := false;
+    table[s].gen := 0;
+    replay[s].gen := 0;
+    replay[s].top := 0;
+    for b : bit_t do
+      replay[s].bits[b] := false;
+    end;
+    life[s].gen := 0;
+    life[s].count := 0;
+    life[s].hard := false;
+  end;
+  for e : engine_t do
+    for i : entry_t do
+      engine[e].cache[i].valid := false;
+      undefine engine[e].cache[i].sa;
+      undefine engine[e].cache[i].data;
+      engine[e].cache[i].hold := 0;
+    end;
+    for t : thread_t do
+      undefine engine[e].thread[t];
+      engine[e].thread[t].state := T_FREE;
+    end;
+    engine[e].fill_busy := false;
+    engine[e].fill_served := false;
+    undefine engine[e].fill_sa;
+    undefine engine[e].fill_thread;
+    undefine engine[e].offer;
+  end;
+  undefine channel;
+  channel_len := 0;
+  undefine early;
+  early_len := 0;
+  undefine order_list;
+  order_len := 0;
+  held := false;
+  configs_left := MAX_CONFIG;
+  packets_left := PACKETS;
+  config_state := C_IDLE;
+  undefine config_op;
+  undefine config_sa;
+  life_busy := false;
+  undefine life_sa;
+  undefine life_gen;
+  expiry_valid := false;
+  undefine expiry_sa;
+  undefine expiry_gen;
+  for n : seq_t do
+    accepted[n] := false;
+  end;
+  last_out := 0;
+end;
+
+-- ------------------------------------------------------------------------
+-- Dispatcher
+-- ------------------------------------------------------------------------
+
+-- Any engine with a free context may take the packet, which covers the home
+-- rule and every diversion.
+ruleset e : engine_t; t : thread_t; s : sa_t; n : seq_t do
+  rule "dispatch packet"
+    !held & packets_left > 0
+    & (n > 0 | !is_inbound(s))
+    & (n = 0 | is_inbound(s))
+    & engine[e].thread[t].state = T_FREE
+  ==>
+  begin
+    packets_left := packets_left - 1;
+    alias th : engine[e].thread[t] do
+      th.state := T_LOOKUP;
+      th.sa := s;
+      th.seq := n;
+      th.dispatch := table[s].gen;
+    end;
+  end;
+end;
+
+ruleset s : sa_t; op : config_op_t do
+  rule "dispatch control packet"
+    !held & config_state = C_IDLE & configs_left > 0
+    & (op = OP_REMOVE | table[s].gen < MAX_CONFIG)
+  ==>
+  begin
+    held := true;
+    configs_left := configs_left - 1;
+    config_state := C_INVALID;
+    config_op := op;
+    config_sa := s;
+  end;
+end;
+
+-- ------------------------------------------------------------------------
+-- Configuration and SA table port
+-- ------------------------------------------------------------------------
+
+rule "config write invalid"
+  config_state = C_INVALID & !fill_waiting()
+==>
+var d : params_t;
+begin
+  d := table[config_sa];
+  d.valid := false;
+  table_write(config_sa, d);
+  if config_op = OP_INSTALL then
+    config_state := C_WAIT;
+  else
+    config_state := C_RELEASE;
+  end;
+end;
+
+-- The replay and lifetime entries are written back to back once drained,
+-- because nothing else can reach them then.
+rule "config drained, write replay and lifetime entries"
+  config_state = C_WAIT
+  & (all_free() | FAULT = 1)
+  & (!life_busy | FAULT = 7)
+==>
+begin
+  replay[config_sa].gen := table[config_sa].gen + 1;
+  replay[config_sa].top := 0;
+  for b : bit_t do
+    replay[config_sa].bits[b] := false;
+  end;
+  if is_inbound(config_sa) then
+    for n : seq_t do
+      accepted[n] := false;
+    end;
+  else
+    last_out := 0;
+  end;
+  life[config_sa].gen := table[config_sa].gen + 1;
+  life[config_sa].count := 0;
+  life[config_sa].hard := false;
+  config_state := C_ENTRY;
+end;
+
+-- An expiry request for this SA that is still waiting must be discarded
+-- before the new entry is written, or it will mark the new SA expired.
+rule "config write SA entry"
+  config_state = C_ENTRY & !fill_waiting()
+  & (FAULT = 2 | !(expiry_valid & expiry_sa = config_sa))
+==>
+var d : params_t;
+begin
+  d.valid := true;
+  d.expired := false;
+  d.gen := table[config_sa].gen + 1;
+  table_write(config_sa, d);
+  config_state := C_RELEASE;
+end;
+
+rule "config release ingress"
+  config_state = C_RELEASE & (!inval_pending(config_sa) | FAULT = 3)
+==>
+begin
+  held := false;
+  config_state := C_IDLE;
+  undefine config_op;
+  undefine config_sa;
+end;
+
+-- Expiry writes share the ordered write path. Inside the install window of
+-- their own SA they are discarded, so the drain never waits on them.
+rule "config discard expiry"
+  expiry_valid & install_window(expiry_sa)
+==>
+begin
+  expiry_valid := false;
+  undefine expiry_sa;
+  undefine expiry_gen;
+end;
+
+rule "config write expiry"
+  expiry_valid & !install_window(expiry_sa) & !fill_waiting()
+  & (config_state = C_IDLE | config_state = C_WAIT | config_state = C_RELEASE)
+==>
+var d : params_t;
+begin
+  assert table[expiry_sa].gen = expiry_gen "expiry marks a newer generation";
+  d := table[expiry_sa];
+  d.expired := true;
+  table_write(expiry_sa, d);
+  expiry_valid := false;
+  undefine expiry_sa;
+  undefine expiry_gen;
+end;
+
+ruleset e : engine_t do
+  rule "table serves fill"
+    engine[e].fill_busy & !engine[e].fill_served
+  ==>
+  begin
+    send_fill(engine[e].fill_sa, e);
+    engine[e].fill_served := true;
+  end;
+end;
+
+-- ------------------------------------------------------------------------
+-- Fill-response channel
+-- ------------------------------------------------------------------------
+
+-- The head reaches every engine in the same cycle. For a fill, i is the
+-- entry that the engine chooses among those it may replace.
+ruleset i : entry_t do
+  rule "deliver fill response"
+    channel_len > 0
+    & (!channel[0].inval
+       -> (engine[channel[0].engine].cache[i].hold = 0 | FAULT = 6))
+  ==>
+  var m : message_t;
+  begin
+    m := channel[0];
+    for k : slot_t do
+      if k + 1 < channel_len then
+        channel[k] := channel[k + 1];
+      end;
+    end;
+    undefine channel[channel_len - 1];
+    channel_len := channel_len - 1;
+
+    if m.inval then
+      invalidate(m.sa);
+    else
+      alias en : engine[m.engine] do
+        if !(en.fill_busy & en.fill_served & en.fill_sa = m.sa) then
+          error "unexpected fill response";
+        end;
+        if en.thread[en.fill_thread].state != T_FILL then
+          error "fill response for a thread that is not waiting";
+        end;
+        for j : entry_t do
+            if en.cache[j].valid then
+              assert en.cache[j].sa != m.sa "two entries for one SA";
+            end;
+          end;
+          en.cache[i].valid := true;
+          en.cache[i].sa := m.sa;
+          en.cache[i].data := m.data;
+          looked_up(m.engine, en.fill_thread, i);
+          en.fill_busy := false;
+          en.fill_served := false;
+          undefine en.fill_sa;
+          undefine en.fill_thread;
+      end;
+    end;
+  end;
+end;
+
+rule "deliver early invalidation"
+  early_len > 0
+==>
+var s : sa_t;
+begin
+  s := early[0].sa;
+  for k : slot_t do
+    if k + 1 < early_len then
+      early[k] := early[k + 1];
+    end;
+  end;
+  undefine early[early_len - 1];
+  early_len := early_len - 1;
+  invalidate(s);
+end;
+
+-- A fill may not be dropped for want of an entry.
+invariant "free entry for a fill"
+  forall e : engine_t do
+    engine[e].fill_busy -> exists i : entry_t do engine[e].cache[i].hold = 0 end
+  end;
+
+-- ------------------------------------------------------------------------
+-- Engine threads
+-- ------------------------------------------------------------------------
+
+ruleset e : engine_t; t : thread_t do
+
+  rule "lookup"
+    engine[e].thread[t].state = T_LOOKUP
+    & (!engine[e].fill_busy
+       | exists i : entry_t do
+           engine[e].cache[i].valid & engine[e].cache[i].sa = engine[e].thread[t].sa
+         end)
+  ==>
+  var hit : boolean;
+  begin
+    hit := false;
+    for i : entry_t do
+      if !hit & engine[e].cache[i].valid then
+        if engine[e].cache[i].sa = engine[e].thread[t].sa then
+          hit := true;
+          looked_up(e, t, i);
+        end;
+      end;
+    end;
+    if !hit then
+      engine[e].fill_busy := true;
+      engine[e].fill_served := false;
+      engine[e].fill_sa := engine[e].thread[t].sa;
+      engine[e].fill_thread := t;
+      engine[e].thread[t].state := T_FILL;
+    end;
+  end;
+
+  -- Check or assign, executed whole by the replay unit.
+  rule "replay check or assign"
+    engine[e].thread[t].state = T_SEQ
+  ==>
+  begin
+    alias th : engine[e].thread[t]; r : replay[engine[e].thread[t].sa] do
+      check_params(e, t);
+      assert r.gen = th.gen "replay request lands in another generation";
+      if is_inbound(th.sa) then
+        th.ordered := false;
+        if replay_ok(th.sa, th.seq) then
+          th.state := T_CRYPTO;
+        else
+          th.forward := false;
+          th.state := T_DONE;
+        end;
+      else
+        if r.top = MAXSEQ then
+          th.forward := false;
+          th.ordered := false;
+          th.state := T_DONE;
+        else
+          r.top := r.top + 1;
+          th.seq := r.top;
+          th.ordered := true;
+          th.state := T_CRYPTO;
+          order_list[order_len].sa := th.sa;
+          order_list[order_len].engine := e;
+          order_list[order_len].thread := t;
+          order_len := order_len + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- Outbound completions always succeed, to keep the run within five
+  -- minutes. Inbound ones may fail the ICV.
+  ruleset good : boolean do
+    rule "completion"
+      engine[e].thread[t].state = T_CRYPTO
+      & (good | is_inbound(engine[e].thread[t].sa))
+    ==>
+    begin
+      alias th : engine[e].thread[t] do
+        check_params(e, t);
+        if is_inbound(th.sa) & good then
+          th.state := T_COMMIT;
+        else
+          th.forward := good;
+          th.state := T_DONE;
+        end;
+      end;
+    end;
+  end;
+
+  rule "replay commit"
+    engine[e].thread[t].state = T_COMMIT
+  ==>
+  begin
+    alias th : engine[e].thread[t] do
+      check_params(e, t);
+      assert replay[th.sa].gen = th.gen "commit lands in a newer generation";
+      if replay_ok(th.sa, th.seq) then
+        assert !accepted[th.seq] "one number committed twice";
+        accepted[th.seq] := true;
+        replay_advance(th.sa, th.seq);
+        th.forward := true;
+      else
+        th.forward := false;
+      end;
+      th.state := T_DONE;
+    end;
+  end;
+
+  rule "engine offers outbound thread"
+    FAULT = 4 & isundefined(engine[e].offer)
+    & engine[e].thread[t].state = T_DONE & engine[e].thread[t].ordered
+  ==>
+  begin
+    engine[e].offer := t;
+  end;
+
+  rule "egress"
+    engine[e].thread[t].state = T_DONE
+    & (engine[e].thread[t].ordered
+       -> (may_leave(e, t)
+           & (FAULT = 4 -> (!isundefined(engine[e].offer) & engine[e].offer = t))))
+  ==>
+  begin
+    alias th : engine[e].thread[t] do
+      check_params(e, t);
+      if th.ordered then
+        assert th.seq > last_out "outbound packets leave out of sequence order";
+        last_out := th.seq;
+        order_remove(e, t);
+        if FAULT = 4 then
+          undefine engine[e].offer;
+        end;
+      end;
+      if th.forward then
+        th.state := T_LIFE;
+      else
+        free_thread(e, t);
+      end;
+    end;
+  end;
+
+  -- The lifetime unit acknowledges when it starts, so the credit returns
+  -- while the update is still in the lifetime pipeline.
+  rule "lifetime accepts update"
+    engine[e].thread[t].state = T_LIFE & !life_busy
+  ==>
+  begin
+    check_params(e, t);
+    life_busy := true;
+    life_sa := engine[e].thread[t].sa;
+    life_gen := engine[e].thread[t].gen;
+    free_thread(e, t);
+  end;
+
+end;
+
+-- ------------------------------------------------------------------------
+-- Lifetime unit
+-- ------------------------------------------------------------------------
+
+rule "lifetime update"
+  life_busy
+  & (expiry_valid -> (life[life_sa].hard | life[life_sa].count + 1 < HARD))
+==>
+begin
+  alias l : life[life_sa] do
+    assert l.gen = life_gen "lifetime update lands in a newer generation";
+    if l.count < HARD then
+      l.count := l.count + 1;
+    end;
+    if l.count = HARD & !l.hard then
+      l.hard := true;
+      expiry_valid := true;
+      expiry_sa := life_sa;
+      expiry_gen := l.gen;
+    end;
+  end;
+  life_busy := false;
+  undefine life_sa;
+  undefine life_gen;
+end;
+
+-- ------------------------------------------------------------------------
+-- Properties
+-- ------------------------------------------------------------------------
+
+invariant "cache copy equals the table"
+  forall e : engine_t do forall i : entry_t do
+    (engine[e].cache[i].valid & !inval_pending(engine[e].cache[i].sa))
+    -> engine[e].cache[i].data = table[engine[e].cache[i].sa]
+  end end;
+
+invariant "hold count matches holding threads"
+  FAULT = 6 |
+  forall e : engine_t do forall i : entry_t do
+    engine[e].cache[i].hold = holders(e, i)
+  end end;
+
+-- The run ends when the packet budget is spent. This rule keeps that end
+-- from counting as a deadlock, and only there.
+rule "end of run"
+  quiescent()
+==>
+begin
+end;
+
+liveness "every packet leaves"
+  quiescent();
