@@ -356,6 +356,11 @@ An engine raises ``life_valid`` with its fields and holds them until it
 sees ``life_ack``. The lifetime unit starts at most one update every 4
 cycles (RD, RX, EX, WR) and never overlaps two updates, so two updates of
 one SA cannot lose a count. It acknowledges an update when it starts it.
+Because the acknowledgement reaches the engine's logic through port
+flip-flops, the engine's request can stay visible at the top for a few
+cycles after it was taken, so the unit takes no further update from that
+engine for 8 cycles after each acknowledgement. The engine must drop
+``life_valid`` within 6 cycles of ``life_ack`` at its pin.
 
 3.6 Jobs and completions
 ------------------------
@@ -397,8 +402,9 @@ packet whose check or commit fails is dropped with ``replay``.
 A forwarded inbound packet has ``pay_off`` at the first byte of the inner
 packet, which follows the outer header, the UDP header if any, the ESP
 header and the IV. The padding is correct when the pad-valid flag is set
-and pad length plus 2 plus the ICV length is at most the ciphertext length
-less the IV, and the next header is 4 or 41.
+and pad length plus 2 is at most the plaintext length L, which is the ESP
+payload (``pkt_len`` less the outer header, the UDP header and the 8-byte ESP
+header) less the IV and the ICV. The next header must then be 4 or 41.
 
 4.3 Outbound processing
 -----------------------
@@ -486,16 +492,19 @@ Op                 Response data
                    to 95:92)
 =================  ======================================================
 
-``install`` writes the SA entry invalid with its invalidation, then waits
+``install`` writes the SA entry to zero (invalid) with its invalidation, then waits
 until all 64 thread credits are back at the dispatcher and the replay and
 lifetime pipelines are idle, and then writes the replay entry, the lifetime
 entry and the new SA entry, in that order, the last with its invalidation.
-``remove`` writes the SA entry invalid with its invalidation. Ingress is held
+``remove`` writes the SA entry to zero with its invalidation, so a later
+``read`` returns an all-zero entry. Ingress is held
 behind either operation until its last write and invalidation have reached
 every engine. A hard expiry of the SA is discarded from the time the
 ``install`` is accepted until its new SA entry is written, so it can never
-mark the new SA expired, and the wait never depends on it. Its hard notice
-is still sent.
+mark the new SA expired, and the wait never depends on it. The
+configuration unit examines the lifetime unit's expiry request in every
+cycle of that window, and never writes the new SA entry while a request for
+that SA is still waiting. The old SA's hard notice is still sent.
 
 ``read`` samples the three tables at some time after the control packet was
 accepted and before its response is sent. Whether a packet accepted before
