@@ -68,10 +68,12 @@ fix and the test or run that covers it. Bench runs are named by their test
 |       | column, which leaves about 947 tracks.         |          | height, SRAMs against the die edge, and  | overflow map             | route        |
 |       |                                                |          | a track budget for each cut.             |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R10   | Two R90 replay columns put the inner column's  | Medium   | The inner column is R270 and the outer   | Macro orientation check  | open         |
-|       | pins against the outer column's back, so the   |          | R90, pin to pin, with the RX, EX and WR  | of the placed top, slow- |              |
-|       | replay logic faces only SRAM backs.            |          | logic between them.                      | corner paths from replay |              |
-|       |                                                |          |                                          | DOUT                     |              |
+| R10   | Two R90 replay columns put the inner column's  | Medium   | The columns face pin to pin with the RX, | Macro orientation check  | open         |
+|       | pins against the outer column's back, so the   |          | EX and WR logic between them. The kit    | of the placed top, slow- |              |
+|       | replay logic faces only SRAM backs.            |          | LEFs put the pins on the bottom edge, so | corner paths from replay |              |
+|       |                                                |          | the inner column is R90 and the outer    | DOUT                     |              |
+|       |                                                |          | R270 (the plan's R270 and R90 would face |                          |              |
+|       |                                                |          | both away from the logic).               |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 | R11   | At 27,000 cells for each engine and 28,000 for | Medium   | The die is 2800 x (4h + 60) um, and      | First synthesis record   | open         |
 |       | the top, the nearest-to-130,000 rule keeps     |          | HDR_WIDTH is chosen only among widths    | in runs/                 |              |

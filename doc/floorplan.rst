@@ -176,9 +176,10 @@ Instance                                        Master                          
 
 Each replay bank takes one row of the east strip, its ESN SRAM in the inner
 column and its window SRAM in the outer column, with 202 um of bank logic
-between the two pin edges. The orientation given in the Sundress-ESP Design
-Specification, Section 7 (inner R270, outer R90) would turn both pin edges
-away from the bank logic, so the layout uses inner R90 and outer R270. A 60 um band of logic between
+between the two pin edges. The kit's LEFs put every SRAM's signal pins on
+its bottom edge, so the inner column is R90 (pins east) and the outer
+column R270 (pins west). The opposite choice would turn both pin edges away
+from the bank logic. A 60 um band of logic between
 the engine column and the inner column serves the engines' east pins.
 
 4.2 Pins

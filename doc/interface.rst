@@ -32,7 +32,7 @@ Port                 Dir    Function
 ``scan_en``          in     Scan shift enable
 ``test_mode``        in     Static test mode: reset synchronizer bypass, clock gates open
 ``scan_in[19:0]``    in     Scan chain inputs (chains 0 to 3 top, 4e+4 to 4e+7 engine e)
-``scan_out[19:0]``   out    Scan chain outputs, driven low in function
+``scan_out[19:0]``   out    Scan chain outputs
 ===================  =====  ==========================================================
 
 1.1 Reset
@@ -67,8 +67,9 @@ reset.
 Scan is full scan with 20 chains. Chains 0 to 3 are in the top, and engine
 e owns chains 4e+4 to 4e+7. ``test_mode`` is held high in every test mode.
 It bypasses the reset synchronizer and opens every clock gate through its
-test enable. In function, ``scan_en`` and ``test_mode`` are low and
-``scan_out`` is driven low.
+test enable. In function, ``scan_en`` and ``test_mode`` are low. ``scan_out`` is driven
+low in the RTL. In the layout each bit follows the last flip-flop of its
+chain, so in function it is known after reset but carries no meaning.
 
 2. Ports of the Top
 ===================

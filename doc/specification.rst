@@ -530,7 +530,7 @@ Engine column   x 400 to 2300        Engines 0 to 3 from the south, R0, MX, R0, 
 West strip      x 0 to 400           SA table and lifetime SRAMs turned R90 against the
                                      die edge, dispatcher and egress merge at mid-height
 East strip      x 2300 to 2800       Replay SRAMs in two columns facing pin to pin
-                                     (inner R270, outer R90), lane arbiter by the pins
+                                     (inner R90, outer R270), lane arbiter by the pins
 Keep-out        500 x 400            North-east corner, no cells and no signal routing
 ==============  ===================  ====================================================
 

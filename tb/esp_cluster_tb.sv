@@ -47,10 +47,11 @@ module esp_cluster_tb;
   logic [19:0]  scan_in;
   logic [19:0]  scan_out;
 
-  // Clock from +period_ns, set before the first edge
+  // Clock from +period_ns, set before the first edge. Reset is held from
+  // time 0, except where a run starts from random inputs with reset high.
   initial begin
     clk = 0;
-    rst_n = 1;
+    rst_n = $test$plusargs("test=reset_min") ? 1'b1 : 1'b0;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
@@ -191,8 +192,10 @@ module esp_cluster_tb;
           end
         end
       end else begin
-        if (scan_out !== '0)
-          sb.error($sformatf("scan_out is %0h in function", scan_out));
+        // The chains are stitched in the layout, so scan_out follows the last
+        // flip-flop of each chain there and is only required to be known.
+        if ($isunknown(scan_out))
+          sb.error($sformatf("scan_out is unknown in function (%0h)", scan_out));
         if ($isunknown({ing_tready, egr_tvalid, job0_valid, job1_valid, cpl0_ready, cpl1_ready}))
           sb.error("a valid or ready output is unknown after reset");
       end
@@ -222,7 +225,7 @@ module esp_cluster_tb;
   endfunction
 
   // ===================================================================
-  // Helpers
+  // Bench tasks
   // ===================================================================
 
   task automatic cycles(int n);
@@ -288,7 +291,7 @@ module esp_cluster_tb;
     end while (pending && waited < limit && !sb.finish_request);
     if (pending)
       sb.error($sformatf("bench waited %0d cycles for %0d packets to %s", waited, list.size(),
-                         need_job ? "reach their jobs" : "leave egress"));
+                         need_job ? string'("reach their jobs") : string'("leave egress")));
   endtask
 
   task automatic release_all(ref esp_packet list[$]);
@@ -864,7 +867,8 @@ module esp_cluster_tb;
     esp_packet p;
     int engines[4];
     int lanes[2];
-    sb.job_stall_percent = 40;
+    sb.job_stall_percent = 30;
+    sb.lane0_stall_percent = 85;
     sb.egress_stall_percent = 20;
     sb.completion_order = 2;
     reset_cluster(8);

@@ -193,7 +193,7 @@ module esp_crypto_model (
         end
       end
 
-      job0_ready <= !rng.chance(sb.job_stall_percent);
+      job0_ready <= !rng.chance(sb.lane0_stall_percent >= 0 ? sb.lane0_stall_percent : sb.job_stall_percent);
       job1_ready <= !rng.chance(sb.job_stall_percent);
     end
   end

@@ -86,6 +86,8 @@ module esp_pkt_buffer_model (
       egr_tready <= 0;
       current = null;
       beat = 0;
+      if (sb != null)
+        sb.ingress_busy = 0;
       egress_data.delete();
       egress_keep.delete();
       stalled = 0;
@@ -128,6 +130,8 @@ module esp_pkt_buffer_model (
           ing_tuser <= noise64();
         end
       end
+
+      sb.ingress_busy = current != null;
 
       // Egress: hold rule, then collect
       if (stalled && (!egr_tvalid || egr_tdata !== stalled_data || egr_tkeep !== stalled_keep

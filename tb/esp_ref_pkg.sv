@@ -255,7 +255,6 @@ package esp_ref_pkg;
     logic [63:0] desc;
     bytes_t      bytes;
     int          beats;
-    string       label;
 
     // Crypto plan, keyed by slot
     bit          icv_ok;
@@ -313,7 +312,6 @@ package esp_ref_pkg;
       op = 0;
       desc = '0;
       beats = 0;
-      label = "";
       icv_ok = 1;
       pad_valid = 1;
       crypto_error = 0;
@@ -421,15 +419,6 @@ package esp_ref_pkg;
 
     function longint hard_bytes();
       return longint'(entry[127:104]) * LIFE_UNIT;
-    endfunction
-
-    function int inflight();
-      int n;
-      n = 0;
-      foreach (packets[i])
-        if (!packets[i].done && !packets[i].lost)
-          n++;
-      return n;
     endfunction
 
     // Initial window: is number f marked received or too old
@@ -778,12 +767,12 @@ package esp_ref_pkg;
     esp_packet   by_slot[int];
     esp_packet   packets[$];
     esp_packet   tags[int];
-    esp_packet   notices_pending[$];
 
     // Neighbour model settings
     int          ingress_gap_percent;
     int          egress_stall_percent;
     int          job_stall_percent;
+    int          lane0_stall_percent;
     int          latency_min;
     int          latency_max;
     int          completion_order;
@@ -793,13 +782,13 @@ package esp_ref_pkg;
 
     // Counters
     int          accepted;
+    bit          ingress_busy;
     int          inflight_count;
     int          egressed;
     int          jobs;
     int          completions;
     int          stale_injected;
     int          stale_accepted;
-    longint      stale_cycles[$];
     int          engine_jobs[4];
     int          lane_jobs[2];
     int          outcome_count[int];
@@ -826,12 +815,14 @@ package esp_ref_pkg;
       ingress_gap_percent = 0;
       egress_stall_percent = 0;
       job_stall_percent = 0;
+      lane0_stall_percent = -1;
       latency_min = 12;
       latency_max = 40;
       completion_order = 0;
       armed = 0;
       random_inputs = 0;
       accepted = 0;
+      ingress_busy = 0;
       inflight_count = 0;
       egressed = 0;
       jobs = 0;
@@ -885,12 +876,12 @@ package esp_ref_pkg;
     endfunction
 
     function bit idle();
-      return to_send.size() == 0 && inflight_count == 0;
+      return to_send.size() == 0 && !ingress_busy && inflight_count == 0;
     endfunction
 
     // Reset of the cluster with its neighbours: every packet inside is lost
     function void cluster_reset();
-      check_deferred(1);
+      check_deferred();
       foreach (packets[i])
         if (!packets[i].done)
           packets[i].lost = 1;
@@ -901,7 +892,6 @@ package esp_ref_pkg;
       lives.delete();
       stale_injected = 0;
       stale_accepted = 0;
-      stale_cycles.delete();
       status_seen = 0;
       inflight_count = 0;
       sweep();
@@ -1072,25 +1062,18 @@ package esp_ref_pkg;
     endfunction
 
     // Entries that the packet may have found at its lookup
-    function void candidates(esp_packet p, ref logic [127:0] list[$], ref bit expiry_only[$]);
+    function void candidates(esp_packet p, ref logic [127:0] list[$]);
       logic [127:0] e;
       list.delete();
-      expiry_only.delete();
       e = p.entry;
-      if (!p.removed_at_accept) begin
+      if (!p.removed_at_accept)
         list.push_back(e);
-        expiry_only.push_back(0);
-      end
       if (p.removed_at_accept || p.may_invalid) begin
         list.push_back(e & ~128'h1);
-        expiry_only.push_back(0);
         list.push_back('0);
-        expiry_only.push_back(0);
       end
-      if (e[127:104] != 0 && !e[1]) begin
+      if (e[127:104] != 0 && !e[1])
         list.push_back(e | 128'h2);
-        expiry_only.push_back(1);
-      end
     endfunction
 
     // The SA's hard notice left long enough ago for the entry to be expired
@@ -1128,7 +1111,7 @@ package esp_ref_pkg;
       end
       p = by_slot[slot];
       if (p.done || (p.kind != KIND_INBOUND && p.kind != KIND_OUTBOUND)) begin
-        error($sformatf("job for %s, which is %s", p.name(), p.done ? "already out" : "not a data packet"));
+        error($sformatf("job for %s, which is %s", p.name(), p.done ? string'("already out") : string'("not a data packet")));
         return null;
       end
       if (p.job_seen) begin
@@ -1252,10 +1235,9 @@ package esp_ref_pkg;
       tag = int'(c[5:0]);
       completions++;
       if (trace)
-        $display("TRACE cycle %0d: completion lane %0d %0h%s", cycle, lane, c, tags.exists(tag) ? "" : " (stale)");
+        $display("TRACE cycle %0d: completion lane %0d %0h%s", cycle, lane, c, tags.exists(tag) ? string'("") : string'(" (stale)"));
       if (!tags.exists(tag)) begin
         stale_accepted++;
-        stale_cycles.push_back(cycle);
         return;
       end
       p = tags[tag];
@@ -1398,18 +1380,11 @@ package esp_ref_pkg;
 
     function void data_egress(esp_packet p, logic [63:0] d, bytes_t b);
       logic [127:0] list[$];
-      bit expiry_only[$];
       bit allowed[int];
-      bit by_expiry_only;
       int r;
-      candidates(p, list, expiry_only);
-      by_expiry_only = 1;
-      foreach (list[i]) begin
-        r = static_reason(p, list[i]);
-        allowed[r] = 1;
-        if (r == R_SA_EXPIRED && !expiry_only[i])
-          by_expiry_only = 0;
-      end
+      candidates(p, list);
+      foreach (list[i])
+        allowed[static_reason(p, list[i])] = 1;
 
       if (p.status == STATUS_DROP && p.reason >= R_BAD_DESCRIPTOR && p.reason <= R_BAD_PAYLOAD) begin
         if (!allowed.exists(p.reason))
@@ -1417,8 +1392,6 @@ package esp_ref_pkg;
                           allowed_text(allowed)));
         if (p.job_seen)
           error($sformatf("%s dropped as %s after its cipher job", p.name(), reason_name(p.reason)));
-        if (p.reason == R_SA_EXPIRED && by_expiry_only)
-          notices_pending.push_back(p);
         plain_descriptor(p, d, 0);
         return;
       end
@@ -1436,13 +1409,13 @@ package esp_ref_pkg;
         case (p.reason)
           R_REPLAY: begin
             if (p.kind != KIND_INBOUND || p.job_seen)
-              error($sformatf("%s dropped as replay %s", p.name(), p.job_seen ? "after its job" : "but is outbound"));
+              error($sformatf("%s dropped as replay %s", p.name(), p.job_seen ? string'("after its job") : string'("but is outbound")));
             plain_descriptor(p, d, 0);
             return;
           end
           R_SEQ_OVERFLOW: begin
             if (p.kind != KIND_OUTBOUND || p.job_seen)
-              error($sformatf("%s dropped as seq_overflow %s", p.name(), p.job_seen ? "after its job" : "but is inbound"));
+              error($sformatf("%s dropped as seq_overflow %s", p.name(), p.job_seen ? string'("after its job") : string'("but is inbound")));
             plain_descriptor(p, d, 0);
             return;
           end
@@ -1455,7 +1428,7 @@ package esp_ref_pkg;
       end
       if (!p.job_seen || !p.cpl_seen) begin
         error($sformatf("%s came out as %s before %s", p.name(),
-                        p.status == 0 ? "forward" : reason_name(p.reason), p.job_seen ? "its completion" : "any job"));
+                        p.status == 0 ? string'("forward") : reason_name(p.reason), p.job_seen ? string'("its completion") : string'("any job")));
         return;
       end
       order_check(p);
@@ -1483,7 +1456,7 @@ package esp_ref_pkg;
       string s;
       s = "";
       foreach (allowed[r])
-        s = {s, s == "" ? "" : " or ", r == 0 ? "no static drop" : reason_name(r)};
+        s = {s, s == "" ? string'("") : string'(" or "), r == 0 ? string'("no static drop") : reason_name(r)};
       return s;
     endfunction
 
@@ -1610,7 +1583,7 @@ package esp_ref_pkg;
         owner = current[sa];
       if (owner == null) begin
         error($sformatf("%s notice for sa %0d with byte count %0d, which no life of the SA expects",
-                        kind == NOTICE_SOFT ? "soft" : "hard", sa, bytes));
+                        kind == NOTICE_SOFT ? string'("soft") : string'("hard"), sa, bytes));
         return;
       end
       if (kind == NOTICE_SOFT)
@@ -1637,20 +1610,20 @@ package esp_ref_pkg;
     // Checks that need every outcome
     // -----------------------------------------------------------------
 
-    function void check_deferred(bit at_reset);
+    function void check_deferred();
       esp_sa_state all[$];
       all = lives;
       foreach (current[s])
         all.push_back(current[s]);
       foreach (all[i])
-        check_life(all[i], at_reset);
+        check_life(all[i]);
       foreach (packets[i])
         if (packets[i].done && packets[i].kind == KIND_CONTROL && packets[i].op == OP_READ
             && packets[i].status == STATUS_RESPONSE)
           check_read(packets[i]);
     endfunction
 
-    function void check_life(esp_sa_state st, bit at_reset);
+    function void check_life(esp_sa_state st);
       bit lost_any;
       longint bytes;
       logic [63:0] limit;
@@ -1820,7 +1793,9 @@ package esp_ref_pkg;
     // -----------------------------------------------------------------
 
     function void final_checks();
-      check_deferred(0);
+      check_deferred();
+      if (stale_accepted != stale_injected)
+        error($sformatf("%0d stale completions offered, %0d taken", stale_injected, stale_accepted));
       foreach (packets[i])
         if (!packets[i].done && !packets[i].lost)
           error($sformatf("%s never left egress", packets[i].name()));
@@ -1834,7 +1809,7 @@ package esp_ref_pkg;
       string s;
       s = "";
       foreach (outcome_count[k])
-        s = {s, $sformatf(" %s=%0d", k / 16 == 0 ? "forward" : k / 16 == 2 ? "response" : reason_name(k % 16),
+        s = {s, $sformatf(" %s=%0d", k / 16 == 0 ? string'("forward") : k / 16 == 2 ? string'("response") : reason_name(k % 16),
                           outcome_count[k])};
       $display("INFO %s: %0d accepted, %0d out, %0d jobs (engines %0d %0d %0d %0d, lanes %0d %0d), %0d notices,",
                test, accepted, egressed, jobs, engine_jobs[0], engine_jobs[1], engine_jobs[2], engine_jobs[3],
