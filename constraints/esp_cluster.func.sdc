@@ -77,3 +77,8 @@ set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]
 # random with respect to clk.
 set_max_delay 2.000 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The synchronizer's bypass mux passes rst_n straight to every clear only
+# when test_mode is high. Case analysis on test_mode does not cut the kit
+# mux's A1 arc, so that arc is cut here for function alone.
+set_false_path -from [get_ports rst_n] -through [get_pins -hierarchical *u_bypass/A1]
