@@ -6,44 +6,47 @@
 # Settings
 # =====================================================================
 
-PDK_ROOT      ?= /opt/pdk
-GATESYN       ?= gatesyn
-EQCHECK       ?= eqcheck
-TOOL_THREADS  ?= 4
-TOOL_PREFIX   ?=
+PDK_ROOT        ?= /opt/pdk
+GATESYN         ?= gatesyn
+EQCHECK         ?= eqcheck
+TOOL_THREADS    ?= 4
+TOOL_PREFIX     ?=
 
-CLUSTER_JSON  ?= design.json
-ENGINE_JSON   ?= designs/esp_engine.json
-SYNTH_DIR     ?= build/synth
-EQCHECK_DIR   ?= build/eqcheck
-ENGINE_WIDTHS ?= 32 64 96 128
+CLUSTER_JSON    ?= design.json
+ENGINE_JSON     ?= designs/esp_engine.json
+SYNTH_DIR       ?= build/synth
+EQCHECK_DIR     ?= build/eqcheck
+ENGINE_WIDTHS   ?= 32 64 96 128
+EQCHECK_WALL_S  ?= 3600
 
 # The engine's Liberty view from its layout, once there is one
-ENGINE_LIB    ?= $(wildcard build/layout/esp_engine/esp_engine_slow.lib)
+ENGINE_LIB      ?= $(wildcard build/layout/esp_engine/esp_engine_slow.lib)
 
-# The netlist that eqcheck-engine proves; the layout's netlist replaces
-# the synthesized one once the engine is placed.
-ENGINE_NETLIST ?= $(SYNTH_DIR)/esp_engine/synth.v
-ENGINE_STAGES  ?= $(SYNTH_DIR)/esp_engine/stages
+# The netlists that the proofs take. The layout's netlist replaces the
+# synthesized one once a level is placed.
+ENGINE_NETLIST  ?= $(SYNTH_DIR)/esp_engine/synth.v
+ENGINE_STAGES   ?= $(SYNTH_DIR)/esp_engine/stages
 CLUSTER_NETLIST ?= $(SYNTH_DIR)/esp_cluster/synth.v
 CLUSTER_STAGES  ?= $(SYNTH_DIR)/esp_cluster/stages
 
-EQCHECK_WALL_S ?= 3600
-
-KIT_LIB   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB  := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIBS := $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
-                             RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
-                $(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+KIT_LIB         := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB        := $(KIT_LIB)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIBS       := $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+                                   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+                       $(KIT_LIB)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # Sources in the order of each design file. Kit models are never read,
 # because the macros come from their Liberty views.
 design_files = $(if $(wildcard $(1)),$(filter-out $(PDK_ROOT)/%,$(shell jq -r '.files[]' $(1))))
-CLUSTER_FILES := $(call design_files,$(CLUSTER_JSON))
-ENGINE_FILES  := $(call design_files,$(ENGINE_JSON))
+CLUSTER_FILES   := $(call design_files,$(CLUSTER_JSON))
+ENGINE_FILES    := $(call design_files,$(ENGINE_JSON))
 
-SYNTH_SCRIPT := tools/synthesis.tcl
-STRIP_PORT   := tools/strip_port.py
+SYNTH_SCRIPT    := tools/synthesis.tcl
+STRIP_PORT      := tools/strip_port.py
+
+empty           :=
+space           := $(empty) $(empty)
+comma           := ,
 
 .PHONY: synth-engine synth-engine-widths synth-cluster synth-counts \
         eqcheck-engine eqcheck-cluster
@@ -100,31 +103,36 @@ synth-counts:
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below. The scan
 # outputs leave both sides, because the layout stitches the chains, and
-# scan_en is held low as in function.
+# scan_en is held low as in function. Arguments: top, netlist, stages,
+# sources, folder, black boxes, their Liberty views, further job lines.
 define run_eqcheck
 	@test -f $(2) || { echo "eqcheck: no netlist $(2)"; exit 1; }
 	@test -d $(3) || { echo "eqcheck: no stages $(3)"; exit 1; }
 	@test -n "$(strip $(4))" || { echo "eqcheck: no sources for $(1)"; exit 1; }
+	@test -z "$(strip $(6))" -o -n "$(strip $(7))" || { echo "eqcheck: no Liberty view for $(6)"; exit 1; }
 	rm -rf $(5)
 	mkdir -p $(5)/in
 	cp -r $(3) $(5)/in/stages
 	python3 $(STRIP_PORT) $(1) scan_out $(2) $(5)/in/netlist.v
+	$(foreach lib,$(7),cp $(lib) $(5)/in/;)
 	$(GATESYN) ref --top $(1) --lib $(CELL_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
 	    $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out \
 	    --findings $(5)/in/reference.findings -o $(5)/in/reference.v $(4) > $(5)/reference.log 2>&1 \
 	    || { tail -20 $(5)/reference.log; exit 1; }
 	printf '%s\n' \
 	    "input_paths:" \
-	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
-	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "  - ['in/reference.v'$(if $(6),,$(comma) 'in/reference.v.boxes')]" \
+	    "  - ['in/netlist.v'$(if $(6),,$(comma) 'in/reference.v.boxes')]" \
 	    "verilog_design1_top: '$(1)'" \
 	    "verilog_design2_top: '$(1)'" \
-	    "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)'))]" \
+	    "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)') \
+	                                                   $(foreach lib,$(7),'in/$(notdir $(lib))')))]" \
 	    "mode: replace" \
 	    "golden_x: free" \
 	    "coarse_cells: true" \
 	    "clock: ['clk']" \
 	    "constants: {scan_en: 0}" \
+	    $(8) \
 	    "hints: ['in/stages']" \
 	    "budget_wall_s: $(EQCHECK_WALL_S)" \
 	    "threads: $(TOOL_THREADS)" \
@@ -134,14 +142,16 @@ define run_eqcheck
 	    status=$$?; tail -1 verdict.txt; exit $$status
 endef
 
-empty :=
-space := $(empty) $(empty)
-comma := ,
-
 eqcheck-engine:
 	$(call run_eqcheck,esp_engine,$(ENGINE_NETLIST),$(ENGINE_STAGES),$(ENGINE_FILES),$(EQCHECK_DIR)/esp_engine)
 
-# The top's proof keeps the engines as boxes, compared at their pins;
-# each engine has its own proof.
+# The top's proof keeps the engines as library boxes, compared at their
+# pins, and each engine has its own proof. Their clock pins count as
+# clocks of their own, so the checker's rule against pulses on clocks is
+# off and crossings are left to the sign-off check. The reset is named so
+# that registers are compared from the reset state.
+CLUSTER_JOB := "reset: {rst_n: 0}" "reset_cycles: 2" \
+               "box_controls: ['esp_engine/clk', 'esp_engine/rst_n']" "control_rule: off"
+
 eqcheck-cluster:
-	$(call run_eqcheck,esp_cluster,$(CLUSTER_NETLIST),$(CLUSTER_STAGES),$(CLUSTER_FILES),$(EQCHECK_DIR)/esp_cluster,esp_engine)
+	$(call run_eqcheck,esp_cluster,$(CLUSTER_NETLIST),$(CLUSTER_STAGES),$(CLUSTER_FILES),$(EQCHECK_DIR)/esp_cluster,esp_engine,$(ENGINE_LIB),$(CLUSTER_JOB))
