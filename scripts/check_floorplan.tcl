@@ -20,10 +20,12 @@ set flow_dir   [setting FLOW_DIR $project_root/flow]
 
 set utilization_target   62.0
 set utilization_margin   0.5
-set engine_pin_band      180.0
+set engine_keepout_reach 400.0
 set keepout_size         {500.0 400.0}
-set channel_width        20.0
-set engine_column_west   400.0
+set die_area_limit       7.0
+set channel_limit        40.0
+set east_strip_width     500.0
+set crossing_track_share 0.65
 set chains_per_level     4
 set scan_fanout_limit    8
 set wide_line            5.0
@@ -37,6 +39,12 @@ set engine_macros {
 }
 set cluster_macros {
     RM_IHPSG13_1P_512x64_c2_bm_bist  {R90  east}
+}
+
+# Units held in each strip of the top
+set strip_units {
+    west {u_dispatch u_config u_sa_table u_lifetime u_egress u_reset_sync}
+    east {u_replay u_lane_arb}
 }
 
 # Pin sides, by port pattern
@@ -221,8 +229,13 @@ if {$level eq "esp_engine"} {
         }
     }
 } else {
-    # Engine column, R0 and MX in turn, with plain channels
+    # Engine column, R0 and MX in turn, with plain channels, and the east
+    # strip as wide as the keep-out
     set previous_north ""
+    set channels {}
+    set first [$place_block findInst u_engine0]
+    set engine_column_west [expr {$first eq "NULL" ? 0.0 : [lindex [box_um [$first getBBox]] 0]}]
+    set column_east $engine_column_west
     for {set position 0} {$position < 4} {incr position} {
         set inst [$place_block findInst u_engine$position]
         if {$inst eq "NULL"} {
@@ -231,16 +244,37 @@ if {$level eq "esp_engine"} {
         }
         set orientation [lindex {R0 MX R0 MX} $position]
         lassign [box_um [$inst getBBox]] west south east north
-        set detail "[$inst getOrient] at x [format %.2f $west]; plan $orientation at x $engine_column_west"
-        set ok [expr {[$inst getOrient] eq $orientation && abs($west - $engine_column_west) < 0.01}]
+        set detail "[$inst getOrient] at x [format %.2f $west], east strip [format %.2f [expr {$die_east - $east}]] um; plan $orientation, $east_strip_width um"
+        set ok [expr {[$inst getOrient] eq $orientation && abs($west - $engine_column_west) < 0.01 &&
+                      abs($die_east - $east - $east_strip_width) < 0.01}]
         if {$previous_north ne ""} {
             set channel [expr {$south - $previous_north}]
+            lappend channels [list $previous_north $south]
             append detail [format ", channel %.2f um" $channel]
-            set ok [expr {$ok && abs($channel - $channel_width) < 0.5}]
+            set ok [expr {$ok && $channel > 0.0 && $channel <= $channel_limit}]
         }
         result $ok "engine u_engine$position" $detail
         set previous_north $north
+        set column_east $east
     }
+    set widths [lmap channel $channels {format %.2f [expr {[lindex $channel 1] - [lindex $channel 0]}]}]
+    result [expr {[llength [lsort -unique $widths]] == 1}] "channel widths" "$widths um, at most $channel_limit um"
+
+    # Plain channels: no row between the engines
+    set channel_rows 0
+    foreach row [$place_block getRows] {
+        set box [box_um [$row getBBox]]
+        foreach channel $channels {
+            if {[overlaps $box [list $engine_column_west [lindex $channel 0] $column_east [lindex $channel 1]]]} {
+                incr channel_rows
+            }
+        }
+    }
+    result [expr {$channel_rows == 0}] "channel rows" "$channel_rows rows in the channels"
+
+    set die_area [expr {($die_east - $die_west) * ($die_north - $die_south) / 1e6}]
+    result [expr {$die_area <= $die_area_limit}] "die area" \
+        [format "%.2f x %.2f um, %.3f mm2, at most %.1f mm2" [expr {$die_east - $die_west}] [expr {$die_north - $die_south}] $die_area $die_area_limit]
 
     # West column against the die edge, pins east
     dict for {master plan} $cluster_macros {
@@ -355,10 +389,73 @@ if {$level eq "esp_cluster"} {
 }
 
 # =====================================================================
+# Strips
+# =====================================================================
+
+# Every cell of a strip unit stands on its side of the engine column, and
+# the nets that join the strips fit the channels' horizontal tracks.
+if {$level eq "esp_cluster"} {
+    set strays {}
+    foreach inst [$place_block getInsts] {
+        set unit [lindex [split [$inst getName] .] 0]
+        set x [lindex [box_um [$inst getBBox]] 0]
+        if {($unit in [dict get $strip_units west] && $x >= $engine_column_west) ||
+            ($unit in [dict get $strip_units east] && $x < $column_east)} {
+            lappend strays [$inst getName]
+        }
+    }
+    result [expr {[llength $strays] == 0}] "strip units" "[llength $strays] unit cells off their strip [lrange $strays 0 3]"
+
+    set tracks 0
+    foreach layer_name {Metal3 Metal5} {
+        set grid [$place_block findTrackGrid [[[$place_block getDb] getTech] findLayer $layer_name]]
+        foreach y [$grid getGridY] {
+            foreach channel $channels {
+                if {[um $y] > [lindex $channel 0] && [um $y] < [lindex $channel 1]} {
+                    incr tracks
+                }
+            }
+        }
+    }
+    set crossing 0
+    foreach net [$place_block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set west 0
+        set east 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] getName] eq "esp_engine"} {
+                continue
+            }
+            set x [lindex [box_um [[$iterm getInst] getBBox]] 0]
+            if {$x < $engine_column_west} {
+                set west 1
+            } elseif {$x >= $column_east} {
+                set east 1
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set x [lindex [box_um [[lindex [$bterm getBPins] 0] getBBox]] 0]
+            if {$x < $engine_column_west} {
+                set west 1
+            } elseif {$x >= $column_east} {
+                set east 1
+            }
+        }
+        incr crossing [expr {$west && $east}]
+    }
+    set budget [expr {int($crossing_track_share * $tracks)}]
+    result [expr {$tracks > 0 && $crossing <= $budget}] "channel crossing" \
+        "$crossing nets join the strips, budget $budget of $tracks channel tracks on Metal3 and Metal5"
+}
+
+# =====================================================================
 # Pin sides
 # =====================================================================
 
-# Engine west pins lie between the SRAM rows, east pins in the upper band.
+# Engine west pins lie between the SRAM rows, east pins above the lowest
+# 400 um, which the keep-out covers in the mirrored top engine.
 if {$level eq "esp_engine"} {
     set sides $engine_sides
     set south_row 0.0
@@ -374,7 +471,7 @@ if {$level eq "esp_engine"} {
             set north_row [expr {min($north_row, $south)}]
         }
     }
-    set bands [dict create west [list $south_row $north_row] east [list [expr {$die_north - $engine_pin_band}] $die_north]]
+    set bands [dict create west [list $south_row $north_row] east [list [expr {$die_south + $engine_keepout_reach}] $die_north]]
 } else {
     set sides $cluster_sides
     set bands [dict create west [list $die_south $die_north] east [list $die_south $die_north] south [list $die_west $die_east]]

@@ -4,27 +4,55 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 
 read_verilog $netlist_file
 link_design $design
 read_sdc $sdc_file
 source $kit_platform/setRC.tcl
 
-# Four engines and three channels set the height, in whole rows
+# West strip: the turned SRAMs against the die edge, then a logic column
+# that holds the west units at the start utilization, then the engine halo
 set engine_master [[ord::get_db] findMaster esp_engine]
 set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
 set engine_width  [ord::dbu_to_microns [$engine_master getWidth]]
-set row_height 3.78
-set die_height [expr {$row_height * ceil((4 * $engine_height + 3 * $channel_width) / $row_height)}]
-puts [format "outline: engine %.2f x %.2f um, die %.2f x %.2f um (%.3f mm2)" \
-    $engine_width $engine_height $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+set block [ord::get_db_block]
+set sides [strip_sides $block [unit_side_patterns $west_units $east_units] \
+    [port_sides $west_pin_pattern $east_pin_pattern $east_scan_ports] $side_fanout_limit]
+set areas [side_areas $block $sides]
+set sram_depth [ord::dbu_to_microns [[[ord::get_db] findMaster $west_srams] getHeight]]
+set sram_column [expr {2 * $site_width + $sram_depth + $macro_halo}]
 
-# The core is the die but for two sites on the west, so that the engines
-# and the SRAM columns stand on the die edges while no cell rail reaches
-# the west edge, where it would become a supply pin.
+# Channels: the widest whole number of rows that keeps the die within its
+# ceiling. Four engines and three channels set the height.
+set widest [expr {int(floor($channel_limit / $row_height))}]
+set narrowest [expr {int(ceil($channel_floor / $row_height))}]
+for {set channel_rows $widest} {$channel_rows >= $narrowest} {incr channel_rows -1} {
+    set channel_width [expr {$channel_rows * $row_height}]
+    set die_height [expr {round(100 * (4 * $engine_height + 3 * $channel_width)) / 100.0}]
+    set logic_width [expr {[dict get $areas -1] / ($target_utilization * $die_height)}]
+    set engine_west [expr {$site_width * ceil(($sram_column + $logic_width + $macro_halo) / $site_width)}]
+    set die_width [expr {$engine_west + $engine_width + $east_strip_width}]
+    if {$die_width * $die_height / 1e6 <= $die_area_limit} {
+        break
+    }
+}
+set channel_rows [expr {max($channel_rows, $narrowest)}]
+set channel_width [expr {$channel_rows * $row_height}]
+set die_height [expr {round(100 * (4 * $engine_height + 3 * $channel_width)) / 100.0}]
+set logic_width [expr {[dict get $areas -1] / ($target_utilization * $die_height)}]
+set engine_west [expr {$site_width * ceil(($sram_column + $logic_width + $macro_halo) / $site_width)}]
+set die_width [expr {$engine_west + $engine_width + $east_strip_width}]
+puts [format "outline: engine %.2f x %.2f um, west cells %.0f um2, east cells %.0f um2, channels %.2f um, die %.2f x %.2f um (%.3f mm2)" \
+    $engine_width $engine_height [dict get $areas -1] [dict get $areas 1] $channel_width $die_width $die_height \
+    [expr {$die_width * $die_height / 1e6}]]
+
+# The core is the die but for two sites on the west and east edges, so
+# that the engines and SRAM columns stand against the die edges while no
+# cell rail reaches an edge, where it would become a supply pin.
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list 0.96 0 $die_width $die_height] \
+    -core_area [list [expr {2 * $site_width}] 0 [expr {$die_width - 2 * $site_width}] $die_height] \
     -site CoreSite
 
 # Routing tracks on the cell grid
@@ -39,7 +67,6 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # Keep-out: no cells, and no wires on any signal layer
-set block [ord::get_db_block]
 set keepout [list [expr {$die_width - $keepout_width}] [expr {$die_height - $keepout_height}] $die_width $die_height]
 create_blockage -region $keepout
 foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
@@ -49,6 +76,12 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 
 set record [open $build_dir/floorplan.rpt w]
 puts $record [format "die_um               %.2f %.2f" $die_width $die_height]
+puts $record [format "die_area_mm2         %.3f" [expr {$die_width * $die_height / 1e6}]]
+puts $record [format "engine_column_um     %.2f %.2f" $engine_west [expr {$engine_west + $engine_width}]]
+puts $record [format "west_cells_um2       %.1f" [dict get $areas -1]]
+puts $record [format "east_cells_um2       %.1f" [dict get $areas 1]]
+puts $record [format "logic_column_um      %.2f" $logic_width]
+puts $record [format "channel_um           %.2f" $channel_width]
 puts $record [format "engine_um            %.2f %.2f" $engine_width $engine_height]
 puts $record [format "keepout_um           %.2f %.2f %.2f %.2f" {*}$keepout]
 close $record

@@ -4,8 +4,10 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] strips.tcl]
 
 load_stage pdn
+set engine_west [engine_column_west [ord::get_db_block] $east_strip_width]
 
 set block [ord::get_db_block]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
@@ -33,17 +35,12 @@ foreach net_name {VDD VSS} {
             if {[ord::dbu_to_microns [$sbox xMin]] > $column_east} {
                 continue
             }
-            set on_metal5 [expr {[$sbox getTechLayer] eq $metal5}]
-            if {[$sbox isVia]} {
-                set via [$sbox getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$sbox getBlockVia]
+            set shapes [expr {[$sbox isVia] ? [$sbox getViaBoxes] : [list $sbox]}]
+            foreach shape $shapes {
+                if {[$shape getTechLayer] eq $metal5} {
+                    lappend closed [list [expr {[ord::dbu_to_microns [$shape yMin]] - $clearance}] \
+                                         [expr {[ord::dbu_to_microns [$shape yMax]] + $clearance}]]
                 }
-                set on_metal5 [expr {[$via getTopLayer] eq $metal5 || [$via getBottomLayer] eq $metal5}]
-            }
-            if {$on_metal5} {
-                lappend closed [list [expr {[ord::dbu_to_microns [$sbox yMin]] - $clearance}] \
-                                     [expr {[ord::dbu_to_microns [$sbox yMax]] + $clearance}]]
             }
         }
     }
@@ -88,8 +85,8 @@ set east_names [macros_of $east_srams]
 set east_low  [expr {[lindex [macro_box [lindex $east_names end]] 3] + $macro_halo}]
 set east_high [expr {$die_height - $keepout_height - $pin_corner_space}]
 
-# South: clock, reset and test in the west logic column; the east chains'
-# scan pins between the replay columns
+# South: clock, reset and test in the west logic column; the scan pins
+# of the chains that end in the east strip between the replay columns
 set south_west_low  [expr {[lindex [macro_box [lindex [macros_of $west_srams] 0]] 2] + $macro_halo}]
 set south_west_high [expr {$engine_west - $pin_corner_space}]
 set south_east_low  [expr {[lindex [macro_box [lindex $east_names 0]] 2] + $macro_halo}]
@@ -97,12 +94,10 @@ set south_east_high [expr {[lindex [macro_box [lindex $east_names 1]] 0] - $macr
 
 set west_pins  [get_ports $west_pin_pattern]
 set east_pins  [get_ports $east_pin_pattern]
-set east_scan_names [concat [lmap chain $east_scan_chains {string cat scan_in\[$chain\]}] \
-                            [lmap chain $east_scan_chains {string cat scan_out\[$chain\]}]]
 set east_scan  {}
 set south_pins {}
 foreach port [get_ports $south_pin_pattern] {
-    if {[get_property $port name] in $east_scan_names} {
+    if {[get_property $port name] in $east_scan_ports} {
         lappend east_scan $port
     } else {
         lappend south_pins $port

@@ -5,10 +5,20 @@
 set design          esp_cluster
 set hardened_blocks {esp_engine}
 
-# Outline
-set die_width          2800.0
-set channel_width      20.0
-set engine_west        400.0
+# Outline. The east strip is as wide as the keep-out above it. The west
+# strip holds the SRAM column and a logic column sized for the west units
+# at the start utilization, and the die width follows from the two.
+set east_strip_width   500.0
+set target_utilization 0.62
+set site_width         0.48
+set row_height         3.78
+
+# Channels take whole rows, as many as the die ceiling leaves, up to the
+# specification's 40 um and down to 20 um. The crossing needs the tracks:
+# six rows left the middle channel at 141% of its usable tracks.
+set channel_limit      40.0
+set channel_floor      20.0
+set die_area_limit     7.0
 set engine_orients     {R0 MX R0 MX}
 
 # North-east keep-out for the key fuse bank
@@ -32,5 +42,14 @@ set pin_corner_space   5.0
 set west_pin_pattern   {ing_* egr_*}
 set east_pin_pattern   {job* cpl*}
 set south_pin_pattern  {clk rst_n scan_en test_mode scan_in* scan_out*}
-set east_scan_chains   {2 3}
+
+# Four chains of equal length. The west strip holds about two thirds of
+# the flops, so chain 2 starts in the west and ends in the east.
+set east_scan_ports    {scan_out[2] scan_in[3] scan_out[3]}
 set synchronizer_pattern {u_reset_sync*}
+
+# Strips: units by side, and bands of region rows between free rows
+set west_units         {u_dispatch u_config u_sa_table u_lifetime u_egress u_reset_sync}
+set east_units         {u_replay u_lane_arb}
+set strip_band_rows    7
+set side_fanout_limit  64

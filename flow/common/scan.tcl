@@ -174,7 +174,8 @@ proc stitch_chain {block index flops report} {
 
 # The scan enable is an ideal port under case analysis in function mode,
 # so repair leaves it alone. A root buffer and a fanout limit of 8 give it
-# a tree, which repair_design -case_ports then builds.
+# a tree, which repair then builds while the place stage lifts the case
+# analysis of scan_en and test_mode for that one step.
 proc scan_enable_root {} {
     set net [[[ord::get_db_block] findBTerm scan_en] getNet]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] \

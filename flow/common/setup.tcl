@@ -59,6 +59,7 @@ proc load_stage {stage} {
 proc save_stage {stage} {
     write_db $::build_dir/$stage.odb
     write_def $::build_dir/$stage.def
+    write_verilog $::build_dir/$stage.v
     set ::env(PICTURE_DEF) $::build_dir/$stage.def
     set ::env(PICTURE_PNG) $::build_dir/$stage.png
     set ::env(PICTURE_LEFS) [join $::lef_files " "]

@@ -16,10 +16,10 @@ foreach row $macro_rows {
     set depth($edge) [expr {$core_margin_y + $height + $macro_halo}]
 }
 
-# West band between the SRAM rows, east band in the upper 180 um
+# West band between the SRAM rows, east band above the keep-out's reach
 set west_low  [expr {$depth(south)}]
 set west_high [expr {$die_height - $depth(north)}]
-set east_low  [expr {$die_height - $east_band_height}]
+set east_low  [expr {$keepout_height + $keepout_margin}]
 set east_high [expr {$die_height - $pin_corner_space}]
 
 set west_pins [get_ports $west_pin_pattern]

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] .. common setup.tcl]
 source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common gate.tcl]
 
 load_stage pdn
 
@@ -31,7 +32,9 @@ estimate_parasitics -placement
 
 # Design repair, with the scan enable tree
 scan_enable_root
-repair_design -case_ports
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.1
@@ -52,5 +55,8 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end >> $build_dir/place_timing.rpt
 report_checks -path_delay max -fields {slew cap input_pins} -digits 3 >> $build_dir/place_timing.rpt
 report_design_area
+
+# Constraints, legality, supplies and slack
+stage_gate place
 
 save_stage place

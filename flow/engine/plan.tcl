@@ -20,8 +20,11 @@ set macro_rows {
     {RM_IHPSG13_1P_64x64_c2_bm_bist   south  MX}
 }
 
-# Pin bands
-set east_band_height    180.0
+# Pin bands. The keep-out covers the lowest 400 um of the east edge of the
+# mirrored engine at the top of the column, so the east pins stand above
+# that with a margin of 10 um.
+set keepout_height      400.0
+set keepout_margin      10.0
 set pin_corner_space    5.0
 set west_pin_pattern    {pkt_* out_* fill_* life_* clk rst_n scan_* test_mode}
 set east_pin_pattern    {seq_* job_* cpl_*}

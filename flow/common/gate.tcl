@@ -1,0 +1,124 @@
+# ---------------------------------------------------------------------
+# gate.tcl    Stage gate: constraints, placement, supplies, slack
+# ---------------------------------------------------------------------
+
+# Rows of signoff/pending that open an item of this design
+proc pending_keys {} {
+    set keys {}
+    set path $::project_root/signoff/pending
+    if {![file exists $path]} {
+        return $keys
+    }
+    set handle [open $path r]
+    foreach line [split [read $handle] "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} continue
+        lappend keys [lindex [split $line] 0]
+    }
+    close $handle
+    return $keys
+}
+
+proc is_pending {key} {
+    foreach row [pending_keys] {
+        if {[string match $row $key] || [string match "$row:*" $key]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc stage_gate {stage} {
+    set failures {}
+    set report [open $::build_dir/gate_$stage.rpt w]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Constraints that match nothing: the SDC is read once more, captured
+    with_output_to_variable sdc_text { read_sdc $::sdc_file }
+    foreach line [split $sdc_text "\n"] {
+        if {[regexp {WARNING|ERROR|not found} $line]} {
+            lappend failures "constraint: $line"
+        }
+    }
+
+    # Unconstrained endpoints, unclocked registers, loops
+    with_output_to_variable setup_text {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+    }
+    foreach line [split $setup_text "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend failures "check_setup: $line"
+        }
+    }
+
+    # Legal placement
+    if {[catch {check_placement -verbose} message]} {
+        lappend failures "placement: $message"
+    }
+
+    # Macros inside the die, on the grid, placed and apart
+    set die [$block getDieArea]
+    set grid [expr {round(0.005 * $dbu)}]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            lappend failures "macro $name is not placed"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend failures "macro $name lies outside the die"
+        }
+        set origin [$inst getOrigin]
+        if {[lindex $origin 0] % $grid || [lindex $origin 1] % $grid} {
+            lappend failures "macro $name is off the manufacturing grid"
+        }
+        foreach other $boxes {
+            lassign $other other_name x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                lappend failures "macro $name overlaps $other_name"
+            }
+        }
+        lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+
+    # Every supply pin on a net
+    set open_supplies 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+                incr open_supplies
+                if {$open_supplies <= 10} {
+                    lappend failures "supply [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+                }
+            }
+        }
+    }
+    if {$open_supplies > 10} {
+        lappend failures "[expr {$open_supplies - 10}] more unconnected supply pins"
+    }
+
+    # Negative slack only where pending lists it
+    set worst [sta::worst_slack -max]
+    puts $report "worst setup slack [format %.3f $worst] ns"
+    if {$worst < 0.0} {
+        if {[is_pending "$::design:slack:setup/func/slow"]} {
+            puts $report "negative setup slack is listed in signoff/pending"
+        } else {
+            lappend failures "setup slack [format %.3f $worst] ns is negative and not pending"
+        }
+    }
+
+    foreach failure $failures {
+        puts $report "FAIL  $failure"
+    }
+    puts $report "gate $stage: [llength $failures] failed"
+    close $report
+    if {[llength $failures]} {
+        error "stage gate $stage failed: [lindex $failures 0] (see gate_$stage.rpt)"
+    }
+}
