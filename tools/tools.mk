@@ -155,3 +155,23 @@ CLUSTER_JOB := "reset: {rst_n: 0}" "reset_cycles: 2" \
 
 eqcheck-cluster:
 	$(call run_eqcheck,esp_cluster,$(CLUSTER_NETLIST),$(CLUSTER_STAGES),$(CLUSTER_FILES),$(EQCHECK_DIR)/esp_cluster,esp_engine,$(ENGINE_LIB),$(CLUSTER_JOB))
+
+# =====================================================================
+# Layout
+# =====================================================================
+
+LAYPNR      ?= laypnr
+STA_SESSION ?= openroad -no_init -exit
+
+# One layout stage: $(1) flow folder, $(2) stage script, $(3) level,
+# $(4) log suffix, $(5) settings for the session
+define run_layout_stage
+	@mkdir -p build/layout/$(3)
+	$(5) THREADS=$(THREADS) $(TOOL_PREFIX) $(LAYPNR) -exit flow/$(1)/$(2).tcl > build/layout/$(3)/$(2)$(4).log 2>&1 \
+	    || { tail -20 build/layout/$(3)/$(2)$(4).log; exit 1; }
+endef
+
+# A script that must fail: $(1) script, $(2) log
+define run_layout_stage_expecting_failure
+	! THREADS=$(THREADS) $(TOOL_PREFIX) $(LAYPNR) -exit $(1) > $(2) 2>&1
+endef
