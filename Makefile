@@ -10,7 +10,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 
-.PHONY: all model bench function synth layout early eqcheck check-floorplan check-gate ci \
+.PHONY: all model bench function synth layout early equivalence check-floorplan check-gate ci \
         ci signoff clean
 
 all: synth layout
@@ -133,15 +133,15 @@ early: $(ENGINE_LAYOUT)/place.def $(CLUSTER_LAYOUT)/place.def
 	signoff run signoff/esp_engine.toml --early $(ENGINE_LAYOUT)/place.def --out build/signoff/early-engine
 	signoff run signoff/esp_cluster.toml --early $(CLUSTER_LAYOUT)/place.def --out build/signoff/early-cluster
 
-eqcheck: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
-	$(MAKE) eqcheck-engine ENGINE_NETLIST=$(ENGINE_LAYOUT)/place.v
-	$(MAKE) eqcheck-cluster CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/place.v
+equivalence: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
+	$(MAKE) equiv-engine ENGINE_NETLIST=$(ENGINE_LAYOUT)/place.v
+	$(MAKE) equiv-cluster CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/place.v
 
 # =====================================================================
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-CI_STEPS := function synth layout check-floorplan check-gate early eqcheck
+CI_STEPS := function synth layout check-floorplan check-gate early equivalence
 
 ci:
 	@passed=0; failed=0; \
