@@ -49,7 +49,7 @@ space           := $(empty) $(empty)
 comma           := ,
 
 .PHONY: synth-engine synth-engine-widths synth-cluster synth-counts \
-        eqcheck-engine eqcheck-cluster
+        equiv-engine equiv-cluster
 
 # =====================================================================
 # Synthesis
@@ -142,7 +142,7 @@ define run_eqcheck
 	    status=$$?; tail -1 verdict.txt; exit $$status
 endef
 
-eqcheck-engine:
+equiv-engine:
 	$(call run_eqcheck,esp_engine,$(ENGINE_NETLIST),$(ENGINE_STAGES),$(ENGINE_FILES),$(EQCHECK_DIR)/esp_engine)
 
 # The top's proof keeps the engines as library boxes, compared at their
@@ -153,7 +153,7 @@ eqcheck-engine:
 CLUSTER_JOB := "reset: {rst_n: 0}" "reset_cycles: 2" \
                "box_controls: ['esp_engine/clk', 'esp_engine/rst_n']" "control_rule: off"
 
-eqcheck-cluster:
+equiv-cluster:
 	$(call run_eqcheck,esp_cluster,$(CLUSTER_NETLIST),$(CLUSTER_STAGES),$(CLUSTER_FILES),$(EQCHECK_DIR)/esp_cluster,esp_engine,$(ENGINE_LIB),$(CLUSTER_JOB))
 
 # =====================================================================
