@@ -10,7 +10,7 @@ THREADS ?= 8
 
 include tools/tools.mk
 
-.PHONY: all model bench function synth layout early equivalence check-floorplan check-gate ci \
+.PHONY: all model bench function synth layout early equivalence check-floorplan check-gate ci picture \
         ci signoff clean
 
 all: synth layout
@@ -20,7 +20,7 @@ all: synth layout
 # =====================================================================
 
 model:
-	$(MAKE) -f model/model.mk
+	$(MAKE) -f model/model.mk model MODEL_BUILD=build/model
 
 # =====================================================================
 # Function: lock, design, bench and mutants by the sign-off command
@@ -124,6 +124,24 @@ check-floorplan: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
 check-gate: $(ENGINE_LAYOUT)/place.odb
 	$(call run_layout_stage_expecting_failure,tests/cases/gate_unmatched_port.tcl,$(ENGINE_LAYOUT)/gate_case.log)
 	grep -q "FAIL  constraint: .*no_such_port" $(ENGINE_LAYOUT)/gate_case/gate_place.rpt
+
+# =====================================================================
+# README picture: the placed top without supply nets, made at full
+# resolution (cells vanish below it) and scaled down
+# =====================================================================
+
+KIT_REF     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+README_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+               $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+                               RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+                   $(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
+               $(CURDIR)/$(ENGINE_LAYOUT)/esp_engine.lef
+
+picture: $(CLUSTER_LAYOUT)/place.def
+	PICTURE_LEFS="$(README_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(CLUSTER_LAYOUT)/readme.png \
+	    PICTURE_SUPPLIES=0 PICTURE_PIXELS=1600 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/common/picture.tcl > $(CLUSTER_LAYOUT)/readme_picture.log 2>&1
+	convert $(CLUSTER_LAYOUT)/readme.png -resize 700x doc/figures/cluster_placed.png
 
 # =====================================================================
 # Early sign-off and equivalence of the placed netlists

@@ -3,9 +3,9 @@
    interface.rst    Ports, fields and visible outcomes
    ---------------------------------------------------------------------
 
-=====================================
+====================================
 Sundress-ESP Interface Specification
-=====================================
+====================================
 
 Sundress-ESP (``esp_cluster``) performs the per-packet ESP work of a
 four-port gigabit VPN gateway. It receives classified header regions and

@@ -85,12 +85,14 @@ held in sequence order for its SA (Section 4.6).
 -------------------------
 
 The parameter ``HDR_WIDTH`` of ``esp_engine`` sets how many header bits the
-parser and the completion stage handle in one cycle. It ranges from 32 to
-128 in steps of 32, with a default of 128, and it moves the engine's size
-more than any other choice. At 32 an engine needs about 36 cycles per
-minimum packet, so the cluster still meets the packet rate with all four
-engines busy. The top instantiates ``esp_engine`` without a parameter
-override, and the value is fixed from the first synthesis (Section 8.11).
+parser handles in one cycle, while the completion stage works in the 64-bit
+words of the header buffer and the egress beats. It ranges from 32 to 128 in
+steps of 32. The plan expected it to move the engine's size more than any
+other choice, and synthesis showed that it moves the engine by only 3%
+(Section 8.11). At 32 the cluster still meets the packet rate (6.97 cycles
+per 64-byte packet in the bench). The top instantiates ``esp_engine``
+without a parameter override, and the RTL's default is the value that the
+sizing rule chose, 32 (Section 8.11).
 
 2. Units
 ========
@@ -516,30 +518,38 @@ The floorplan follows the data flow from west to east, and its detail is in
 the Sundress-ESP Floorplan document. Packets come from the packet buffer on
 the west edge, pass through an engine, leave for the crypto lanes on the
 east edge and return to the same engine. The four engines stand in one
-column between a west strip and an east strip of top logic. The planned
-regions are listed in the following table.
+column between a west strip and an east strip of top logic. The regions
+of the placed design (run C5) are listed in the following table.
 
-==============  ===================  ====================================================
-Region          Size or place (um)   Contents
-==============  ===================  ====================================================
-Die             2800 x 2420          6.78 mm2 against the ceiling of 7.0 mm2
-Engine          1900 x 590 each      Header buffer SRAMs along the north edge, SA cache
-                                     SRAMs along the south edge, logic between them
-Engine column   x 400 to 2300        Engines 0 to 3 from the south, R0, MX, R0, MX, with
-                                     20 um channels
-West strip      x 0 to 400           SA table and lifetime SRAMs turned R90 against the
-                                     die edge, dispatcher and egress merge at mid-height
-East strip      x 2300 to 2800       Replay SRAMs in two columns facing pin to pin
-                                     (inner R90, outer R270), lane arbiter by the pins
-Keep-out        500 x 400            North-east corner, no cells and no signal routing
-==============  ===================  ====================================================
+==============  ========================  ===============================================
+Region          Size or place (um)        Contents
+==============  ========================  ===============================================
+Die             2909.28 x 2400.30         6.983 mm2 against the ceiling of 7.0 mm2
+Engine          1900.00 x 574.56 each     Header buffer SRAMs along the north edge, SA
+                                          cache SRAMs along the south edge, logic between
+Engine column   x 509.28 to 2409.28       Engines 0 to 3 from the south, R0, MX, R0, MX,
+                                          with 34.02 um channels
+West strip      x 0 to 509.28             SA table and lifetime SRAMs turned R90 against
+                                          the die edge, dispatcher and egress merge at
+                                          mid-height
+East strip      x 2409.28 to 2909.28      Replay SRAMs in two columns facing pin to pin
+                                          (inner R90, outer R270), lane arbiter by the pins
+Keep-out        500 x 400                 North-east corner, no cells and no signal routing
+==============  ========================  ===============================================
+
+The plan's die of 2800 x 2420 um assumed a 400 um west strip and 20 um
+channels. At 62% a 400 um strip holds about 279,000 um2 of cells, and the
+west units need 441,480 um2, so the west strip is sized from its cells like
+the engine. The top's wires between the strips can only pass through the
+channels, because the engines close every signal layer and TopMetal1 runs
+north to south. The channels are therefore the widest whole number of rows,
+at most 40 um, that keeps the die within 7.0 mm2, which is nine rows.
 
 The mirrored engines put their SRAM backs against those of their
 neighbours, so the channels carry no pins. Engine west-edge pins lie between
 the two SRAM rows. The keep-out lies along the upper 400 um of the top
-engine's east edge, so engine east-edge pins lie in the engine's local upper
-180 um, which in the MX placement at position 3 is the part below the
-keep-out. Engines route signals on Metal1 to Metal5 with their grid on
+engine's east edge, so engine east-edge pins lie above local y 410 um, in
+the band that the MX placement at position 3 puts just below the keep-out. Engines route signals on Metal1 to Metal5 with their grid on
 Metal5 and TopMetal1. The top routes signals up to TopMetal1, and TopMetal2
 carries its power straps across the whole die, the keep-out included.
 
@@ -676,27 +686,30 @@ list cannot overflow. An entry holds 15 bits (SA, engine and thread).
 8.9 Die size
 ------------
 
-The die is 2800 um wide, made of the west strip (400 um), the engine
-(1900 um) and the east strip (500 um, set by the keep-out). The engine
-width must hold the SA cache row of two 784.48 um macros, and 1900 um gives
-the engine its estimated area at a height within the limit. The die is
-4h + 60 um tall for an engine height h, with three 20 um channels. The
-sizes that follow from the formula are given in the following table.
+The die is as wide as the west strip, the engine (1900 um) and the east
+strip (500 um, set by the keep-out), and 4h + 3c tall for an engine height
+h and a channel width c. The engine width must hold the SA cache row of two
+784.48 um macros. The engine height follows from its cells at 62% of the
+placeable area, and the west strip's width from its cells at 62%. The
+figures of the placed design (run C5) are given in the following table.
 
-=================  ==============  ================  ====================
-Engine height h    Die height      Die area          Engine area
-=================  ==============  ================  ====================
-590 um (planned)   2420 um         6.78 mm2          1.121 mm2
-610 um (limit)     2500 um         7.00 mm2          1.159 mm2
-=================  ==============  ================  ====================
+=====================  ===================  ==========================================
+Item                   Value                Derivation
+=====================  ===================  ==========================================
+Engine height h        574.56 um            460,990 um2 / 0.62 plus 327,684 um2 of
+                                            blocked macro rows, over 1900 um
+Channel width c        34.02 um             Nine rows, the widest within 7.0 mm2
+Die height             2400.30 um           4h + 3c
+West strip             509.28 um            441,480 um2 of west cells at 62% beside
+                                            the 191 um SRAM column
+Die width              2909.28 um           509.28 + 1900 + 500
+Die area               6.983 mm2            Ceiling 7.0 mm2
+=====================  ===================  ==========================================
 
-The ceiling of 7.0 mm2 allows h up to 610 um. An engine of 1.159 mm2 less
-its four SRAMs (0.294 mm2) leaves 0.865 mm2 before halos, which at 62%
-utilization holds 0.536 mm2 of cells. At the average cell of 20 um2 that the
-specification's estimate implies (25,000 cells in 1.1 mm2), this is about
-26,800 cells before halos are taken off. The height also has a lower bound:
-the west strip's column of three 512x64 macros turned R90 is 2353 um tall,
-so h below about 574 um does not fit it without moving a macro.
+The die height also has a lower bound: the west strip's column of three
+512x64 macros turned R90 is 2353 um tall. The margin to the ceiling is
+0.017 mm2, so the west cells may grow to about 452,000 um2 before the
+channels must narrow by a row.
 
 ``HDR_WIDTH`` is set to the value, within its range, whose cluster total
 comes nearest 130,000 cells among those whose die stays within 7.0 mm2 at
@@ -715,19 +728,25 @@ against its own half. At the slow corner's 1.08 V each half is 16.2 mV.
 ----------------------
 
 The cell and area figures of the planning estimate are replaced by the
-first synthesis. The rows of the following table are entered from that run,
-which is named below the table and recorded in the runs table.
+synthesis of the reduced RTL (run synth-02). The first synthesis (run
+synth-01) gave about 40,000 cells for each engine and 53,800 for the top,
+with the die over the ceiling at every width, and both levels were cut
+before the outline was set. The following table gives the counts for each
+width, with h and the die by the plan's formula 2800 x (4h + 60) um.
 
 ==========  ============  ==========  =============  ===========  ============
 HDR_WIDTH   Engine cells  Top cells   Cluster cells  Engine h     Die (mm2)
 ==========  ============  ==========  =============  ===========  ============
-32          pending       pending     pending        pending      pending
-64          pending       pending     pending        pending      pending
-96          pending       pending     pending        pending      pending
-128         pending       pending     pending        pending      pending
+32          26,399        29,288      134,884        567.0 um     6.52
+64          26,535        29,288      135,428        570.8 um     6.56
+96          27,081        29,288      137,612        574.6 um     6.60
+128         27,245        29,288      138,268        578.3 um     6.65
 ==========  ============  ==========  =============  ===========  ============
 
-Run: not yet run. Chosen ``HDR_WIDTH``: not yet chosen.
+Every width fits, and 32 gives the total nearest 130,000 cells, so
+``HDR_WIDTH`` is 32. The width moves the engine by only 3%, because only
+the parser's step datapath scales with it. The thread contexts, the cache
+tags and the port flip-flops, which are most of the engine, do not.
 
 9. Protocol Models
 ==================
@@ -736,17 +755,24 @@ The coherence, install and order rules of Section 4 and the replay
 pipeline are model-checked at the smallest size at which requests collide.
 The models are listed in the following table, and ``make model`` runs them.
 
-===================  ===========================================  ============
+===================  ===========================================  ==========================
 Model                Scope                                        Result
-===================  ===========================================  ============
-Message model        Fill, invalidation, install with its drain,  Not yet run
-                     hard expiry, order list and permits
-Pipeline model       One replay bank cycle by cycle with its      Not yet run
-                     tables, slot frame and forwarding
-===================  ===========================================  ============
+===================  ===========================================  ==========================
+Message model        Fill, invalidation, install with its drain,  No error, 1,293,868 states
+                     hard expiry, order list and permits          in about 60 s
+Pipeline model       One replay bank cycle by cycle with its      No error, 3,186,177 states
+                     tables, slot frame and forwarding            in about 100 s
+===================  ===========================================  ==========================
 
 The message model treats a message that a state does not expect as an
-error, and both models check ownership, data, order and deadlock. Their
-findings, the choices made in writing them and what they leave out are
-added to this section when they have run, and each counterexample becomes
-a testbench case.
+error, and both models check ownership, data, order and deadlock. The
+message model found one fault in the rules as first written: a hard expiry
+raised by the last packet of an old SA, after the lifetime unit had become
+idle, could be written onto the reinstalled SA. The configuration unit
+therefore examines the expiry request in every cycle of an install and
+never writes the new SA entry while a request for that SA waits (Interface
+Specification, Section 5). Each wrong variant of the models (install
+without the drain, no forwarding, a commit that infers the high half again,
+a late strobe and others) was run once and caught. The sizes, the choices
+made in writing the models and what they leave out are given in the
+Sundress-ESP Protocol Models document.

@@ -3,9 +3,9 @@
    synth-01.rst    First synthesis of both levels
    ---------------------------------------------------------------------
 
-=======================================
+========================================
 Run synth-01: First Synthesis, Too Large
-=======================================
+========================================
 
 The first full RTL (commit d4aacfc) was synthesized at the slow corner
 (1.08 V, 125 C) with the technology LEF for wire loads, the register policy

@@ -16,13 +16,18 @@ proc draw_picture {} {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Instances/*" visible true
     gui::set_display_controls "Shape Types/*" visible true
-    gui::set_display_controls "Nets/Power" visible true
-    gui::set_display_controls "Nets/Ground" visible true
+    set supplies [expr {![info exists ::env(PICTURE_SUPPLIES)] || $::env(PICTURE_SUPPLIES)}]
+    gui::set_display_controls "Nets/Power" visible $supplies
+    gui::set_display_controls "Nets/Ground" visible $supplies
     gui::set_display_controls "Nets/Clock" visible true
     gui::set_display_controls "Misc/Instances/*" visible false
     gui::set_display_controls "Misc/Instances/Pins" visible true
     gui::set_display_controls "Misc/Instances/Blockages" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
-    save_image -area $area -resolution [expr {$width / 1600.0}] $::env(PICTURE_PNG)
+    set pixels 1600
+    if {[info exists ::env(PICTURE_PIXELS)]} {
+        set pixels $::env(PICTURE_PIXELS)
+    }
+    save_image -area $area -resolution [expr {$width / double($pixels)}] $::env(PICTURE_PNG)
 }
 gui::show "draw_picture" false

@@ -1,0 +1,22 @@
+..
+   ---------------------------------------------------------------------
+   runs.rst    Table of implementation runs
+   ---------------------------------------------------------------------
+
+========  ======  ============  ==========  ========  ====  ==================  ===  ===============  =============
+Run       Level   Stage         WNS (ns)    TNS (ns)  Hold  Overflow (tracks)   DRC  Cell area (um2)  Record
+========  ======  ============  ==========  ========  ====  ==================  ===  ===============  =============
+synth-01  engine  synthesis     met (est.)  0         n/a   n/a                 n/a  663,353          synth-01.rst
+synth-01  top     synthesis     met (est.)  0         n/a   n/a                 n/a  916,212          synth-01.rst
+E1        engine  placement     +0.738      0         n/a   91 (scratch route)  n/a  663,691          layout-01.rst
+C1        top     placement     -1.366      -337.4    n/a   not run             n/a  916,212          layout-01.rst
+C2        top     placement     +0.175      0         n/a   50% of die over     n/a  916,212          layout-01.rst
+synth-02  engine  synthesis     met (est.)  0         n/a   n/a                 n/a  460,810          synth-02.rst
+synth-02  top     synthesis     met (est.)  0         n/a   n/a                 n/a  637,525          synth-02.rst
+E3        engine  global route  +0.626      0         n/a   115                 n/a  460,990          layout-02.rst
+C5        top     global route  -1.126      -40.4     n/a   105,830             n/a  637,740          layout-02.rst
+========  ======  ============  ==========  ========  ====  ==================  ===  ===============  =============
+
+Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns. No run has
+reached detailed routing, so no DRC count exists yet. The mutant and
+coverage runs of the bench are recorded in mutants-01.rst.
