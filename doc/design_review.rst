@@ -24,37 +24,37 @@ fix and the test or run that covers it. Bench runs are named by their test
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 | ID    | Failing case                                   | Severity | Fix                                      | Covered by               | State        |
 +=======+================================================+==========+==========================================+==========================+==============+
-| R1    | Two outbound packets of one SA in one engine   | High     | Each engine offers outbound threads in   | test=order, message      | open         |
+| R1    | Two outbound packets of one SA in one engine   | High     | Each engine offers outbound threads in   | test=order, message      | passed       |
 |       | complete out of order. The younger one reaches |          | grant order only, and inbound threads    | model                    |              |
 |       | the head of the egress queue, the older can    |          | separately, so the oldest order entry is |                          |              |
 |       | never pass it, and the engine, then the SA and |          | always at a queue head.                  |                          |              |
 |       | then ingress stall.                            |          |                                          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R2    | A packet passes its check, its SA is           | High     | An install writes the SA invalid,        | test=rewrite, message    | open         |
+| R2    | A packet passes its check, its SA is           | High     | An install writes the SA invalid,        | test=rewrite, message    | passed       |
 |       | reinstalled, and its commit sets the new       |          | drains, then writes the replay, lifetime | model                    |              |
 |       | window top to the old number, so the new SA    |          | and SA entries in that order. Hard       |                          |              |
 |       | drops its first packets as replays. Its        |          | expiry uses the same write queue.        |                          |              |
 |       | lifetime update and a queued expiry also land  |          |                                          |                          |              |
 |       | on the new SA.                                 |          |                                          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R3    | An outbound IPv6 tunnel header cannot be built | High     | The classifier sends the outer-header    | test=templates           | open         |
+| R3    | An outbound IPv6 tunnel header cannot be built | High     | The classifier sends the outer-header    | test=templates           | passed       |
 |       | from a 128-bit SA entry and a 64-bit           |          | template of the SA as the header region. |                          |              |
 |       | descriptor.                                    |          |                                          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R4    | A thread waiting for its completion has its    | Medium   | Each entry counts the threads that hold  | test=cache               | open         |
+| R4    | A thread waiting for its completion has its    | Medium   | Each entry counts the threads that hold  | test=cache               | passed       |
 |       | cache entry invalidated and refilled, and      |          | it and is refilled only at zero, in a    |                          |              |
 |       | builds its header from the new parameters.     |          | fully associative cache.                 |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R5    | The padding of an inbound packet stays in the  | Medium   | The completion carries pad length, next  | test=errors              | open         |
+| R5    | The padding of an inbound packet stays in the  | Medium   | The completion carries pad length, next  | test=errors              | passed       |
 |       | packet buffer, so the cluster cannot check it. |          | header and a pad-valid flag, which the   |                          |              |
 |       |                                                |          | completion stage checks.                 |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R6    | After a reset a completion from before it,     | High     | rst_n is asserted with the interface     | test=reset_mid,          | open         |
+| R6    | After a reset a completion from before it,     | High     | rst_n is asserted with the interface     | test=reset_mid,          | passed       |
 |       | with a good ICV, reaches the new packet in the |          | resets of both neighbours, and a         | test=errors              |              |
 |       | same thread, which is forwarded                |          | completion for a thread that is not      |                          |              |
 |       | unauthenticated.                               |          | waiting is dropped and counted.          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R7    | A slot strobe sent one cycle ahead reaches the | Medium   | The strobe is at the engine pin in phase | Slot phase assertion,    | open         |
+| R7    | A slot strobe sent one cycle ahead reaches the | Medium   | The strobe is at the engine pin in phase | Slot phase assertion,    | passed       |
 |       | top three cycles late, so two engines meet in  |          | (2e - 3) mod 8, and the top asserts that | pipeline model,          |              |
 |       | one read slot and a request is lost.           |          | each request arrives in its owner's      | test=latency             |              |
 |       |                                                |          | phase.                                   |                          |              |
@@ -63,45 +63,45 @@ fix and the test or run that covers it. Bench runs are named by their test
 |       | top's chains 0 to 3 and leave chains 16 to 19  |          |                                          | through all 20 chains    | scan         |
 |       | undriven.                                      |          |                                          |                          | stitching    |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R9    | The cut of the west strip between engines 1    | High     | One broadcast pkt\_ bus, 64-bit out\_    | First global route of    | open until   |
-|       | and 2 needs up to 975 wires beside the SRAM    |          | beats, dispatcher and merge at mid-      | the top, with its        | top global   |
-|       | column, which leaves about 947 tracks.         |          | height, SRAMs against the die edge, and  | overflow map             | route        |
-|       |                                                |          | a track budget for each cut.             |                          |              |
+| R9    | The cut of the west strip between engines 1    | High     | One broadcast pkt\_ bus, 64-bit out\_    | First global route of    | open: global |
+|       | and 2 needs up to 975 wires beside the SRAM    |          | beats, dispatcher and merge at mid-      | the top, with its        | route of C5  |
+|       | column, which leaves about 947 tracks.         |          | height, SRAMs against the die edge, and  | overflow map             | 12.6% of die |
+|       |                                                |          | a track budget for each cut.             |                          | over         |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R10   | Two R90 replay columns put the inner column's  | Medium   | The columns face pin to pin with the RX, | Macro orientation check  | open         |
+| R10   | Two R90 replay columns put the inner column's  | Medium   | The columns face pin to pin with the RX, | Macro orientation check  | passed       |
 |       | pins against the outer column's back, so the   |          | EX and WR logic between them. The kit    | of the placed top, slow- |              |
 |       | replay logic faces only SRAM backs.            |          | LEFs put the pins on the bottom edge, so | corner paths from replay |              |
 |       |                                                |          | the inner column is R90 and the outer    | DOUT                     |              |
 |       |                                                |          | R270 (the plan's R270 and R90 would face |                          |              |
 |       |                                                |          | both away from the logic).               |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R11   | At 27,000 cells for each engine and 28,000 for | Medium   | The die is 2800 x (4h + 60) um, and      | First synthesis record   | open         |
+| R11   | At 27,000 cells for each engine and 28,000 for | Medium   | The die is 2800 x (4h + 60) um, and      | First synthesis record   | passed       |
 |       | the top, the nearest-to-130,000 rule keeps     |          | HDR_WIDTH is chosen only among widths    | in runs/                 |              |
 |       | width 128 and the die grows to 7.15 mm2.       |          | whose die stays within 7.0 mm2.          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| S1    | Commit infers the ESN high half again from a   | High     | Check returns the full 64-bit number,    | test=replay, pipeline    | open         |
+| S1    | Commit infers the ESN high half again from a   | High     | Check returns the full 64-bit number,    | test=replay, pipeline    | passed       |
 |       | window that has moved. A number checked near   |          | the engine keeps it for the job and the  | model                    |              |
 |       | the bottom of the window and committed after   |          | commit, and commit compares it with the  |                          |              |
 |       | the window has passed it is taken as 2^32      |          | window as it is.                         |                          |              |
 |       | higher and accepted, and every later packet of |          |                                          |                          |              |
 |       | the SA then fails its ICV.                     |          |                                          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| S2    | The last packet of an SA that is being         | High     | From acceptance of the install until its | test=rewrite, message    | open         |
+| S2    | The last packet of an SA that is being         | High     | From acceptance of the install until its | test=rewrite, message    | passed       |
 |       | reinstalled reaches the hard limit. Its expiry |          | new entry is written, expiry writes for  | model                    |              |
 |       | write either waits behind the install that     |          | that SA are discarded, and they never    |                          |              |
 |       | waits for it, or lands after the install and   |          | count as lifetime busy.                  |                          |              |
 |       | expires the new SA.                            |          |                                          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| S3    | An install that waits only for threads holding | High     | The install waits until all 64 credits   | test=rewrite, message    | open         |
+| S3    | An install that waits only for threads holding | High     | The install waits until all 64 credits   | test=rewrite, message    | passed       |
 |       | the SA misses a packet that was dispatched     |          | are back at the dispatcher and the       | model                    |              |
 |       | before it but has not looked up its SA yet,    |          | replay and lifetime pipelines are idle.  |                          |              |
 |       | and that packet later commits into the new SA. |          |                                          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| S4    | Two lifetime updates of one SA one cycle apart | Medium   | The lifetime unit starts one update      | test=one_sa, test=config | open         |
+| S4    | Two lifetime updates of one SA one cycle apart | Medium   | The lifetime unit starts one update      | test=one_sa, test=config | passed       |
 |       | read the same count, so one packet's bytes are |          | every 4 cycles and never overlaps two.   |                          |              |
 |       | lost and the hard limit is reached late.       |          |                                          |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| S5    | The pkt\_ bus delivers 128 bits a cycle, but   | High     | The dispatcher sends at most one pkt\_   | test=workload,           | open         |
+| S5    | The pkt\_ bus delivers 128 bits a cycle, but   | High     | The dispatcher sends at most one pkt\_   | test=workload,           | passed       |
 |       | an engine stores 64, so a header region sent   |          | beat every two cycles across the         | test=one_sa              |              |
 |       | in back-to-back beats overruns the engine.     |          | cluster, so 64 bytes take 8 cycles.      |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
@@ -115,3 +115,36 @@ phases with one step of forwarding, the 5-cycle sequence path and 7-cycle
 worst fill, the single-SA throughput, the order of fills and invalidations
 on one channel, the keep-out's effect on the top engine's pin band, the
 20 um channels and the IR-drop split.
+
+2. Findings of Later Work
+=========================
+
+Faults found after the review, by the protocol models, the bench and the
+first layouts, are listed in the following table with their cover. Each
+changed the design or its plan, and each change was checked against the
+findings above.
+
+=====  ==========================================  ===========================================  ==================================  ========
+ID     Failing case                                Fix                                          Covered by                          State
+=====  ==========================================  ===========================================  ==================================  ========
+L1     The last packet of an old SA raises its     The configuration unit examines the expiry   Message model (its fault variant    passed
+       hard expiry after the lifetime unit is      request in every cycle of an install and     2 shows the case), test=rewrite
+       idle, and the install then writes the new   never writes the new SA entry while one for
+       SA entry, which the expiry marks expired.   that SA waits.
+L2     An engine's lifetime request stays          The lifetime unit takes no update from an    test=config, test=errors (counts    passed
+       visible at the top for cycles after its     engine for 8 cycles after each grant.        read back exactly)
+       grant, and is counted twice.
+L3     A read waits for the lifetime unit while    A waiting notice holds off engine updates    test=config, 12 seeds               passed
+       the lifetime unit waits for its notice to   only.
+       be taken, and egress and ingress stop.
+L4     Top wires between the strips can pass only  The replay words cross 32 bits a cycle, the  Runs layout-01 and layout-02,       open
+       through the channels (about 280 tracks),    order list stays in the merge, units are     floorplan check (channel
+       and 689 nets crossed.                       held to their strips, channels sized to the  crossing); the middle channel
+                                                   crossing (141 nets).                         is at 101% of its tracks
+L5     A 400 um west strip holds 279,000 um2 at    The west strip is sized from its cells, and  Run layout-02, floorplan check      passed
+       62%, and the west units need 441,480.       the die width follows (6.983 mm2).           (die area)
+L6     The replay columns of the plan (inner       Inner R90, outer R270.                       Floorplan check (macro              passed
+       R270, outer R90) face away from the bank                                                 orientation), run layout-02
+       logic, because every SRAM of the kit has
+       its pins on its bottom edge.
+=====  ==========================================  ===========================================  ==================================  ========

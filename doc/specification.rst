@@ -748,6 +748,50 @@ Every width fits, and 32 gives the total nearest 130,000 cells, so
 the parser's step datapath scales with it. The thread contexts, the cache
 tags and the port flip-flops, which are most of the engine, do not.
 
+8.12 Partition budget
+---------------------
+
+One budget SDC serves all four engine placements. Every engine port is
+registered next to its pin inside the engine, and every top endpoint of an
+engine port is a flip-flop, so each crossing is one register-to-register
+path through the top's wires. The engine side needs only a short path from
+its pin to its flip-flop, and the budget gives the top most of the period.
+The figures below come from a model wire in static timing at the slow
+corner with the 5% derate and the kit's signal RC, with an sg13g2_buf_4
+repeater every 300 um. They are estimates until the flat timing run.
+
+========================================  ==========  ==========================================
+Item                                      ns          Source
+========================================  ==========  ==========================================
+Period less setup uncertainty             7.76        8.00 - 0.24
+Flip-flop and 1.8 mm of repeated wire     1.90        Farthest engine to the replay unit
+Flip-flop and 1.2 mm of repeated wire     1.39        Engine to the dispatcher and merge
+Flip-flop and 100 um of wire              0.33        Engine pin to its port flip-flop
+Flip-flop setup                           0.23        sg13g2_dfrbpq_1, sharp slew
+Port register offset allowed each side    0.30        Sign-off rule: 300 ps of the mean arrival
+East input: top needs                     2.20        0.30 + 1.90
+East input: engine needs                  0.58        0.05 + 0.23 + 0.30
+Spare, split evenly                       4.98        7.76 - 2.78
+Input delay at the engine pin             4.50        2.20 + 2.49 = 4.69, rounded down
+Output delay at the engine pin            4.50        2.15 + 2.49 = 4.64, rounded down
+========================================  ==========  ==========================================
+
+One figure of 4.5 ns (minimum 0) serves every functional port. It leaves the
+top 2.3 ns over its east need and 2.8 ns over its west need, and the engine
+3.26 ns for its side. Mirroring an engine about its horizontal axis moves
+its east pins between bands of its east edge but not between edges, and the
+budget is set by the farthest pin of any placement, so it holds for R0 and
+MX alike. Inputs are driven by sg13g2_buf_4 (the top's repeater at the pin)
+and outputs load 50 fF (up to 250 um of top wire to the first repeater and a
+repeater input). The delays count from the mean clock arrival at the
+engine's registers, so the engine's insertion delay cancels and no clock
+latency is set at its ports. The top's clock tree is balanced against the
+insertion delay of the placed engine. ``rst_n`` at the engine is bounded by
+a 3.0 ns maximum delay without a hold check, leaving the top 4.5 ns from
+its synchronizer, and removal is judged in the flat run. In shift every
+engine port has 20 ns, half the 40 ns period. The budget is revised once,
+from the flat timing run.
+
 9. Protocol Models
 ==================
 

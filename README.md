@@ -1,0 +1,115 @@
+# Sundress-ESP
+
+Sundress-ESP is the IPsec ESP cluster of a four-port gigabit VPN gateway,
+implemented in IHP SG13G2 at 125 MHz. The top level, `esp_cluster`, holds
+the SA parameter table, the sequence and anti-replay unit, the lifetime
+counters, the dispatcher, the cipher-lane arbiter and the egress merge,
+with 7 SRAMs. Four copies of one hardened partition, `esp_engine`, each with
+16 packet threads and 4 SRAMs, parse the headers, build the cipher jobs and
+complete the packets. The cluster has 134,884 cells at synthesis.
+
+![Placed top level](doc/figures/cluster_placed.png)
+
+The placed top level of run C5 (commit 0ffc334 RTL, a4391d0 flow), drawn
+without supply nets by `make picture`: the SA table and lifetime SRAMs in
+the west strip, the four engines (grey blocks) in the column, the replay
+SRAMs facing pin to pin in the east strip and the keep-out at the
+north-east corner.
+
+**The design is not signed off.** It has reached placement and global
+route at both levels; the clock tree, detailed routing, GDS and a full
+sign-off run are still to come.
+
+## Targets and results
+
+The following table gives each target of the specification against the
+figure measured so far, with the run that made it. Slack figures are at the
+slow corner with OCV and uncertainty, before the clock tree.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, slow corner setup | 8 ns, WNS >= 0 | engine +0.766 ns, top +0.118 ns placed; top -1.126 ns after global route | E3, C5 |
+| Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload`, commit 0ffc334 |
+| Throughput, one SA | <= 10 cycles per packet | 8.0 | bench `test=one_sa`, commit 0ffc334 |
+| Sequence request to grant | <= 8 cycles | 5 at every engine | bench `test=latency` |
+| SA cache fill | <= 8 cycles | 4 measured, 7 worst by construction | bench `test=latency` |
+| Die area | <= 7.0 mm2 | 6.983 mm2 | C5 |
+| Utilization at start | 62% | engine 61.95%, top west strip 62% | E3, C5 |
+| Channels between partitions | <= 40 um | 34.02 um | C5 |
+| Cells | about 130,000 | 134,884 | synth-02 |
+| Scan chains | 4 per level | 4 per level, stitched by location | E3, C5 |
+| Static IR drop | 1.5% per level | 0.36% engine, 0.61% top (estimates) | E3, C5 |
+| Skew at flip-flops | <= 0.7 ns | not measured (no clock tree yet) | |
+| DC electromigration | technology limits | not measured | |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | 76.7% of 30, 85% of 20 | mutants-01 |
+| Coverage (sign-off) | 90% lines and branches | passed | mutants-01 |
+
+The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
+
+## State
+
+Closed at this stage:
+
+- Specification ([doc/specification.rst](doc/specification.rst)), interface
+  ([doc/interface.rst](doc/interface.rst)), integration notes, floorplan and
+  the review table ([doc/design_review.rst](doc/design_review.rst)).
+- Murphi models of the SA protocol and the replay pipeline (`make model`).
+- Full RTL of both levels, and a self-checking bench of twelve runs that
+  passes in the sign-off command's bench check.
+- Synthesis at the slow corner with equivalence to the RTL, and placement
+  of both levels at full size with scan chains, within the slack target.
+
+Open, with their figures in [signoff/pending](signoff/pending):
+
+- The top does not route yet: 12.6% of the die over capacity after global
+  route, in the west logic column.
+- Three more mutants of the 'all' draw must be caught.
+- Clock trees, detailed routing, GDS, the engine's final views, flat timing,
+  the scan shift simulation and the four-state simulation after reset.
+- `HDR_WIDTH` moves the engine by only 3%, against the third of the cluster
+  that the specification expects.
+
+## Test command
+
+    make ci
+
+`.ci/run` installs what is missing and calls it. It runs, at full size:
+the sign-off command's lock, design, bench and mutant checks; synthesis of
+both levels; both levels through placement and global route, each placement
+passing a gate that fails on an unmatched constraint, an unconstrained
+endpoint, an illegal macro, an open supply pin or negative slack not listed
+in `signoff/pending`; the floorplan check with its bad cases; the gate's
+bad case; the sign-off command's early run on each placed DEF; and the
+equivalence proof of each placed netlist against the RTL. It ends with a
+line `ci: N passed, N failed`.
+
+Other targets: `make model` (protocol models, outside CI), `make bench`,
+`make synth`, `make layout`, `make picture`.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off;
+only SIGNOFF PASS is signed off. Synthesis, placement and routing,
+simulation and equivalence run through the team's tools, which are named
+only under [tools/](tools/README.rst) with their versions and the steps
+that each runs. OpenROAD draws the pictures and reads the floorplan check,
+Verilator runs the bench inside the sign-off command, and rumur (Debian)
+runs the protocol models.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | Testbench, reference model and neighbour models |
+| `model/` | Murphi protocol models |
+| `constraints/` | SDC by mode, and the engine's partition budget |
+| `flow/` | Floorplan, grid, scan, placement and global-route scripts |
+| `scripts/` | Floorplan and scan-target check |
+| `signoff/` | Sign-off configurations, locked limits and pending items |
+| `doc/` | Specification, interface, integration notes, floorplan, models, review |
+| `runs/` | Run table and run records |
+| `tests/cases/` | Bad inputs of the project's own checks |
+| `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
+
+`build/` holds every result and is never committed.
