@@ -175,8 +175,12 @@ ci:
 	test $$failed -eq 0
 
 # =====================================================================
-# Sign-off
+# Sign-off: the whole run at each level, engine first (outside CI)
 # =====================================================================
+
+signoff: layout
+	signoff run signoff/esp_engine.toml --out build/signoff/esp_engine
+	signoff run signoff/esp_cluster.toml --out build/signoff/esp_cluster
 
 clean:
 	rm -rf build/*

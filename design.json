@@ -78,8 +78,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/esp_cluster.func.sdc",
-      "constraints/esp_cluster.shift.sdc"
+      "constraints/esp_cluster.func.sdc"
     ]
   },
   "goal": {

@@ -76,8 +76,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/esp_engine.func.sdc",
-      "constraints/esp_engine.shift.sdc"
+      "constraints/esp_engine.func.sdc"
     ]
   },
   "goal": {

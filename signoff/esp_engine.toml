@@ -11,6 +11,12 @@ synth = "build/synth/esp_engine/synth.v"
 def   = "build/layout/esp_engine/final.def"
 gds   = "build/layout/esp_engine/final.gds"
 
+# Kit views: the PDK's own technology LEF, which the layout is made with,
+# because it carries the TopMetal2 spacing table for wide lines.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
+       "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # Modes
 [[mode]]
 name = "func"
