@@ -39,13 +39,33 @@ middle channel at 141% of its usable tracks and ten rows made the die
 2909.28 um wide in place of the plan's 2800 um.
 
 The engine routes. The top does not yet: Metal2 is at 128% in the west
-logic column, and the congestion map shows the west units packed at
-mid-height around the dispatcher and the merge, with the upper and lower
-thirds of the column nearly empty, and a second hot band between the
+logic column, and the congestion map shows the hot band from about a
+quarter to three quarters of the column's height, where the dispatcher,
+the merge and the engines' west pins meet, and a second band between the
 replay columns. A placement density of 0.85 had been chosen on the
-unreduced netlist (C1 missed by 1.366 ns at 0.70), and it now packs the
-reduced logic too tightly. The next run spreads the top (a lower density
-with timing-driven placement), before any detailed routing.
+unreduced netlist (C1 missed by 1.366 ns at 0.70), so the top was placed
+again at 0.65 (C6) and 0.75 (C7) from the same scan database to see whether
+the packing caused it. It did not, as the following table shows.
+
+=====  ========  ===============  ================  ===================  ==============
+Run    Density   Placed WNS (ns)  Routed WNS (ns)   Overflow (tracks)    Metal2 usage
+=====  ========  ===============  ================  ===================  ==============
+C6     0.65      +0.137           -1.289            100,124              124.4%
+C7     0.75      +0.111           -0.959            108,104              127.9%
+C5     0.85      +0.118           -1.126            105,830              127.8%
+=====  ========  ===============  ================  ===================  ==============
+
+The demand is vertical: Metal2 and Metal4 together carry about 89% of
+their capacity over the whole die, while Metal3 and Metal5 carry 67% and
+36%. The west logic column (297 um) carries every bus between the west
+units and the four engines up and down the die: the broadcast ``pkt_`` and
+``fill_rsp_`` buses (about 340 wires), and each engine's ``out_`` beats and
+``life_`` updates (about 145 wires an engine, of which 48 are the soft and
+hard limits). The fix must therefore cut vertical wires or give the column
+more width, for instance by sending the lifetime limits once per install
+to the lifetime unit in place of with every update, which removes 192
+wires. That is an interface change at both levels and is left for the next
+round with the other routing work.
 
 Not run: clock tree, detailed routing, antenna repair. The channel counts
 come from global-route guides, and the drop figures are estimates at the

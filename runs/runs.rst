@@ -15,8 +15,11 @@ synth-02  engine  synthesis     met (est.)  0         n/a   n/a                 
 synth-02  top     synthesis     met (est.)  0         n/a   n/a                 n/a  637,525          synth-02.rst
 E3        engine  global route  +0.626      0         n/a   115                 n/a  460,990          layout-02.rst
 C5        top     global route  -1.126      -40.4     n/a   105,830             n/a  637,740          layout-02.rst
+C6        top     global route  -1.289      -27.0     n/a   100,124             n/a  637,740          layout-02.rst
+C7        top     global route  -0.959      -32.6     n/a   108,104             n/a  637,740          layout-02.rst
 ========  ======  ============  ==========  ========  ====  ==================  ===  ===============  =============
 
-Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns. No run has
+Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137 ns,
+C7 +0.111 ns. No run has
 reached detailed routing, so no DRC count exists yet. The mutant and
 coverage runs of the bench are recorded in mutants-01.rst.
