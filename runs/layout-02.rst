@@ -48,7 +48,7 @@ again at 0.65 (C6) and 0.75 (C7) from the same scan database to see whether
 the packing caused it. It did not, as the following table shows.
 
 =====  ========  ===============  ================  ===================  ==============
-Run    Density   Placed WNS (ns)  Routed WNS (ns)   Overflow (tracks)    Metal2 usage
+Run    Density   Placed WNS (ns)  Global-route WNS  Overflow (tracks)    Metal2 usage
 =====  ========  ===============  ================  ===================  ==============
 C6     0.65      +0.137           -1.289            100,124              124.4%
 C7     0.75      +0.111           -0.959            108,104              127.9%
