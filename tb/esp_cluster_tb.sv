@@ -166,6 +166,12 @@ module esp_cluster_tb;
   // Reset and sweep rules at the ports
   // ===================================================================
 
+  // Rising edges are counted from the release of rst_n, the first edge after
+  // it being edge 1, and ing_tready is read as a flip-flop samples it there.
+  // The first transfer is taken at exactly this edge (Interface
+  // Specification, Section 1.1).
+  localparam int SWEEP_OPEN_EDGE = 517;
+
   always @(posedge clk) begin
     if (sb != null && sb.armed && !verdict_given) begin
       if (!rst_n) begin
@@ -176,9 +182,9 @@ module esp_cluster_tb;
       end else if (in_sweep) begin
         since_release++;
         if (ing_tready) begin
-          if (since_release <= 512)
-            sb.error($sformatf("ing_tready high %0d cycles after release, before the 512-cycle sweep can end",
-                               since_release));
+          if (since_release != SWEEP_OPEN_EDGE)
+            sb.error($sformatf("ing_tready first sampled high at rising edge %0d after release, expected edge %0d",
+                               since_release, SWEEP_OPEN_EDGE));
           in_sweep = 0;
           sweep_ends.push_back(since_release);
         end else begin
@@ -186,8 +192,9 @@ module esp_cluster_tb;
             sb.error($sformatf("cpl ready high %0d cycles after release, before ingress opened", since_release));
           if (egr_tvalid || job0_valid || job1_valid)
             sb.error($sformatf("egr or job valid high %0d cycles after release, during the sweep", since_release));
-          if (since_release > 520) begin
-            sb.error("ing_tready still low 520 cycles after release with a packet offered since the first cycle");
+          if (since_release >= SWEEP_OPEN_EDGE) begin
+            sb.error($sformatf("ing_tready still low at rising edge %0d after release with a packet offered",
+                               since_release));
             in_sweep = 0;
           end
         end
@@ -523,6 +530,7 @@ module esp_cluster_tb;
 
   task automatic run_config();
     int unit_in;
+    int big_limits[$];
     esp_packet late[$];
     esp_packet p;
     sb.ingress_gap_percent = 20;
@@ -575,6 +583,49 @@ module esp_cluster_tb;
       if (late[i].status != STATUS_DROP || late[i].reason != R_SA_EXPIRED)
         sb.error($sformatf("%s after the hard limit came out as %s", late[i].name(), reason_name(late[i].reason)));
 
+    // Large limits with bit 10 set, one SA per home engine, each count a few
+    // packets short so that the notice must come with one exact packet
+    install(45, new_sa(0, 0, 0, 1, 1, 1, 0, 'h401), 0, 0,
+            lifetime_word(LIFE_UNIT * 'h401 - 4 * unit_in - 1, 500, 0, 0), 4);
+    install(46, new_sa(1, 0, 0, 1, 1, 1, 'h401, 'h402), 0, 0,
+            lifetime_word(LIFE_UNIT * 'h401 - 2 * 30000 - 1, 900, 0, 0), 4);
+    install(47, new_sa(0, 0, 0, 1, 1, 1, 'h401, 0), 0, 0,
+            lifetime_word(LIFE_UNIT * 'h401 - 3 * unit_in - 1, 0, 0, 0), 4);
+    install(48, new_sa(0, 0, 0, 1, 1, 1, 0, 'h403), 0, 0,
+            lifetime_word(LIFE_UNIT * 'h403 - 3 * unit_in - 1, 0, 0, 0), 4);
+    drain();
+    for (int i = 0; i < 5; i++) begin
+      send(inbound(45, 16, 0));
+      send(outbound(46, 30000));
+      send(inbound(47, 16, 0));
+      send(inbound(48, 16, 0));
+      cycles(40);
+    end
+    drain();
+    cycles(300);
+    late.delete();
+    big_limits = '{45, 46, 47, 48};
+    foreach (big_limits[i]) begin
+      p = big_limits[i] == 46 ? outbound(46, 30000) : inbound(big_limits[i], 16, 0);
+      send(p);
+      late.push_back(p);
+    end
+    drain();
+    foreach (late[i])
+      if (late[i].sa == 47 ? !late[i].forwarded()
+                           : late[i].status != STATUS_DROP || late[i].reason != R_SA_EXPIRED)
+        sb.error($sformatf("%s after the large limits came out as %s", late[i].name(), reason_name(late[i].reason)));
+
+    // Responses queued behind a held egress
+    sb.egress_hold = 1;
+    foreach (big_limits[i])
+      void'(control(OP_READ, big_limits[i]));
+    void'(control(OP_READ_STATUS, 0));
+    send(traffic(44));
+    cycles(200);
+    sb.egress_hold = 0;
+    drain();
+
     // Remove amid traffic, then install afresh
     for (int i = 0; i < 6; i++)
       send(traffic(43));
@@ -591,7 +642,7 @@ module esp_cluster_tb;
     void'(control(OP_REMOVE, 44));
     void'(control(OP_READ, 44));
     send(traffic(44));
-    finish_run('{43, 44});
+    finish_run('{43, 44, 45, 46, 47, 48});
   endtask
 
   task automatic run_errors();
@@ -1042,10 +1093,28 @@ module esp_cluster_tb;
     esp_packet long_jobs[$];
     esp_packet p;
     int sas[$];
-    sb.ingress_gap_percent = 40;
-    sb.egress_stall_percent = 50;
+    sb.ingress_gap_percent = 10;
+    sb.egress_stall_percent = 10;
     sb.completion_order = 1;
     reset_cluster(8);
+
+    // Every entry of every engine's cache, then the same SAs reinstalled with
+    // new SPIs and removed. The new entries have no UDP, so that a removed
+    // entry read as zero still leaves sa_invalid as the first failing check.
+    for (int s = 0; s < 256; s++)
+      install(s, random_sa(s % 8 >= 4));
+    check_outcomes(0, 256, 1, 3);
+    for (int s = 0; s < 256; s++)
+      install(s, new_sa(s % 8 >= 4, rng.chance(50), 0, rng.below(3), rng.below(3), rng.below(3)),
+              64'd300, s % 8 >= 4 ? 64'd0 : 64'hFFFF_FFFF_FFFF_FFFF);
+    check_outcomes(0, 256, 1);
+    for (int s = 0; s < 256; s++)
+      void'(control(OP_REMOVE, s));
+    check_outcomes(0, 256, 0);
+
+    // Eighty SAs of one home engine under stalls
+    sb.ingress_gap_percent = 40;
+    sb.egress_stall_percent = 50;
     for (int k = 0; k < 80; k++) begin
       sas.push_back(4 * k);
       install(4 * k, random_sa(k % 3 == 0));
@@ -1085,6 +1154,29 @@ module esp_cluster_tb;
     for (int i = 0; i < 80; i++)
       send(traffic(sas[(i * 7) % 80] == 12 ? 8 : sas[(i * 7) % 80]));
     finish_run('{0, 8, 12, 316});
+  endtask
+
+  // Rounds of one packet for every SA in a range, 48 at a time so that each
+  // stays on its home engine. After an install each must be forwarded, and
+  // after a remove each must be dropped as sa_invalid.
+  task automatic check_outcomes(int first, int last, bit forward, int rounds = 1);
+    esp_packet sent[$];
+    esp_packet p;
+    drain();
+    for (int round = 0; round < rounds; round++)
+      for (int s = first; s < last; s++) begin
+        p = traffic(s);
+        sent.push_back(p);
+        send(p);
+        if ((s - first) % 48 == 47)
+          drain();
+      end
+    drain();
+    foreach (sent[i])
+      if (forward ? !sent[i].forwarded() : sent[i].status != STATUS_DROP || sent[i].reason != R_SA_INVALID)
+        sb.error($sformatf("%s after its SA was %s came out as status %0d %s", sent[i].name(),
+                           forward ? string'("reinstalled") : string'("removed"), sent[i].status,
+                           reason_name(sent[i].reason)));
   endtask
 
   task automatic run_reset_mid();

@@ -157,7 +157,7 @@ module esp_pkt_buffer_model (
           egress_keep.delete();
         end
       end
-      egr_tready <= !rng.chance(sb.egress_stall_percent);
+      egr_tready <= !sb.egress_hold && !rng.chance(sb.egress_stall_percent);
     end
   end
 

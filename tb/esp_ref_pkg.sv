@@ -771,6 +771,7 @@ package esp_ref_pkg;
     // Neighbour model settings
     int          ingress_gap_percent;
     int          egress_stall_percent;
+    bit          egress_hold;
     int          job_stall_percent;
     int          lane0_stall_percent;
     int          latency_min;
@@ -814,6 +815,7 @@ package esp_ref_pkg;
       life_serial = 0;
       ingress_gap_percent = 0;
       egress_stall_percent = 0;
+      egress_hold = 0;
       job_stall_percent = 0;
       lane0_stall_percent = -1;
       latency_min = 12;
@@ -1582,8 +1584,9 @@ package esp_ref_pkg;
       if (owner == null && notice_fits(current[sa], kind, bytes))
         owner = current[sa];
       if (owner == null) begin
-        error($sformatf("%s notice for sa %0d with byte count %0d, which no life of the SA expects",
-                        kind == NOTICE_SOFT ? string'("soft") : string'("hard"), sa, bytes));
+        error($sformatf("%s notice for sa %0d with byte count %0d, which no life of the SA expects (current limit %0d)",
+                        kind == NOTICE_SOFT ? string'("soft") : string'("hard"), sa, bytes,
+                        kind == NOTICE_SOFT ? current[sa].soft_bytes() : current[sa].hard_bytes()));
         return;
       end
       if (kind == NOTICE_SOFT)
@@ -1603,7 +1606,19 @@ package esp_ref_pkg;
         return 0;
       if ((kind == NOTICE_SOFT ? st.soft_notices : st.hard_notices) != 0)
         return 0;
-      return bytes >= limit && bytes <= st.possible_bytes();
+      if (bytes < limit || bytes > st.possible_bytes())
+        return 0;
+
+      // The notice comes with the update that reached the limit, so one of
+      // the SA's packets must take the count from below the limit to it.
+      if (longint'(st.life0[39:0]) < limit && bytes < BYTES_MAX) begin
+        foreach (st.packets[i])
+          if ((st.packets[i].forwarded() || (!st.packets[i].done && !st.packets[i].lost))
+              && bytes - longint'(st.packets[i].pkt_len) < limit)
+            return 1;
+        return 0;
+      end
+      return 1;
     endfunction
 
     // -----------------------------------------------------------------
