@@ -9,6 +9,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 
 include tools/tools.mk
+include tools/sim.mk
 
 .PHONY: all model bench function synth layout early equivalence check-floorplan check-gate ci picture \
         ci signoff clean
@@ -126,6 +127,81 @@ check-gate: $(ENGINE_LAYOUT)/place.odb
 	grep -q "FAIL  constraint: .*no_such_port" $(ENGINE_LAYOUT)/gate_case/gate_place.rpt
 
 # =====================================================================
+# Scan flush of the layout's netlists, and its bad cases
+# =====================================================================
+
+SIM_BUILD   := build/sim
+SCAN_STAGE  ?= place
+KIT_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS := $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(KIT_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS := $(foreach model,RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
+                               RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+                               RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist, \
+                   $(KIT_MODELS)/sg13g2_sram/verilog/$(model).v)
+
+# The SRAM models need FUNCTIONAL, or they wait for timing-check signals.
+define write_file_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(2) > $(1)
+endef
+
+.PHONY: check-scan check-reset
+
+# The netlists of the last layout stage come with its database. The chain reports must add up
+# to the netlists' scan flops, and a report one flop short must fail. A
+# copy of the engine with two scan inputs swapped must fail on engine
+# chains only.
+check-scan: $(ENGINE_LAYOUT)/$(SCAN_STAGE).odb $(CLUSTER_LAYOUT)/$(SCAN_STAGE).odb tests/scan/scan_flush_tb.sv \
+            tests/scan/chain_lengths.tcl tests/cases/scan_swapped_link.tcl tests/cases/scan_chains_short.rpt
+	@mkdir -p $(SIM_BUILD)/scan/bad
+	tclsh tests/scan/chain_lengths.tcl $(ENGINE_LAYOUT)/scan_chains.rpt $(CLUSTER_LAYOUT)/scan_chains.rpt \
+	    $(ENGINE_LAYOUT)/$(SCAN_STAGE).v $(CLUSTER_LAYOUT)/$(SCAN_STAGE).v $(SIM_BUILD)/scan/chain_lengths.f
+	! tclsh tests/scan/chain_lengths.tcl tests/cases/scan_chains_short.rpt $(CLUSTER_LAYOUT)/scan_chains.rpt \
+	    $(ENGINE_LAYOUT)/$(SCAN_STAGE).v $(CLUSTER_LAYOUT)/$(SCAN_STAGE).v $(SIM_BUILD)/scan/bad/chain_lengths.f \
+	    2> $(SIM_BUILD)/scan/bad/chain_lengths.log
+	grep -q 'FAIL esp_engine chains hold' $(SIM_BUILD)/scan/bad/chain_lengths.log
+	$(call write_file_list,$(SIM_BUILD)/scan/flush.f,$(ENGINE_LAYOUT)/$(SCAN_STAGE).v $(CLUSTER_LAYOUT)/$(SCAN_STAGE).v \
+	    tests/scan/scan_flush_tb.sv)
+	$(call run_simulation,$(SIM_BUILD)/scan/flush.f $(SIM_BUILD)/scan/chain_lengths.f,scan_flush_tb,$(SIM_BUILD)/scan/flush.log)
+	grep 'scan_flush: chain' $(SIM_BUILD)/scan/flush.log
+	grep -q 'scan_flush: all 20 chains PASS' $(SIM_BUILD)/scan/flush.log
+	tclsh tests/cases/scan_swapped_link.tcl $(ENGINE_LAYOUT)/$(SCAN_STAGE).v $(SIM_BUILD)/scan/bad/esp_engine.v
+	$(call write_file_list,$(SIM_BUILD)/scan/bad/flush.f,$(SIM_BUILD)/scan/bad/esp_engine.v $(CLUSTER_LAYOUT)/$(SCAN_STAGE).v \
+	    tests/scan/scan_flush_tb.sv)
+	$(call run_simulation_expecting_failure,$(SIM_BUILD)/scan/bad/flush.f $(SIM_BUILD)/scan/chain_lengths.f,scan_flush_tb,$(SIM_BUILD)/scan/bad/flush.log)
+	grep -q 'scan_flush: [0-9]* of 20 chains FAIL' $(SIM_BUILD)/scan/bad/flush.log
+	! grep -q -E 'chain +[0-3] .*FAIL' $(SIM_BUILD)/scan/bad/flush.log
+
+# =====================================================================
+# Four-state reset of both levels' RTL, and their bad cases
+# =====================================================================
+
+RESET_CLUSTER_FILES := $(shell jq -r '.files[]' design.json)
+RESET_ENGINE_FILES  := $(shell jq -r '.files[]' designs/esp_engine.json)
+
+# Each level runs clean, then on a copy of its RTL with one valid flop's
+# reset removed, which must fail on that output.
+# $(1) level, $(2) sources, $(3) bench, $(4) bad case, $(5) its message
+define reset_check
+	$(call write_file_list,$(SIM_BUILD)/reset/$(1).f,$(2) tests/reset/$(3).sv)
+	$(call run_simulation,$(SIM_BUILD)/reset/$(1).f,$(3),$(SIM_BUILD)/reset/$(1).log)
+	grep -q 'reset_known: PASS' $(SIM_BUILD)/reset/$(1).log
+	rm -rf $(SIM_BUILD)/reset/bad_$(1)
+	mkdir -p $(SIM_BUILD)/reset/bad_$(1)
+	cp -r rtl $(SIM_BUILD)/reset/bad_$(1)/
+	patch -s -d $(SIM_BUILD)/reset/bad_$(1) -p1 < tests/cases/$(4).patch
+	$(call write_file_list,$(SIM_BUILD)/reset/bad_$(1).f,$(addprefix $(SIM_BUILD)/reset/bad_$(1)/,$(2)) tests/reset/$(3).sv)
+	$(call run_simulation_expecting_failure,$(SIM_BUILD)/reset/bad_$(1).f,$(3),$(SIM_BUILD)/reset/bad_$(1).log)
+	grep -q '$(5)' $(SIM_BUILD)/reset/bad_$(1).log
+endef
+
+check-reset: $(RESET_CLUSTER_FILES) $(RESET_ENGINE_FILES) tests/reset/cluster_reset_tb.sv tests/reset/engine_reset_tb.sv \
+             tests/cases/reset_egress_valid.patch tests/cases/reset_completion_life.patch
+	$(call reset_check,cluster,$(RESET_CLUSTER_FILES),cluster_reset_tb,reset_egress_valid,egr_tvalid is x)
+	$(call reset_check,engine,$(RESET_ENGINE_FILES),engine_reset_tb,reset_completion_life,life_valid is x)
+
+# =====================================================================
 # README picture: the placed top without supply nets, made at full
 # resolution (cells vanish below it) and scaled down
 # =====================================================================
@@ -159,7 +235,7 @@ equivalence: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-CI_STEPS := function synth layout check-floorplan check-gate early equivalence
+CI_STEPS := function check-reset synth layout check-floorplan check-gate check-scan early equivalence
 
 ci:
 	@passed=0; failed=0; \

@@ -28,7 +28,8 @@ cluster synchronizes the release.
 After release the cluster sweeps its tables for 512 cycles. Until the sweep
 ends, ``ing_tready``, ``cpl0_ready`` and ``cpl1_ready`` stay low, and
 ``egr_tvalid``, ``job0_valid`` and ``job1_valid`` stay low. The first
-transfer can be accepted at most 520 cycles after the release. Packets
+transfer is taken at exactly the 517th rising edge of ``clk`` after the
+release (Interface Specification, Section 1.1). Packets
 inside the cluster at the assertion are lost, and the packet buffer must
 free their slots on its own reset.
 

@@ -51,13 +51,14 @@ with a margin of 2, and every pipeline and handshake of the cluster is
 cleared by the assertion itself.
 
 After release the top sweeps every SA table, replay and lifetime entry to
-zero (the invalid state). The sweep starts in the second cycle after the
-synchronized reset is released and lasts 512 cycles. ``ing_tready``,
-``cpl0_ready`` and ``cpl1_ready`` stay low from the assertion of
-``rst_n`` until the sweep ends, and ``egr_tvalid``, ``job0_valid`` and
-``job1_valid`` stay low over the same interval. The first transfer can be
-accepted in the cycle after the sweep ends, which is at most 520 cycles
-after the release of ``rst_n``. Packets inside the cluster at the
+zero (the invalid state). The two synchronizer stages take the first two
+rising edges of ``clk`` after the release of ``rst_n``, the sweep starts at
+the third and ends at the 515th, and ``ing_tready`` rises from its flip-flop
+at the 516th. ``ing_tready`` is therefore low at the first 516 rising edges
+after the release and high at the 517th, so the first transfer is taken at
+exactly the 517th rising edge. ``cpl0_ready`` and ``cpl1_ready`` stay low,
+and ``egr_tvalid``, ``job0_valid`` and ``job1_valid`` stay low, from the
+assertion of ``rst_n`` over the same interval. Packets inside the cluster at the
 assertion are lost, and the packet buffer frees their slots on its own
 reset.
 
