@@ -31,7 +31,7 @@ bench:
 	signoff run signoff/esp_cluster.toml --only lock,design,bench --out build/signoff/bench-cluster
 
 function:
-	signoff run signoff/esp_cluster.toml --only lock,design,bench,mutants --out build/signoff/function-cluster
+	signoff run signoff/esp_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-cluster
 	signoff run signoff/esp_engine.toml --only lock,design --out build/signoff/function-engine
 
 # =====================================================================

@@ -22,4 +22,4 @@ C7        top     global route  -0.959      -32.6     n/a   108,104             
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137 ns,
 C7 +0.111 ns. No run has
 reached detailed routing, so no DRC count exists yet. The mutant and
-coverage runs of the bench are recorded in mutants-01.rst.
+coverage runs of the bench are recorded in mutants-01.rst and mutants-02.rst.

@@ -41,7 +41,7 @@ slow corner with OCV and uncertainty, before the clock tree.
 | Static IR drop | 1.5% per level | 0.36% engine, 0.61% top (estimates) | E3, C5 |
 | Skew at flip-flops | <= 0.7 ns | not measured (no clock tree yet) | |
 | DC electromigration | technology limits | not measured | |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | 76.7% of 30, 85% of 20 | mutants-01 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | 86.7% of 30, 90% of 20 | mutants-02 |
 | Coverage (sign-off) | 90% lines and branches | passed | mutants-01 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
@@ -55,7 +55,9 @@ Closed at this stage:
   the review table ([doc/design_review.rst](doc/design_review.rst)).
 - Murphi models of the SA protocol and the replay pipeline (`make model`).
 - Full RTL of both levels, and a self-checking bench of twelve runs that
-  passes in the sign-off command's bench check.
+  passes the sign-off command's bench, coverage and mutant checks.
+- Scan flush through all 20 chains of the placed netlists, and the
+  four-state check that no control output is unknown after reset.
 - Synthesis at the slow corner with equivalence to the RTL, and placement
   of both levels at full size with scan chains, within the slack target.
 
@@ -63,7 +65,6 @@ Open, with their figures in [signoff/pending](signoff/pending):
 
 - The top does not route yet: 12.6% of the die over capacity after global
   route, in the west logic column.
-- Three more mutants of the 'all' draw must be caught.
 - Clock trees, detailed routing, GDS, the engine's final views, flat timing,
   the scan shift simulation and the four-state simulation after reset.
 - `HDR_WIDTH` moves the engine by only 3%, against the third of the cluster
