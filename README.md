@@ -75,14 +75,16 @@ Open, with their figures in [signoff/pending](signoff/pending):
     make ci
 
 `.ci/run` installs what is missing and calls it. It runs, at full size:
-the sign-off command's lock, design, bench and mutant checks; synthesis of
-both levels; both levels through placement and global route, each placement
-passing a gate that fails on an unmatched constraint, an unconstrained
-endpoint, an illegal macro, an open supply pin or negative slack not listed
-in `signoff/pending`; the floorplan check with its bad cases; the gate's
-bad case; the sign-off command's early run on each placed DEF; and the
-equivalence proof of each placed netlist against the RTL. It ends with a
-line `ci: N passed, N failed`.
+the sign-off command's lock, design, bench, coverage and mutant checks; the
+four-state reset checks of both levels; synthesis of both levels; both
+levels through placement and global route, each placement passing a gate
+that fails on an unmatched constraint, an unconstrained endpoint, an
+illegal macro, an open supply pin or negative slack not listed in
+`signoff/pending`; the floorplan check; the scan flush through all 20
+chains; the sign-off command's early run on each placed DEF; and the
+equivalence proof of each placed netlist against the RTL. Each own check
+also runs on its bad inputs in `tests/cases/` and must fail there. The run
+ends with a line `ci: N passed, N failed`.
 
 Other targets: `make model` (protocol models, outside CI), `make bench`,
 `make synth`, `make layout`, `make picture`.
