@@ -79,11 +79,44 @@ $(eval $(call layout_rule,engine,esp_engine,global_route,place,$(ENGINE_FLOW_FIL
 $(ENGINE_LAYOUT)/ir.rpt: $(ENGINE_LAYOUT)/place.odb flow/engine/ir.tcl flow/common/ir.tcl
 	$(call run_layout_stage,engine,ir,esp_engine)
 
-# Views: one corner a session; the slow session also writes the LEF
-$(ENGINE_LAYOUT)/esp_engine_%.lib: $(ENGINE_LAYOUT)/place.odb flow/engine/abstract.tcl
-	$(call run_layout_stage,engine,abstract,esp_engine,_$*,CORNER=$*)
+# Views from the routed engine: one corner a session; the slow session also writes the LEF
+$(ENGINE_LAYOUT)/esp_engine_%.lib: $(ENGINE_LAYOUT)/final.odb flow/engine/abstract.tcl
+	$(call run_layout_stage,engine,abstract,esp_engine,_$*,ABSTRACT_STAGE=final CORNER=$*)
+
 $(ENGINE_LAYOUT)/esp_engine.lef: $(ENGINE_LAYOUT)/esp_engine_slow.lib
 	@test -f $@
+
+# =====================================================================
+# Engine: clock tree, routing, final database and views
+# =====================================================================
+
+# Repair runs at both corners in one session, so that fast hold is
+# mended with slow setup; reports and views take one corner a session.
+ENGINE_REPAIR_CORNERS := slow fast
+ENGINE_FINAL          := $(ENGINE_LAYOUT)/final.odb $(ENGINE_LAYOUT)/final.def \
+                         $(ENGINE_LAYOUT)/final.gds $(ENGINE_LAYOUT)/final.v
+ENGINE_REPORTS        := $(foreach corner,slow typ fast,$(ENGINE_LAYOUT)/route_timing_$(corner).rpt)
+
+layout-engine: $(ENGINE_FINAL) $(ENGINE_REPORTS) $(ENGINE_VIEWS)
+
+$(ENGINE_LAYOUT)/cts.odb: $(ENGINE_LAYOUT)/place.odb flow/engine/cts.tcl $(ENGINE_FLOW_FILES) \
+                          flow/common/gate.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,engine,cts,esp_engine,,CORNERS="$(ENGINE_REPAIR_CORNERS)" CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)")
+
+$(ENGINE_LAYOUT)/route.odb: $(ENGINE_LAYOUT)/cts.odb flow/engine/route.tcl $(ENGINE_FLOW_FILES) \
+                            flow/common/gate.tcl flow/common/global_route.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,engine,route,esp_engine,,CORNERS="$(ENGINE_REPAIR_CORNERS)")
+
+$(ENGINE_LAYOUT)/final.odb: $(ENGINE_LAYOUT)/route.odb flow/engine/finish.tcl flow/common/gds_merge.py \
+                            $(ENGINE_FLOW_FILES) flow/common/gate.tcl
+	$(call run_layout_stage,engine,finish,esp_engine)
+$(ENGINE_LAYOUT)/final.def $(ENGINE_LAYOUT)/final.gds $(ENGINE_LAYOUT)/final.v: $(ENGINE_LAYOUT)/final.odb
+	@test -f $@
+
+# Timing of the routed engine, one corner a session
+$(ENGINE_LAYOUT)/route_timing_%.rpt: $(ENGINE_LAYOUT)/route.odb flow/engine/report.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,engine,report,esp_engine,_route_$*,REPORT_STAGE=route CORNER=$*)
+
 
 $(CLUSTER_LAYOUT)/floorplan.odb: build/synth/esp_cluster/synth.v constraints/esp_cluster.func.sdc \
                                  flow/cluster/floorplan.tcl $(CLUSTER_FLOW_FILES) \
@@ -122,9 +155,13 @@ check-floorplan: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
 	grep -q '^FAIL  channel widths' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
 
 # The stage gate must fail on a constraint that matches nothing.
-check-gate: $(ENGINE_LAYOUT)/place.odb
+# Once the tree is built it must also fail on a used input without a delay.
+check-gate: $(ENGINE_LAYOUT)/place.odb $(ENGINE_LAYOUT)/cts.odb
 	$(call run_layout_stage_expecting_failure,tests/cases/gate_unmatched_port.tcl,$(ENGINE_LAYOUT)/gate_case.log)
 	grep -q "FAIL  constraint: .*no_such_port" $(ENGINE_LAYOUT)/gate_case/gate_place.rpt
+	$(call run_layout_stage_expecting_failure,tests/cases/gate_unconstrained_input.tcl,$(ENGINE_LAYOUT)/gate_case_input.log)
+	grep -q "FAIL  check_setup: .*pkt_valid_in" $(ENGINE_LAYOUT)/gate_case_input/gate_cts.rpt
+	tclsh tests/cases/gate_route_reports.tcl
 
 # =====================================================================
 # Scan flush of the layout's netlists, and its bad cases
@@ -235,7 +272,7 @@ equivalence: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-CI_STEPS := function check-reset synth layout check-floorplan check-gate check-scan early equivalence
+CI_STEPS := function check-reset targets-cases synth layout check-floorplan check-gate check-scan early equivalence
 
 ci:
 	@passed=0; failed=0; \
@@ -251,12 +288,120 @@ ci:
 	test $$failed -eq 0
 
 # =====================================================================
+# Own checks of the targets that the sign-off command does not measure
+# =====================================================================
+
+TARGETS_BUILD         := build/targets
+TARGET_SESSION        ?= openroad -no_init -exit
+TARGET_PYTHON         ?= openroad -python -no_init -exit
+LAYOUT_PYTHON         ?= $(PYTHON_EXE)
+
+ENGINE_SIGNOFF        ?= build/signoff/esp_engine
+CLUSTER_SIGNOFF       ?= build/signoff/esp_cluster
+ENGINE_FLOORPLAN_DEF  ?= build/layout/esp_engine/macros.def
+ENGINE_FINAL_DEF      ?= build/layout/esp_engine/final.def
+ENGINE_CLOCK_DEF      ?= $(ENGINE_FINAL_DEF)
+ENGINE_SPEF_slow      ?= $(ENGINE_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+ENGINE_SPEF_fast      ?= $(ENGINE_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+ENGINE_IR_DIR         ?= $(ENGINE_SIGNOFF)/ir
+CLUSTER_FLOORPLAN_DEF ?= build/layout/esp_cluster/macros.def
+CLUSTER_FINAL_DEF     ?= build/layout/esp_cluster/final.def
+CLUSTER_CLOCK_DEF     ?= $(CLUSTER_FINAL_DEF)
+CLUSTER_SPEF_slow     ?= $(CLUSTER_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+CLUSTER_SPEF_fast     ?= $(CLUSTER_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+CLUSTER_IR_DIR        ?= $(CLUSTER_SIGNOFF)/ir
+CLUSTER_TM2_LAYOUT    ?= build/layout/esp_cluster/final.gds
+BENCH_REPORT          ?= $(CLUSTER_SIGNOFF)/report.json
+
+KIT_LEF               := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TM2_LEFS              := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+                         $(foreach macro,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist \
+                                         RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+                             $(KIT_LEF)/sg13g2_sram/lef/$(macro).lef) \
+                         build/layout/esp_engine/esp_engine.lef
+
+# $(1) log, $(2) command. The log keeps the whole run; the figure line
+# and the verdict are shown.
+define target_check
+	@mkdir -p $(TARGETS_BUILD)
+	$(2) > $(TARGETS_BUILD)/$(1).log 2>&1; status=$$?; tail -n 2 $(TARGETS_BUILD)/$(1).log; exit $$status
+endef
+
+# $(1) log, $(2) command, $(3) text that the failing figure line holds
+define target_case
+	@mkdir -p $(TARGETS_BUILD)
+	! $(2) > $(TARGETS_BUILD)/$(1).log 2>&1
+	tail -n 1 $(TARGETS_BUILD)/$(1).log | grep -qx FAIL
+	grep -q -- '$(3)' $(TARGETS_BUILD)/$(1).log
+endef
+
+.PHONY: targets targets-engine targets-cluster targets-bench targets-cases
+
+targets: targets-engine targets-cluster targets-bench targets-cases
+
+targets-engine:
+	$(call target_check,utilization_engine,TARGET_LEVEL=esp_engine FLOORPLAN_DEF=$(ENGINE_FLOORPLAN_DEF) \
+	    FINAL_DEF=$(ENGINE_FINAL_DEF) $(TARGET_SESSION) scripts/targets/utilization.tcl)
+	$(call target_check,em_engine,TARGET_LEVEL=esp_engine EM_DEF=$(ENGINE_FINAL_DEF) EM_IR_DIR=$(ENGINE_IR_DIR) \
+	    $(TARGET_PYTHON) scripts/targets/em.py)
+	$(call target_check,clock_skew_engine_slow,TARGET_LEVEL=esp_engine CORNER=slow \
+	    CLOCK_DEF=$(ENGINE_CLOCK_DEF) SPEF_FILE=$(ENGINE_SPEF_slow) \
+	    CLOCK_RECORD=$(TARGETS_BUILD)/esp_engine_clock_slow.rpt $(TARGET_SESSION) scripts/targets/clock_skew.tcl)
+	$(call target_check,clock_skew_engine_fast,TARGET_LEVEL=esp_engine CORNER=fast \
+	    CLOCK_DEF=$(ENGINE_CLOCK_DEF) SPEF_FILE=$(ENGINE_SPEF_fast) \
+	    CLOCK_RECORD=$(TARGETS_BUILD)/esp_engine_clock_fast.rpt $(TARGET_SESSION) scripts/targets/clock_skew.tcl)
+	$(call target_check,clock_slew_engine_slow,TARGET_LEVEL=esp_engine CORNER=slow \
+	    CLOCK_DEF=$(ENGINE_CLOCK_DEF) SPEF_FILE=$(ENGINE_SPEF_slow) $(TARGET_SESSION) scripts/targets/clock_slew.tcl)
+	$(call target_check,clock_slew_engine_fast,TARGET_LEVEL=esp_engine CORNER=fast \
+	    CLOCK_DEF=$(ENGINE_CLOCK_DEF) SPEF_FILE=$(ENGINE_SPEF_fast) $(TARGET_SESSION) scripts/targets/clock_slew.tcl)
+
+# The top's skew adds each engine's own spread, so the engine runs first.
+targets-cluster: targets-engine
+	$(call target_check,utilization_cluster,TARGET_LEVEL=esp_cluster FLOORPLAN_DEF=$(CLUSTER_FLOORPLAN_DEF) \
+	    FINAL_DEF=$(CLUSTER_FINAL_DEF) $(TARGET_SESSION) scripts/targets/utilization.tcl)
+	$(call target_check,channels,TARGET_LEVEL=esp_cluster TOP_DEF=$(CLUSTER_FINAL_DEF) \
+	    $(TARGET_SESSION) scripts/targets/channels.tcl)
+	$(call target_check,em_cluster,TARGET_LEVEL=esp_cluster EM_DEF=$(CLUSTER_FINAL_DEF) EM_IR_DIR=$(CLUSTER_IR_DIR) \
+	    $(TARGET_PYTHON) scripts/targets/em.py)
+	$(call target_check,tm2_spacing,$(LAYOUT_PYTHON) scripts/targets/tm2_spacing.py $(CLUSTER_TM2_LAYOUT) $(TM2_LEFS))
+	$(call target_check,clock_skew_cluster_slow,TARGET_LEVEL=esp_cluster CORNER=slow \
+	    CLOCK_DEF=$(CLUSTER_CLOCK_DEF) SPEF_FILE=$(CLUSTER_SPEF_slow) \
+	    ENGINE_CLOCK_RECORD=$(TARGETS_BUILD)/esp_engine_clock_slow.rpt $(TARGET_SESSION) scripts/targets/clock_skew.tcl)
+	$(call target_check,clock_skew_cluster_fast,TARGET_LEVEL=esp_cluster CORNER=fast \
+	    CLOCK_DEF=$(CLUSTER_CLOCK_DEF) SPEF_FILE=$(CLUSTER_SPEF_fast) \
+	    ENGINE_CLOCK_RECORD=$(TARGETS_BUILD)/esp_engine_clock_fast.rpt $(TARGET_SESSION) scripts/targets/clock_skew.tcl)
+	$(call target_check,clock_slew_cluster_slow,TARGET_LEVEL=esp_cluster CORNER=slow \
+	    CLOCK_DEF=$(CLUSTER_CLOCK_DEF) SPEF_FILE=$(CLUSTER_SPEF_slow) $(TARGET_SESSION) scripts/targets/clock_slew.tcl)
+	$(call target_check,clock_slew_cluster_fast,TARGET_LEVEL=esp_cluster CORNER=fast \
+	    CLOCK_DEF=$(CLUSTER_CLOCK_DEF) SPEF_FILE=$(CLUSTER_SPEF_fast) $(TARGET_SESSION) scripts/targets/clock_slew.tcl)
+
+targets-bench:
+	$(call target_check,latency,python3 scripts/targets/latency.py $(BENCH_REPORT))
+
+# Each check must fail on its bad input, on the figure that it breaks.
+targets-cases:
+	$(call target_case,case_utilization,TARGET_LEVEL=esp_engine FLOORPLAN_DEF=tests/cases/targets_utilization_crowded.def \
+	    $(TARGET_SESSION) scripts/targets/utilization.tcl,^utilization esp_engine: 72.29% at the floorplan)
+	$(call target_case,case_channels,TARGET_LEVEL=esp_cluster TOP_DEF=tests/cases/targets_channels_wide.def \
+	    $(TARGET_SESSION) scripts/targets/channels.tcl,too wide: u_engine0-u_engine1)
+	$(call target_case,case_em,TARGET_LEVEL=esp_engine EM_DEF=tests/cases/targets_em_overload.def \
+	    EM_IR_DIR=tests/cases/targets_em_overload $(TARGET_PYTHON) scripts/targets/em.py,2 over the limit)
+	$(call target_case,case_tm2,$(LAYOUT_PYTHON) scripts/targets/tm2_spacing.py tests/cases/targets_tm2_close_straps.def \
+	    $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef,1 pairs closer than 5 um)
+	$(call target_case,case_clock_skew,TARGET_LEVEL=esp_engine CLOCK_DEF=tests/cases/targets_clock_late_flop.def \
+	    SDC_FILE=tests/cases/targets_clock_late_flop.sdc $(TARGET_SESSION) scripts/targets/clock_skew.tcl,latest ff_late/CLK)
+	$(call target_case,case_clock_slew,TARGET_LEVEL=esp_engine CLOCK_DEF=tests/cases/targets_clock_late_flop.def \
+	    SDC_FILES=tests/cases/targets_clock_slew_limit.sdc $(TARGET_SESSION) scripts/targets/clock_slew.tcl,over ff_late/CLK)
+	$(call target_case,case_latency,python3 scripts/targets/latency.py tests/cases/targets_latency_report.json,bench_fill_latency_e3 9)
+
+# =====================================================================
 # Sign-off: the whole run at each level, engine first (outside CI)
 # =====================================================================
 
 signoff: layout
 	signoff run signoff/esp_engine.toml --out build/signoff/esp_engine
 	signoff run signoff/esp_cluster.toml --out build/signoff/esp_cluster
+	$(MAKE) targets
 
 clean:
 	rm -rf build/*

@@ -28,6 +28,16 @@ proc is_pending {key} {
     return 0
 }
 
+# An input port whose net reaches no instance pin
+proc is_unused_input {block name} {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getIoType] ne "INPUT"} {
+        return 0
+    }
+    set net [$port getNet]
+    return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
+}
+
 proc stage_gate {stage} {
     set failures {}
     set report [open $::build_dir/gate_$stage.rpt w]
@@ -46,10 +56,29 @@ proc stage_gate {stage} {
     with_output_to_variable setup_text {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
     }
+    # Once the budget counts from a reference pin, the router's timer also
+    # lists the inputs that drive nothing (reserved descriptor and
+    # completion bits) as unconstrained, although they end no path.
+    # OpenSTA lists none of them, so they are dropped here and counted.
+    set setup_lines {}
+    set unused_inputs 0
     foreach line [split $setup_text "\n"] {
-        if {[string trim $line] ne ""} {
-            lappend failures "check_setup: $line"
+        set name [string trim $line]
+        if {$name eq ""} continue
+        if {[is_unused_input $block $name]} {
+            incr unused_inputs
+            continue
         }
+        lappend setup_lines $line
+    }
+    if {$unused_inputs > 0} {
+        puts $report "inputs that drive nothing: $unused_inputs"
+        if {[lsearch -regexp $setup_lines {^\s}] < 0} {
+            set setup_lines [lsearch -all -inline -not -regexp $setup_lines {unconstrained endpoints}]
+        }
+    }
+    foreach line $setup_lines {
+        lappend failures "check_setup: $line"
     }
 
     # Legal placement
@@ -120,5 +149,17 @@ proc stage_gate {stage} {
     close $report
     if {[llength $failures]} {
         error "stage gate $stage failed: [lindex $failures 0] (see gate_$stage.rpt)"
+    }
+}
+
+# Router and antenna reports, which the tools leave empty when clean
+proc route_reports_clean {report_files} {
+    foreach report_file $report_files {
+        if {![file exists $report_file]} {
+            error "route: no report [file tail $report_file]"
+        }
+        if {[file size $report_file] > 0} {
+            error "route: violations listed in [file tail $report_file]"
+        }
     }
 }

@@ -12,16 +12,16 @@ proc set_routing_adjustments {top_layer} {
 
 # The route is kept even where it overflows, so that the map shows where.
 # The totals of the router's own report go into global_route.rpt.
-proc run_global_route {} {
-    set log_file $::build_dir/global_route_messages.log
-    set congestion_file $::build_dir/global_route_congestion.rpt
+proc run_global_route {{name global_route}} {
+    set log_file $::build_dir/${name}_messages.log
+    set congestion_file $::build_dir/${name}_congestion.rpt
     file delete $congestion_file
     tee -file $log_file [list global_route -congestion_report_file $congestion_file -allow_congestion -verbose]
 
     set handle [open $log_file r]
     set text [read $handle]
     close $handle
-    set record [open $::build_dir/global_route.rpt w]
+    set record [open $::build_dir/$name.rpt w]
     set overflow -1
     foreach line [split $text "\n"] {
         if {[regexp {^(Metal\d|TopMetal\d|Total)\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line \

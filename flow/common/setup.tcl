@@ -37,16 +37,28 @@ foreach lef $lef_files {
     read_lef $lef
 }
 
-# One corner a session: slow (1.08 V, 125 C) unless told otherwise
+# One corner a session: slow (1.08 V, 125 C) unless told otherwise.
+# Timing repair may load several (CORNERS), so that hold is mended at the
+# fast corner in the same session as setup at the slow one.
 set corner [setting CORNER slow]
+set corners [setting CORNERS $corner]
 set cell_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m40C}
 set sram_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m55C}
-read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
-foreach master $sram_masters {
-    read_liberty $kit_ref/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach block_name $hardened_blocks {
-    read_liberty $block_views/$block_name/${block_name}_$corner.lib
+foreach view_corner $corners {
+    set corner_option {}
+    if {[llength $corners] > 1} {
+        set corner_option [list -corner $view_corner]
+    }
+    read_liberty {*}$corner_option $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $view_corner].lib
+    foreach master $sram_masters {
+        read_liberty {*}$corner_option $kit_ref/sg13g2_sram/lib/${master}_[dict get $sram_corners $view_corner].lib
+    }
+    foreach block_name $hardened_blocks {
+        read_liberty {*}$corner_option $block_views/$block_name/${block_name}_$view_corner.lib
+    }
 }
 
 # Stage files

@@ -23,7 +23,25 @@ close $source_sdc
 close $target_sdc
 read_sdc $view_sdc
 source $kit_platform/setRC.tcl
-estimate_parasitics -placement
+
+# Placed stages have ideal clocks and estimated wires. Once there is a
+# tree, the clock is propagated so that the view carries the insertion
+# delay, and a routed stage is extracted.
+switch -- $stage {
+    floorplan - macros - pins - scan - pdn - place {
+        estimate_parasitics -placement
+    }
+    cts {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -placement
+    }
+    default {
+        set_propagated_clock [all_clocks]
+        extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+        write_spef $build_dir/${stage}_view_$corner.spef
+        read_spef $build_dir/${stage}_view_$corner.spef
+    }
+}
 
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

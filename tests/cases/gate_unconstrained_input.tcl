@@ -17,11 +17,12 @@ set sdc_file $build_dir/unconstrained.sdc
 set source_sdc [open $project_root/constraints/$design.func.sdc r]
 set text [read $source_sdc]
 close $source_sdc
-if {![regsub {get_ports \{pkt_valid } $text {get_ports \{} text]} {
+set edited [string map [list "get_ports \{pkt_valid " "get_ports \{"] $text]
+if {$edited eq $text} {
     error "gate case: pkt_valid not found in the budget"
 }
 set target_sdc [open $sdc_file w]
-puts -nonewline $target_sdc $text
+puts -nonewline $target_sdc $edited
 close $target_sdc
 
 set ::clock_tree_built 1
