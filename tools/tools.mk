@@ -175,3 +175,7 @@ endef
 define run_layout_stage_expecting_failure
 	! THREADS=$(THREADS) $(TOOL_PREFIX) $(LAYPNR) -exit $(1) > $(2) 2>&1
 endef
+
+# Tree builder's own bound on skew; without it the SRAM clocks come 1 ns
+# early and every SRAM data input needs hold buffers.
+LAYOUT_CTS_OPTIONS ?= -max_skew 0.2
