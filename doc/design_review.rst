@@ -59,9 +59,9 @@ fix and the test or run that covers it. Bench runs are named by their test
 |       | one read slot and a request is lost.           |          | each request arrives in its owner's      | test=latency             |              |
 |       |                                                |          | phase.                                   |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R8    | Engine chains 4e to 4e+3 give engine 0 the     | Medium   | Engine e owns chains 4e+4 to 4e+7.       | Scan shift simulation    | open until   |
-|       | top's chains 0 to 3 and leave chains 16 to 19  |          |                                          | through all 20 chains    | scan         |
-|       | undriven.                                      |          |                                          |                          | stitching    |
+| R8    | Engine chains 4e to 4e+3 give engine 0 the     | Medium   | Engine e owns chains 4e+4 to 4e+7.       | Scan shift simulation    | passed       |
+|       | top's chains 0 to 3 and leave chains 16 to 19  |          |                                          | through all 20 chains    |              |
+|       | undriven.                                      |          |                                          | (``make check-scan``)    |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 | R9    | The cut of the west strip between engines 1    | High     | One broadcast pkt\_ bus, 64-bit out\_    | First global route of    | open: global |
 |       | and 2 needs up to 975 wires beside the SRAM    |          | beats, dispatcher and merge at mid-      | the top, with its        | route of C5  |

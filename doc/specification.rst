@@ -786,7 +786,9 @@ and outputs load 50 fF (up to 250 um of top wire to the first repeater and a
 repeater input). The delays count from the mean clock arrival at the
 engine's registers, so the engine's insertion delay cancels and no clock
 latency is set at its ports. The top's clock tree is balanced against the
-insertion delay of the placed engine. ``rst_n`` at the engine is bounded by
+insertion delay of the routed engine, which the sign-off command measures
+as a mean clock arrival at its flip-flops of 1.607 ns (slow), 1.027 ns
+(typical) and 0.698 ns (fast) in run E5. ``rst_n`` at the engine is bounded by
 a 3.0 ns maximum delay without a hold check, leaving the top 4.5 ns from
 its synchronizer, and removal is judged in the flat run. In shift every
 engine port has 20 ns, half the 40 ns period. The budget is revised once,

@@ -16,9 +16,9 @@ the west strip, the four engines (grey blocks) in the column, the replay
 SRAMs facing pin to pin in the east strip and the keep-out at the
 north-east corner.
 
-**The design is not signed off.** It has reached placement and global
-route at both levels; the clock tree, detailed routing, GDS and a full
-sign-off run are still to come.
+**The design is not signed off.** The engine partition is routed with its
+GDS and views (run E5); the top is placed and globally routed against the
+routed engine (run C8) but does not route yet.
 
 ## Targets and results
 
@@ -28,7 +28,7 @@ slow corner with OCV and uncertainty, before the clock tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, slow corner setup | 8 ns, WNS >= 0 | engine +0.766 ns, top +0.118 ns placed; top -1.126 ns after global route | E3, C5 |
+| Clock, setup and hold | 8 ns, slack >= 0 | engine routed: setup +0.682 ns (slow), hold +0.102 ns (fast) by sign-off; top placed +0.118 ns, -1.010 ns after global route | E5, C8 |
 | Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload`, commit 0ffc334 |
 | Throughput, one SA | <= 10 cycles per packet | 8.0 | bench `test=one_sa`, commit 0ffc334 |
 | Sequence request to grant | <= 8 cycles | 5 at every engine | bench `test=latency` |
@@ -37,10 +37,10 @@ slow corner with OCV and uncertainty, before the clock tree.
 | Utilization at start | 62% | engine 61.95%, top west strip 62% | E3, C5 |
 | Channels between partitions | <= 40 um | 34.02 um | C5 |
 | Cells | about 130,000 | 134,884 | synth-02 |
-| Scan chains | 4 per level | 4 per level, stitched by location | E3, C5 |
-| Static IR drop | 1.5% per level | 0.36% engine, 0.61% top (estimates) | E3, C5 |
-| Skew at flip-flops | <= 0.7 ns | not measured (no clock tree yet) | |
-| DC electromigration | technology limits | not measured | |
+| Scan chains | 4 per level | 4 per level, all 20 flushed in simulation | E3, C8, `make check-scan` |
+| Static IR drop | 1.5% per level | 0.36% engine, 0.61% top (estimates, typical corner) | E3, C5 |
+| Skew at flip-flops | <= 0.7 ns | engine 0.171 ns (sign-off), top not built | E5 |
+| DC electromigration | technology limits | engine 10% of the Metal1 limit (own check on a scratch routed run); top not routed | E4 |
 | Mutants (sign-off) | 85% of 30, 70% of 20 | 86.7% of 30, 90% of 20 | mutants-02 |
 | Coverage (sign-off) | 90% lines and branches | passed | mutants-01 |
 
@@ -60,13 +60,17 @@ Closed at this stage:
   four-state check that no control output is unknown after reset.
 - Synthesis at the slow corner with equivalence to the RTL, and placement
   of both levels at full size with scan chains, within the slack target.
+- The engine through clock tree, detailed routing (no router or antenna
+  violation) and GDS, passing the sign-off command's slack, electrical,
+  routing, antenna, placement, macros and grid checks (run E5).
 
 Open, with their figures in [signoff/pending](signoff/pending):
 
 - The top does not route yet: 12.6% of the die over capacity after global
   route, in the west logic column.
-- Clock trees, detailed routing, GDS, the engine's final views, flat timing,
-  the scan shift simulation and the four-state simulation after reset.
+- The top's clock tree, routing and GDS, flat timing across both levels,
+  the full sign-off runs, and RTL freeze (the top's routing calls for
+  narrower engine ports first).
 - `HDR_WIDTH` moves the engine by only 3%, against the third of the cluster
   that the specification expects.
 
