@@ -16,6 +16,7 @@
     "rtl/esp_completion.sv",
     "rtl/esp_thread_ctl.sv",
     "rtl/esp_engine.sv",
+    "rtl/esp_latency_monitor.sv",
     "rtl/esp_replay_bank.sv",
     "rtl/esp_replay.sv",
     "rtl/esp_sa_table.sv",

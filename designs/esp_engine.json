@@ -33,6 +33,7 @@
       "rtl/esp_reset_sync.sv",
       "rtl/esp_sram_1p_256x64.sv",
       "rtl/esp_sram_1p_512x64.sv",
+      "rtl/esp_latency_monitor.sv",
       "rtl/esp_replay_bank.sv",
       "rtl/esp_replay.sv",
       "rtl/esp_sa_table.sv",
