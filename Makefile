@@ -272,7 +272,7 @@ equivalence: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-CI_STEPS := function check-reset targets-cases synth layout check-floorplan check-gate check-scan early equivalence
+CI_STEPS := function check-reset synth layout check-floorplan check-gate check-scan targets-cases early equivalence
 
 ci:
 	@passed=0; failed=0; \
