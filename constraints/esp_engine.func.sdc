@@ -87,10 +87,9 @@ set_output_delay {*}$outside -min 0.000 [get_ports scan_out*]
 # Reset
 # =====================================================================
 
-# rst_n leaves the top's synchronizer and is an asynchronous clear on
-# every engine flop. The bound leaves the top 4.5 ns of the cycle to
-# reach the pin, so that every flop sees the release in the same cycle.
-# Removal is left to flat timing, where the release is a path from the
-# synchronizer's second flop.
-set_max_delay 3.000 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# rst_n leaves the second flop of the top's synchronizer, so its release
+# is launched by clk like any other engine input and gets the same budget.
+# Its assertion is asynchronous and needs no check. Recovery and removal
+# at every engine flop are then timed against this budget.
+set_input_delay  {*}$outside -max 4.500 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.000 [get_ports rst_n]

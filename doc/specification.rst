@@ -788,9 +788,10 @@ engine's registers, so the engine's insertion delay cancels and no clock
 latency is set at its ports. The top's clock tree is balanced against the
 insertion delay of the routed engine, which the sign-off command measures
 as a mean clock arrival at its flip-flops of 1.607 ns (slow), 1.027 ns
-(typical) and 0.698 ns (fast) in run E5. ``rst_n`` at the engine is bounded by
-a 3.0 ns maximum delay without a hold check, leaving the top 4.5 ns from
-its synchronizer, and removal is judged in the flat run. In shift every
+(typical) and 0.698 ns (fast) in run E5. ``rst_n`` at the engine has the same
+4.5 ns budget, because the top's synchronizer launches its release on
+``clk``, and recovery and removal are timed at every engine flip-flop. Its
+assertion is asynchronous and needs no check. In shift every
 engine port has 20 ns, half the 40 ns period. The budget is revised once,
 from the flat timing run.
 

@@ -45,6 +45,12 @@ lef  = "build/layout/esp_engine/esp_engine.lef"
 gds  = "build/layout/esp_engine/final.gds"
 lib  = { slow = "build/layout/esp_engine/esp_engine_slow.lib", typical = "build/layout/esp_engine/esp_engine_typ.lib", fast = "build/layout/esp_engine/esp_engine_fast.lib" }
 
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["ing_tkeep", "ing_tuser", "cpl0_data", "cpl1_data"]
+reason = "ing_tkeep is ignored, since hdr_len gives the byte count, and the reserved bits of the ingress descriptor (63:56) and of the completions (63:25) are unread, as the interface specification states"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }

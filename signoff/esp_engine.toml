@@ -47,12 +47,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after the first global placement"
 
-# Reset
-[[crossing]]
-scheme = "reset"
-from   = ["rst_n"]
-modes  = ["func"]
-reason = "the top releases the reset through its synchronizer, and the engine takes it as an asynchronous clear"
+# Reset: the top's synchronizer launches its release on clk, so the
+# budget times it like any other input and no crossing is left.
+
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["cpl_data", "pkt_desc"]
+reason = "reserved bits of the completion (63:25, and the engine number 5:4 that the lane arbiter adds) and of the ingress descriptor (63:52), which the interface specification leaves unread"
 
 # Partition budget, derived in the specification from the floorplan
 [[timing.port]]
