@@ -499,6 +499,17 @@ module esp_cluster_tb;
     sb.ingress_gap_percent = 30;
     sb.egress_stall_percent = 20;
     reset_cluster(8);
+
+    // A lone fill is served at once, so it takes exactly 4 cycles
+    install(0, random_sa(0));
+    drain();
+    send(traffic(0));
+    drain();
+    status = control(OP_READ_STATUS, 0);
+    drain();
+    if (sb.fill_latency[0] != 4)
+      sb.error($sformatf("a lone fill of engine 0 took %0d cycles, not 4", sb.fill_latency[0]));
+
     for (int s = 0; s < 8; s++)
       install(s, random_sa(s >= 4));
     for (int round = 0; round < 10; round++)
