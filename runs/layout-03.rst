@@ -64,3 +64,9 @@ The tree, port buffers and hold buffers take the engine from 77.0% to
 82.8% of its rows, which leaves little room for a later ECO. Not run here:
 the full sign-off run of the engine (started separately), density rules,
 power and IR.
+
+Run E6 repeats E5 with the partition budget's reset release timed as a
+clocked input (4.5 ns, like every engine input) in place of a bounded
+asynchronous path. Its routed figures on the project's own extraction are
+setup +0.547 ns (slow) and hold +0.076 ns (fast), with no router or
+antenna violation; the whole sign-off run on it is run signoff-01.

@@ -17,8 +17,9 @@ SRAMs facing pin to pin in the east strip and the keep-out at the
 north-east corner.
 
 **The design is not signed off.** The engine partition is routed with its
-GDS and views (run E5); the top is placed and globally routed against the
-routed engine (run C8) but does not route yet.
+GDS and views, and its whole sign-off run passes 27 of 28 checks, DRC and
+LVS included (run signoff-01). The top is placed and globally routed
+against the routed engine (run C8) but does not route yet.
 
 ## Targets and results
 
@@ -28,7 +29,7 @@ slow corner with OCV and uncertainty, before the clock tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup and hold | 8 ns, slack >= 0 | engine routed: setup +0.682 ns (slow), hold +0.102 ns (fast) by sign-off; top placed +0.118 ns, -1.010 ns after global route | E5, C8 |
+| Clock, setup and hold | 8 ns, slack >= 0 | engine routed: setup +0.357 ns, hold +0.083 ns (sign-off, worst corners); top placed +0.108 ns, -1.010 ns after global route | signoff-01, C8 |
 | Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload`, commit 0ffc334 |
 | Throughput, one SA | <= 10 cycles per packet | 8.0 | bench `test=one_sa`, commit 0ffc334 |
 | Sequence request to grant | <= 8 cycles | 5 at every engine | bench `test=latency` |
@@ -38,8 +39,8 @@ slow corner with OCV and uncertainty, before the clock tree.
 | Channels between partitions | <= 40 um | 34.02 um | C5 |
 | Cells | about 130,000 | 134,884 | synth-02 |
 | Scan chains | 4 per level | 4 per level, all 20 flushed in simulation | E3, C8, `make check-scan` |
-| Static IR drop | 1.5% per level | 0.36% engine, 0.61% top (estimates, typical corner) | E3, C5 |
-| Skew at flip-flops | <= 0.7 ns | engine 0.171 ns (sign-off), top not built | E5 |
+| Static IR drop | 1.5% per level | engine 0.02% (sign-off); top 0.61% (estimate, typical corner) | signoff-01, C5 |
+| Skew at flip-flops | <= 0.7 ns | engine 0.171 ns (sign-off), top tree not built | signoff-01 |
 | DC electromigration | technology limits | engine 10% of the Metal1 limit (own check on a scratch routed run); top not routed | E4 |
 | Mutants (sign-off) | 85% of 30, 70% of 20 | 86.7% of 30, 90% of 20 | mutants-02 |
 | Coverage (sign-off) | 90% lines and branches | passed | mutants-01 |
@@ -61,10 +62,13 @@ Closed at this stage:
 - Synthesis at the slow corner with equivalence to the RTL, and placement
   of both levels at full size with scan chains, within the slack target.
 - The engine through clock tree, detailed routing (no router or antenna
-  violation) and GDS, passing the sign-off command's slack, electrical,
-  routing, antenna, placement, macros and grid checks (run E5).
+  violation) and GDS; its whole sign-off run passes every check but
+  gatesim (run signoff-01).
 
 Open, with their figures in [signoff/pending](signoff/pending):
+
+- The engine's gatesim fails from an all-ones start, where the top's RTL
+  assertions around it are armed before the first reset.
 
 - The top does not route yet: 12.6% of the die over capacity after global
   route, in the west logic column.
