@@ -39,4 +39,4 @@ Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
 ns, C7 +0.111 ns, C8 +0.118 ns. Hold is the fast-corner figure on
 extracted parasitics for the routed runs. The top has not reached detailed
 routing. The mutant and coverage runs of the bench are recorded in
-mutants-01.rst and mutants-02.rst.
+mutants-01.rst to mutants-03.rst.

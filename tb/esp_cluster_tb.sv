@@ -500,15 +500,23 @@ module esp_cluster_tb;
     sb.egress_stall_percent = 20;
     reset_cluster(8);
 
-    // A lone fill is served at once, so it takes exactly 4 cycles
-    install(0, random_sa(0));
-    drain();
-    send(traffic(0));
-    drain();
+    // A lone fill is served at once, so it takes exactly 4 cycles in
+    // every engine, the second one too (SAs e and e + 4 are at home in
+    // engine e)
+    for (int e = 0; e < 4; e++) begin
+      install(e, random_sa(0));
+      install(e + 4, random_sa(0));
+      drain();
+      send(traffic(e));
+      drain();
+      send(traffic(e + 4));
+      drain();
+    end
     status = control(OP_READ_STATUS, 0);
     drain();
-    if (sb.fill_latency[0] != 4)
-      sb.error($sformatf("a lone fill of engine 0 took %0d cycles, not 4", sb.fill_latency[0]));
+    for (int e = 0; e < 4; e++)
+      if (sb.fill_latency[e] != 4)
+        sb.error($sformatf("lone fills of engine %0d took up to %0d cycles, not 4", e, sb.fill_latency[e]));
 
     for (int s = 0; s < 8; s++)
       install(s, random_sa(s >= 4));
