@@ -24,8 +24,8 @@ against the routed engine (run C8) but does not route yet.
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured so far, with the run that made it. Slack figures are at the
-slow corner with OCV and uncertainty, before the clock tree.
+figure measured so far, with the run that made it. Slack figures include
+OCV and uncertainty; the top's are before its clock tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ slow corner with OCV and uncertainty, before the clock tree.
 | Static IR drop | 1.5% per level | engine 0.02% (sign-off); top 0.61% (estimate, typical corner) | signoff-01, C5 |
 | Skew at flip-flops | <= 0.7 ns | engine 0.171 ns (sign-off), top tree not built | signoff-01 |
 | DC electromigration | technology limits | engine 10% of the Metal1 limit (own check on a scratch routed run); top not routed | E4 |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | 86.7% of 30, 90% of 20 | mutants-02 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | 86.7% of 30, 90% of 20 | mutants-03 |
 | Coverage (sign-off) | 90% lines and branches | passed | mutants-01 |
 
 The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
@@ -69,9 +69,8 @@ Open, with their figures in [signoff/pending](signoff/pending):
 
 - The engine's gatesim fails from an all-ones start, where the top's RTL
   assertions around it are armed before the first reset.
-
-- The top does not route yet: 12.6% of the die over capacity after global
-  route, in the west logic column.
+- The top does not route yet: about 108,600 overflow tracks after global
+  route (run C8), from vertical bus demand in the west logic column.
 - The top's clock tree, routing and GDS, flat timing across both levels,
   the full sign-off runs, and RTL freeze (the top's routing calls for
   narrower engine ports first).
