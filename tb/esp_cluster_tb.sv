@@ -48,10 +48,11 @@ module esp_cluster_tb;
   logic [19:0]  scan_out;
 
   // Clock from +period_ns, set before the first edge. Reset is held from
-  // time 0, except where a run starts from random inputs with reset high.
+  // time 0, so that no check in the design acts on a state that no reset
+  // has made.
   initial begin
     clk = 0;
-    rst_n = $test$plusargs("test=reset_min") ? 1'b1 : 1'b0;
+    rst_n = 1'b0;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
@@ -1236,7 +1237,9 @@ module esp_cluster_tb;
     sb.ingress_gap_percent = 10;
     sb.completion_order = 1;
 
-    // Random inputs before the first reset
+    // Random inputs while the first reset holds the start state that the
+    // simulator gives (random in the netlist runs); the minimum length is
+    // tested by the second reset below
     sb.random_inputs = 1;
     cycles(40);
     reset_cluster(4);
