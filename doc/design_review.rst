@@ -147,4 +147,8 @@ L6     The replay columns of the plan (inner       Inner R90, outer R270.       
        R270, outer R90) face away from the bank                                                 orientation), run layout-02
        logic, because every SRAM of the kit has
        its pins on its bottom edge.
+L7     A bench run that drives the design before   Every bench run holds reset from time 0,     Run signoff-02 (gatesim from all    passed
+       its first reset lets the design's           and the random inputs of the first reset     ones and random starts)
+       assertions judge a state that no reset      act while it holds.
+       made, so they fire from all ones.
 =====  ==========================================  ===========================================  ==================================  ========

@@ -33,6 +33,7 @@ E5          engine  detailed route  +0.754      0         +0.096  218           
 C8          top     global route    -1.010      -17.8     n/a     108,619             n/a  637,740          layout-03.rst
 E6          engine  detailed route  +0.547      0         +0.076  n/a                 0    460,990          layout-03.rst
 signoff-01  engine  sign-off        +0.357      0         +0.083  n/a                 0    460,990          signoff-01.rst
+signoff-02  engine  sign-off        +0.357      0         +0.083  n/a                 0    460,990          signoff-02.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137

@@ -17,9 +17,9 @@ SRAMs facing pin to pin in the east strip and the keep-out at the
 north-east corner.
 
 **The design is not signed off.** The engine partition is routed with its
-GDS and views, and its whole sign-off run passes 27 of 28 checks, DRC and
-LVS included (run signoff-01). The top is placed and globally routed
-against the routed engine (run C8) but does not route yet.
+GDS and views, and its whole sign-off run gives SIGNOFF PASS (run
+signoff-02). The top is placed and globally routed against the routed
+engine (run C8) but does not route yet, so the cluster is not signed off.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ OCV and uncertainty; the top's are before its clock tree.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup and hold | 8 ns, slack >= 0 | engine routed: setup +0.357 ns, hold +0.083 ns (sign-off, worst corners); top placed +0.108 ns, -1.010 ns after global route | signoff-01, C8 |
+| Clock, setup and hold | 8 ns, slack >= 0 | engine routed: setup +0.357 ns, hold +0.083 ns (sign-off, worst corners); top placed +0.108 ns, -1.010 ns after global route | signoff-02, C8 |
 | Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload`, commit 0ffc334 |
 | Throughput, one SA | <= 10 cycles per packet | 8.0 | bench `test=one_sa`, commit 0ffc334 |
 | Sequence request to grant | <= 8 cycles | 5 at every engine | bench `test=latency` |
@@ -62,13 +62,11 @@ Closed at this stage:
 - Synthesis at the slow corner with equivalence to the RTL, and placement
   of both levels at full size with scan chains, within the slack target.
 - The engine through clock tree, detailed routing (no router or antenna
-  violation) and GDS; its whole sign-off run passes every check but
-  gatesim (run signoff-01).
+  violation) and GDS, with SIGNOFF PASS from its whole sign-off run (run
+  signoff-02).
 
 Open, with their figures in [signoff/pending](signoff/pending):
 
-- The engine's gatesim fails from an all-ones start, where the top's RTL
-  assertions around it are armed before the first reset.
 - The top does not route yet: about 108,600 overflow tracks after global
   route (run C8), from vertical bus demand in the west logic column.
 - The top's clock tree, routing and GDS, flat timing across both levels,
