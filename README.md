@@ -45,15 +45,15 @@ OCV and uncertainty; the top's are before its clock tree.
 | Mutants (sign-off) | 85% of 30, 70% of 20 | 86.7% of 30, 90% of 20 | mutants-03 |
 | Coverage (sign-off) | 90% lines and branches | passed | mutants-01 |
 
-The runs are listed in [runs/runs.rst](runs/runs.rst), each with its record.
+The runs are listed in the [Run Table](runs/runs.rst), each with its record.
 
 ## State
 
 Closed at this stage:
 
-- Specification ([doc/specification.rst](doc/specification.rst)), interface
-  ([doc/interface.rst](doc/interface.rst)), integration notes, floorplan and
-  the review table ([doc/design_review.rst](doc/design_review.rst)).
+- The [Design Specification](doc/specification.rst), the
+  [Interface Specification](doc/interface.rst), the integration notes, the
+  floorplan and the [Design Review](doc/design_review.rst) table.
 - Murphi models of the SA protocol and the replay pipeline (`make model`).
 - Full RTL of both levels, and a self-checking bench of twelve runs that
   passes the sign-off command's bench, coverage and mutant checks.
@@ -65,7 +65,7 @@ Closed at this stage:
   violation) and GDS, with SIGNOFF PASS from its whole sign-off run (run
   signoff-02).
 
-Open, with their figures in [signoff/pending](signoff/pending):
+Open, with their figures in the [pending list](signoff/pending):
 
 - The top does not route yet: about 108,600 overflow tracks after global
   route (run C8), from vertical bus demand in the west logic column.
