@@ -23,26 +23,22 @@ set areas [side_areas $block $sides]
 set sram_depth [ord::dbu_to_microns [[[ord::get_db] findMaster $west_srams] getHeight]]
 set sram_column [expr {2 * $site_width + $sram_depth + $macro_halo}]
 
-# Channels: the widest whole number of rows that keeps the die within its
-# ceiling. Four engines and three channels set the height.
-set widest [expr {int(floor($channel_limit / $row_height))}]
-set narrowest [expr {int(ceil($channel_floor / $row_height))}]
-for {set channel_rows $widest} {$channel_rows >= $narrowest} {incr channel_rows -1} {
-    set channel_width [expr {$channel_rows * $row_height}]
-    set die_height [expr {round(100 * (4 * $engine_height + 3 * $channel_width)) / 100.0}]
-    set logic_width [expr {[dict get $areas -1] / ($target_utilization * $die_height)}]
-    set engine_west [expr {$site_width * ceil(($sram_column + $logic_width + $macro_halo) / $site_width)}]
-    set die_width [expr {$engine_west + $engine_width + $east_strip_width}]
-    if {$die_width * $die_height / 1e6 <= $die_area_limit} {
-        break
-    }
-}
-set channel_rows [expr {max($channel_rows, $narrowest)}]
+# Channels: the fewest whole rows that reach the floor. Four engines and
+# three channels set the height, and the west strip takes what the die
+# ceiling leaves of the width, on the site grid.
+set channel_rows [expr {int(ceil($channel_floor / $row_height))}]
 set channel_width [expr {$channel_rows * $row_height}]
 set die_height [expr {round(100 * (4 * $engine_height + 3 * $channel_width)) / 100.0}]
-set logic_width [expr {[dict get $areas -1] / ($target_utilization * $die_height)}]
-set engine_west [expr {$site_width * ceil(($sram_column + $logic_width + $macro_halo) / $site_width)}]
+set engine_west [expr {$site_width * floor(($die_area_limit * 1e6 / $die_height - $engine_width - $east_strip_width) / $site_width)}]
 set die_width [expr {$engine_west + $engine_width + $east_strip_width}]
+set logic_width [expr {$engine_west - $sram_column - $macro_halo}]
+if {$channel_width > $channel_limit} {
+    error "floorplan: channels of $channel_width um exceed $channel_limit um"
+}
+if {[dict get $areas -1] > $target_utilization * $logic_width * $die_height} {
+    error [format "floorplan: the west cells need %.0f um of logic column at %.0f%%, the ceiling leaves %.0f um" \
+        [expr {[dict get $areas -1] / ($target_utilization * $die_height)}] [expr {100 * $target_utilization}] $logic_width]
+}
 puts [format "outline: engine %.2f x %.2f um, west cells %.0f um2, east cells %.0f um2, channels %.2f um, die %.2f x %.2f um (%.3f mm2)" \
     $engine_width $engine_height [dict get $areas -1] [dict get $areas 1] $channel_width $die_width $die_height \
     [expr {$die_width * $die_height / 1e6}]]

@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] .. common global_route.tcl]
 load_stage place
 
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_routing_adjustments TopMetal1
+set_routing_adjustments TopMetal1 $routing_adjustments
 
 # Channels between the engines
 set block [ord::get_db_block]
@@ -63,7 +63,7 @@ foreach channel $channels position {1 2 3} {
     lassign $channel low high
     set tracks 0
     set usable 0.0
-    foreach {layer_name adjustment} {Metal3 0.50 Metal5 0.15} {
+    foreach {layer_name adjustment} [list Metal3 [lindex $routing_adjustments 1] Metal5 [lindex $routing_adjustments 2]] {
         set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
         set count [llength [lmap y [$grid getGridY] {
             if {$y <= $low || $y >= $high} continue

@@ -13,9 +13,10 @@ set target_utilization 0.62
 set site_width         0.48
 set row_height         3.78
 
-# Channels take whole rows, as many as the die ceiling leaves, up to the
-# specification's 40 um and down to 20 um. The crossing needs the tracks:
-# six rows left the middle channel at 141% of its usable tracks.
+# Channels take the fewest whole rows that reach 20 um, and the west strip
+# takes the rest of the die ceiling. Scan flops and repair took the west
+# logic column from 62% to 80% of its rows, and its vertical tracks then
+# ran out (run C8). The specification allows channels up to 40 um.
 set channel_limit      40.0
 set channel_floor      20.0
 set die_area_limit     7.0
@@ -53,3 +54,9 @@ set west_units         {u_dispatch u_config u_sa_table u_lifetime u_egress u_res
 set east_units         {u_replay u_lane_arb}
 set strip_band_rows    7
 set side_fanout_limit  64
+
+# Global-route capacity kept back for detailed routing. The west logic
+# column carries every bus to the engines, and at the engine's settings
+# (0.65, 0.50, 0.15) its vertical tracks fell short by a quarter; these
+# routed clean in detail (run C9).
+set routing_adjustments {0.30 0.30 0.10}

@@ -55,7 +55,10 @@ def main():
     if missing:
         sys.exit(f"gds_merge: no GDS for {len(missing)} masters, first {missing[:5]}")
 
-    layout.write(arguments.out)
+    # No timestamps, so that the same layout always gives the same file
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments.out, save_options)
     print(f"gds_merge: {arguments.out}, {len(replaced)} masters from the kit")
 
 

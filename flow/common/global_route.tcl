@@ -4,10 +4,11 @@
 
 # Capacity kept back for detailed routing. Metal2 carries the cell pins and
 # Metal3 their first escapes, so both keep more back than the upper layers.
-proc set_routing_adjustments {top_layer} {
-    set_global_routing_layer_adjustment Metal2 0.65
-    set_global_routing_layer_adjustment Metal3 0.50
-    set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+proc set_routing_adjustments {top_layer {adjustments {0.65 0.50 0.15}}} {
+    lassign $adjustments metal2 metal3 upper
+    set_global_routing_layer_adjustment Metal2 $metal2
+    set_global_routing_layer_adjustment Metal3 $metal3
+    set_global_routing_layer_adjustment Metal4-$top_layer $upper
 }
 
 # The route is kept even where it overflows, so that the map shows where.
