@@ -47,12 +47,17 @@ module esp_cluster_tb;
   logic [19:0]  scan_in;
   logic [19:0]  scan_out;
 
-  // Clock from +period_ns, set before the first edge. Reset is held from
-  // time 0, so that no check in the design acts on a state that no reset
+  // Clock from +period_ns, set before the first edge. Reset falls 1 ps
+  // after time 0 and is held, so that every asynchronous clear sees its
+  // falling edge and no check in the design acts on a state that no reset
   // has made.
   initial begin
+    rst_n = 1'b1;
+    #0.001 rst_n = 1'b0;
+  end
+
+  initial begin
     clk = 0;
-    rst_n = 1'b0;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
