@@ -133,6 +133,37 @@ $(CLUSTER_LAYOUT)/ir.rpt: $(CLUSTER_LAYOUT)/place.odb $(ENGINE_LAYOUT)/esp_engin
 	$(call run_layout_stage,cluster,ir,esp_cluster)
 
 # =====================================================================
+# Cluster: clock tree, routing, final database and reports
+# =====================================================================
+
+CLUSTER_FINAL   := $(CLUSTER_LAYOUT)/final.odb $(CLUSTER_LAYOUT)/final.def \
+                   $(CLUSTER_LAYOUT)/final.gds $(CLUSTER_LAYOUT)/final.v
+CLUSTER_REPORTS := $(foreach corner,slow typ fast,$(CLUSTER_LAYOUT)/route_timing_$(corner).rpt)
+
+layout-cluster: $(CLUSTER_FINAL) $(CLUSTER_REPORTS)
+
+$(CLUSTER_LAYOUT)/cts.odb: $(CLUSTER_LAYOUT)/place.odb flow/cluster/cts.tcl $(CLUSTER_FLOW_FILES) $(ENGINE_VIEWS) \
+                           flow/common/gate.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,cluster,cts,esp_cluster,,CORNERS="$(ENGINE_REPAIR_CORNERS)" CTS_OPTIONS="$(LAYOUT_CTS_OPTIONS)")
+
+$(CLUSTER_LAYOUT)/hold_shift.odb: $(CLUSTER_LAYOUT)/cts.odb flow/cluster/hold_shift.tcl constraints/esp_cluster.shift.sdc \
+                                  $(CLUSTER_FLOW_FILES) flow/common/timing_report.tcl
+	$(call run_layout_stage,cluster,hold_shift,esp_cluster,,CORNERS="$(ENGINE_REPAIR_CORNERS)" SDC_FILE=constraints/esp_cluster.shift.sdc)
+
+$(CLUSTER_LAYOUT)/route.odb: $(CLUSTER_LAYOUT)/hold_shift.odb flow/cluster/route.tcl $(CLUSTER_FLOW_FILES) \
+                             flow/common/gate.tcl flow/common/global_route.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,cluster,route,esp_cluster,,CORNERS="$(ENGINE_REPAIR_CORNERS)")
+
+$(CLUSTER_LAYOUT)/final.odb: $(CLUSTER_LAYOUT)/route.odb $(ENGINE_LAYOUT)/final.gds flow/cluster/finish.tcl \
+                             flow/common/gds_merge.py $(CLUSTER_FLOW_FILES) flow/common/gate.tcl
+	$(call run_layout_stage,cluster,finish,esp_cluster)
+$(CLUSTER_LAYOUT)/final.def $(CLUSTER_LAYOUT)/final.gds $(CLUSTER_LAYOUT)/final.v: $(CLUSTER_LAYOUT)/final.odb
+	@test -f $@
+
+$(CLUSTER_LAYOUT)/route_timing_%.rpt: $(CLUSTER_LAYOUT)/route.odb flow/cluster/report.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,cluster,report,esp_cluster,_route_$*,REPORT_STAGE=route CORNER=$*)
+
+# =====================================================================
 # Floorplan check on both levels, and its bad cases
 # =====================================================================
 
@@ -257,22 +288,61 @@ picture: $(CLUSTER_LAYOUT)/place.def
 	convert $(CLUSTER_LAYOUT)/readme.png -resize 700x doc/figures/cluster_placed.png
 
 # =====================================================================
-# Early sign-off and equivalence of the placed netlists
+# Early sign-off of the placed designs, equivalence of the routed netlists
 # =====================================================================
 
 early: $(ENGINE_LAYOUT)/place.def $(CLUSTER_LAYOUT)/place.def
 	signoff run signoff/esp_engine.toml --early $(ENGINE_LAYOUT)/place.def --out build/signoff/early-engine
 	signoff run signoff/esp_cluster.toml --early $(CLUSTER_LAYOUT)/place.def --out build/signoff/early-cluster
 
-equivalence: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
-	$(MAKE) equiv-engine ENGINE_NETLIST=$(ENGINE_LAYOUT)/place.v
-	$(MAKE) equiv-cluster CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/place.v
+equivalence: $(ENGINE_LAYOUT)/final.v $(CLUSTER_LAYOUT)/final.v
+	$(MAKE) equiv-engine ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v
+	$(MAKE) equiv-cluster CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v
+
+# =====================================================================
+# Flat timing across both levels, per mode and corner
+# =====================================================================
+
+FLAT_BUILD   := build/flat
+FLAT_SESSION ?= sta -no_init -no_splash -exit
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_BUILD)/$(mode)_$(corner).rpt))
+
+.PHONY: flat check-flat
+flat: $(FLAT_REPORTS)
+
+$(FLAT_BUILD)/%.rpt: $(CLUSTER_LAYOUT)/final.v $(ENGINE_LAYOUT)/final.v $(CLUSTER_REPORTS) $(ENGINE_REPORTS) \
+                     scripts/flat_timing.tcl signoff/pending constraints/esp_cluster.func.sdc constraints/esp_cluster.shift.sdc
+	@mkdir -p $(@D)
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
+	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/route_$(word 2,$(subst _, ,$*)).spef \
+	ENGINE_SPEF=$(ENGINE_LAYOUT)/route_$(word 2,$(subst _, ,$*)).spef \
+	CLUSTER_SDC=constraints/esp_cluster.$(word 1,$(subst _, ,$*)).sdc \
+	ENGINE_SDC=constraints/esp_engine.$(word 1,$(subst _, ,$*)).sdc \
+	PENDING_FILE=signoff/pending REPORT_FILE=$@.tmp \
+	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/$*.log 2>&1 \
+	    || { tail -n 8 $(FLAT_BUILD)/$*.log; exit 1; }
+	@grep -E '^flat_timing' $(FLAT_BUILD)/$*.log
+	@mv $@.tmp $@
+
+# The check must fail on a setup miss that the pending list does not hold.
+check-flat: $(FLAT_REPORTS)
+	@mkdir -p $(FLAT_BUILD)/case
+	! MODE=func CORNER=slow \
+	CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
+	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/route_slow.spef ENGINE_SPEF=$(ENGINE_LAYOUT)/route_slow.spef \
+	CLUSTER_SDC=tests/cases/flat_uncertainty.sdc ENGINE_SDC=constraints/esp_engine.func.sdc \
+	PENDING_FILE=signoff/pending REPORT_FILE=$(FLAT_BUILD)/case/func_slow.rpt \
+	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/case/func_slow.log 2>&1
+	grep -q '^flat_timing func slow setup: WNS -' $(FLAT_BUILD)/case/func_slow.log
+	tail -n 1 $(FLAT_BUILD)/case/func_slow.log | grep -qx FAIL
 
 # =====================================================================
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-CI_STEPS := function check-reset synth layout check-floorplan check-gate check-scan targets-cases early equivalence
+CI_STEPS := function check-reset synth layout check-floorplan check-gate check-scan check-flat targets-cases early \
+            equivalence
 
 ci:
 	@passed=0; failed=0; \

@@ -48,8 +48,14 @@ lib  = { slow = "build/layout/esp_engine/esp_engine_slow.lib", typical = "build/
 # Unread inputs
 [[allow]]
 what   = "unread_input"
-names  = ["ing_tkeep", "ing_tuser", "cpl0_data", "cpl1_data"]
-reason = "ing_tkeep is ignored, since hdr_len gives the byte count, and the reserved bits of the ingress descriptor (63:56) and of the completions (63:25) are unread, as the interface specification states"
+names  = ["ing_tkeep", "cpl0_data", "cpl1_data"]
+reason = "ing_tkeep is ignored, since hdr_len gives the byte count, and the reserved bits of the completions (63:25) are unread, as the interface specification states"
+
+# Constant outputs
+[[allow]]
+what   = "constant_output"
+names  = ["job0_data", "job1_data"]
+reason = "the reserved fields of a cipher job (bits 31:17, 127:116 and 255:224) are 0, as the interface specification states"
 
 # Scan
 [[inserted]]

@@ -55,6 +55,16 @@ set length [ord::dbu_to_microns [$master getWidth]]
 set depth  [ord::dbu_to_microns [$master getHeight]]
 set inner_x [expr {$engine_west + [ord::dbu_to_microns [[[ord::get_db] findMaster esp_engine] getWidth]] + $east_inner_offset}]
 set outer_x [expr {$core_east - $depth}]
+
+# The outer column's pins stand as far from the Metal2 tracks as the inner
+# column's. Against the core edge they straddled a track, and the router
+# left three spacing faults between neighbouring pins 0.25 um apart (run
+# C10), which no further pass or seed cleared.
+set pin_depth 0.26
+set track_pitch 0.48
+set inner_offset [expr {fmod($inner_x + $depth - $pin_depth, $track_pitch)}]
+set outer_x [expr {$outer_x - fmod($outer_x - $inner_offset + $track_pitch, $track_pitch)}]
+set outer_x [expr {round($outer_x * 200) / 200.0}]
 set y 0.0
 foreach {inner outer} [instances_of $east_srams] {
     place_fixed $inner $inner_x $y $east_inner_orient

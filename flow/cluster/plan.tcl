@@ -58,5 +58,5 @@ set side_fanout_limit  64
 # Global-route capacity kept back for detailed routing. The west logic
 # column carries every bus to the engines, and at the engine's settings
 # (0.65, 0.50, 0.15) its vertical tracks fell short by a quarter; these
-# routed clean in detail (run C9).
+# routed clean in detail (run C11).
 set routing_adjustments {0.30 0.30 0.10}

@@ -1,0 +1,145 @@
+# ---------------------------------------------------------------------
+# route.tcl    Cluster global and detailed routing with antenna repair
+# ---------------------------------------------------------------------
+
+source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common gate.tcl]
+source [file join [file dirname [info script]] .. common global_route.tcl]
+source [file join [file dirname [info script]] .. common timing_report.tcl]
+
+set ::clock_tree_built 1
+load_stage hold_shift
+set_propagated_clock [all_clocks]
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_fill_* sg13g2_decap_*}
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# =====================================================================
+# Global route
+# =====================================================================
+
+set_routing_adjustments TopMetal1 $routing_adjustments
+run_global_route route_global
+
+# Repair on the global routes, which price hold into the SRAMs closer
+# than the placement did. The margins are those of the clock tree stage.
+set setup_margin [setting SETUP_MARGIN 0.05]
+set hold_margin  [setting HOLD_MARGIN 0.10]
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -cap_margin [setting CAP_MARGIN 15]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental
+check_placement
+
+estimate_parasitics -global_routing
+write_timing_figures $build_dir/route_global_timing.rpt
+
+# =====================================================================
+# Antennas
+# =====================================================================
+
+# A margin of 30% below the kit's ratios leaves room for the detours of
+# detailed routing.
+set antenna_margin [setting ANTENNA_MARGIN 30]
+repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+check_placement
+check_antennas -report_file $build_dir/route_global_antenna.rpt
+
+# =====================================================================
+# Detailed route
+# =====================================================================
+
+proc route_in_detail {{seed 0}} {
+    detailed_route \
+        -output_drc $::build_dir/route_drc.rpt \
+        -bottom_routing_layer Metal1 \
+        -top_routing_layer TopMetal1 \
+        -or_seed $seed \
+        -verbose 1
+}
+
+proc violations_left {report_file} {
+    set handle [open $report_file r]
+    set count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Signal nets named in the router's report
+proc violating_nets {report_file} {
+    set handle [open $report_file r]
+    set names {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $handle]] {
+        set name [string map {\\ {}} $name]
+        if {$name ni {VDD VSS} && $name ni $names} {
+            lappend names $name
+        }
+    }
+    close $handle
+    return $names
+}
+
+route_in_detail
+
+# The long wires of the top break antenna ratios that the repair on global
+# routes did not foresee, and a first pass can stop with a few violations
+# at SRAM pins that stand 0.25 um apart. Each further round repairs the
+# antennas on the detailed routes and routes again from the wires that
+# stand.
+set rounds [setting ROUTE_ROUNDS 3]
+for {set round 1} {$round <= $rounds} {incr round} {
+    set violations [violations_left $build_dir/route_drc.rpt]
+    set antennas [check_antennas]
+    puts "route: $violations violations and $antennas antenna nets before round $round"
+    if {$violations == 0 && $antennas == 0} {
+        break
+    }
+    if {$antennas > 0} {
+        # Bridges cured most antennas in the first round and none later,
+        # so later rounds put diodes beside the gates.
+        if {$round == 1} {
+            repair_antennas sg13g2_antennanp
+        } else {
+            repair_antennas sg13g2_antennanp -diode_only
+        }
+        check_placement
+    }
+    # Wires that a pass left in violation are taken out, so that the next
+    # pass routes those nets anew from their guides, with another seed.
+    if {$round > 1} {
+        foreach name [violating_nets $build_dir/route_drc.rpt] {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    route_in_detail [expr {$round - 1}]
+}
+
+# Plain fill only: the decap cells break the kit's Metal1 spacing rule.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+check_antennas -report_file $build_dir/route_antenna.rpt
+write_db $build_dir/route_unchecked.odb
+route_reports_clean [list $build_dir/route_drc.rpt $build_dir/route_antenna.rpt]
+
+# =====================================================================
+# Reports
+# =====================================================================
+
+estimate_parasitics -global_routing
+report_design_area
+report_row_utilization $build_dir/route_utilization.rpt
+
+stage_gate route
+
+save_stage route

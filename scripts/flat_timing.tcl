@@ -1,0 +1,260 @@
+# ---------------------------------------------------------------------
+# flat_timing.tcl    Flat timing across the cluster and its engines
+# ---------------------------------------------------------------------
+
+# Settings from the environment
+proc required {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        puts "flat_timing: $name is not set"
+        puts FAIL
+        exit 1
+    }
+    return $::env($name)
+}
+set corner          [required CORNER]
+set mode            [required MODE]
+set cluster_netlist [required CLUSTER_NETLIST]
+set engine_netlist  [required ENGINE_NETLIST]
+set cluster_spef    [required CLUSTER_SPEF]
+set engine_spef     [required ENGINE_SPEF]
+set cluster_sdc     [required CLUSTER_SDC]
+set engine_sdc      [required ENGINE_SDC]
+set pending_file    [required PENDING_FILE]
+set report_file     [required REPORT_FILE]
+set kit_ref         $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+set cell_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m40C}
+set sram_corners {slow slow_1p08V_125C  typ typ_1p20V_25C  fast fast_1p32V_m55C}
+set sram_masters {
+    RM_IHPSG13_2P_256x32_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+}
+
+proc fail {message} {
+    puts "flat_timing: $message"
+    puts FAIL
+    exit 1
+}
+
+foreach path [list $cluster_netlist $engine_netlist $cluster_spef $engine_spef $cluster_sdc $engine_sdc $pending_file] {
+    if {![file exists $path]} {
+        fail "no file $path"
+    }
+}
+
+# =====================================================================
+# Engine port budgets
+# =====================================================================
+
+# The budget is read from the engine's own constraints in a separate
+# interpreter, where every command that the budget uses is recorded and
+# any other command stops the check.
+set budget_interp [interp create]
+interp eval $budget_interp {
+    set budgets {}
+    proc get_ports {patterns} { return [list ports $patterns] }
+    proc get_clocks {args} { return clock }
+    proc all_inputs {} { return [list ports *] }
+    proc all_outputs {} { return [list ports *] }
+    proc at_mean_arrival {clock} { return [list -clock $clock] }
+    proc source {file_name} {}
+    foreach name {create_clock set_clock_uncertainty set_timing_derate set_case_analysis
+                  set_driving_cell set_load set_max_transition set_max_capacitance
+                  set_max_fanout set_false_path set_clock_transition} {
+        proc $name {args} {}
+    }
+    proc record {kind arguments} {
+        set limit ""
+        for {set index 0} {$index < [llength $arguments]} {incr index} {
+            set word [lindex $arguments $index]
+            if {$word in {-max -min}} {
+                set limit [string range $word 1 end]
+            } elseif {[string is double -strict $word]} {
+                set value $word
+            }
+        }
+        set target [lindex $arguments end]
+        if {[lindex $target 0] ne "ports" || ![info exists value]} {
+            error "unparsed budget line: $kind $arguments"
+        }
+        foreach pattern [lindex $target 1] {
+            foreach side [expr {$limit eq "" ? {max min} : [list $limit]}] {
+                lappend ::budgets [list $kind $side $pattern $value]
+            }
+        }
+    }
+    proc set_input_delay {args} { record input $args }
+    proc set_output_delay {args} { record output $args }
+    proc unknown {args} { error "unparsed budget line: $args" }
+}
+set handle [open $engine_sdc r]
+set budget_text [read $handle]
+close $handle
+if {[catch {interp eval $budget_interp $budget_text} message]} {
+    fail "engine budget: $message"
+}
+set budgets [interp eval $budget_interp {set budgets}]
+interp delete $budget_interp
+
+proc port_budget {port_name side} {
+    set found ""
+    foreach entry $::budgets {
+        lassign $entry kind entry_side pattern value
+        if {$entry_side eq $side && [string match $pattern $port_name]} {
+            set found $value
+        }
+    }
+    return $found
+}
+
+# =====================================================================
+# Flat design
+# =====================================================================
+
+read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+foreach master $sram_masters {
+    read_liberty $kit_ref/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
+}
+read_verilog $engine_netlist
+read_verilog $cluster_netlist
+link_design esp_cluster
+
+set ::clock_tree_built 1
+read_sdc $cluster_sdc
+set_propagated_clock [all_clocks]
+
+set engines [lsort [lmap cell [get_cells -filter "ref_name == esp_engine" *] {get_full_name $cell}]]
+if {[llength $engines] != 4} {
+    fail "[llength $engines] engine instances in $cluster_netlist"
+}
+foreach engine $engines {
+    read_spef -path $engine $engine_spef
+}
+read_spef $cluster_spef
+
+# A driver that neither extraction covers would be timed with ideal wires,
+# unless its net reaches nothing (the SRAMs' unused read ports). A net
+# that crosses an engine edge is covered in two parts, the top's wire and
+# the engine's stub from its pin to the port buffer, and the timer joins
+# them only at the pin, so such drivers count as partly annotated.
+with_output_to_variable parasitics_text { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $parasitics_text -> listed] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $parasitics_text -> partly]} {
+    fail "no parasitic annotation summary"
+}
+set unannotated 0
+set section ""
+foreach line [split $parasitics_text "\n"] {
+    if {[regexp {^Found \d+ unannotated} $line]} {
+        set section full
+    } elseif {[regexp {^Found \d+ partially} $line]} {
+        set section partial
+    } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            fail "unannotated driver $name is no pin"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+            incr unannotated
+        }
+    }
+}
+
+# =====================================================================
+# Report
+# =====================================================================
+
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns  [sta::worst_slack -min]
+set hold_tns  [sta::total_negative_slack -min]
+
+set report [open $report_file w]
+puts $report "mode                 $mode"
+puts $report "corner               $corner"
+puts $report "unannotated_drivers  $unannotated with loads, [expr {$listed - $unannotated}] without"
+puts $report "partly_annotated     $partly crossing an engine edge"
+puts $report [format "setup_wns            %.3f ns" $setup_wns]
+puts $report [format "setup_tns            %.3f ns" $setup_tns]
+puts $report [format "hold_wns             %.3f ns" $hold_wns]
+puts $report [format "hold_tns             %.3f ns" $hold_tns]
+puts $report ""
+puts $report [format "%-28s %-6s %7s %7s  %s" port dir budget min_bgt \
+    [join [lmap engine $engines {format "%8s %8s" [string map {u_engine setup} $engine] [string map {u_engine hold} $engine]}] " "]]
+
+# Worst slack through each engine pin in each placement. A pin that no
+# timed path crosses reads as unconstrained.
+set worst_port_setup 1e9
+set worst_port_hold 1e9
+set engine_master_ports [lsort [lmap pin [get_pins [lindex $engines 0]/*] {get_property $pin lib_pin_name}]]
+foreach port_name $engine_master_ports {
+    set direction [get_property [get_pins [lindex $engines 0]/$port_name] direction]
+    if {$port_name eq "clk"} continue
+    set kind [expr {$direction eq "input" ? "input" : "output"}]
+    set budget_max [port_budget $port_name max]
+    set budget_min [port_budget $port_name min]
+    set columns {}
+    foreach engine $engines {
+        set pin [get_pins $engine/$port_name]
+        set setup [get_property $pin slack_max]
+        set hold  [get_property $pin slack_min]
+        foreach figure {setup hold} {
+            set value [set $figure]
+            if {$value eq "" || abs($value) > 1e6} {
+                lappend columns [format %8s -]
+            } else {
+                lappend columns [format %8.3f $value]
+                if {$figure eq "setup"} {
+                    set worst_port_setup [expr {min($worst_port_setup, $value)}]
+                } else {
+                    set worst_port_hold [expr {min($worst_port_hold, $value)}]
+                }
+            }
+        }
+    }
+    puts $report [format "%-28s %-6s %7s %7s  %s" $port_name $direction \
+        [expr {$budget_max eq "" ? "-" : $budget_max}] [expr {$budget_min eq "" ? "-" : $budget_min}] [join $columns " "]]
+}
+puts $report ""
+puts $report [format "worst_port_setup     %.3f ns" $worst_port_setup]
+puts $report [format "worst_port_hold      %.3f ns" $worst_port_hold]
+puts $report ""
+report_checks -path_delay max -group_path_count 5 -format end >> $report_file
+close $report
+report_checks -path_delay max -fields {slew cap} -digits 3 >> $report_file
+report_checks -path_delay min -fields {slew cap} -digits 3 >> $report_file
+
+# =====================================================================
+# Verdict
+# =====================================================================
+
+# Negative slack passes only where signoff/pending lists it by key
+# esp_cluster:flat:<setup|hold>/<mode>/<corner>.
+set pending {}
+set handle [open $pending_file r]
+foreach line [split [read $handle] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lappend pending [lindex [split $line] 0]
+}
+close $handle
+
+set ok 1
+if {$unannotated > 0} {
+    puts "flat_timing: $unannotated drivers without parasitics"
+    set ok 0
+}
+foreach {check wns} [list setup $setup_wns hold $hold_wns] {
+    set key "esp_cluster:flat:$check/$mode/$corner"
+    set listed [expr {[lsearch -exact $pending $key] >= 0}]
+    puts [format "flat_timing %s %s %s: WNS %.3f ns%s" $mode $corner $check $wns \
+        [expr {$wns < 0 && $listed ? " (listed in signoff/pending)" : ""}]]
+    if {$wns < 0 && !$listed} {
+        set ok 0
+    }
+}
+puts [expr {$ok ? "PASS" : "FAIL"}]
+exit [expr {!$ok}]
