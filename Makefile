@@ -95,7 +95,7 @@ $(ENGINE_LAYOUT)/esp_engine.lef: $(ENGINE_LAYOUT)/esp_engine_slow.lib
 ENGINE_REPAIR_CORNERS := slow fast
 ENGINE_FINAL          := $(ENGINE_LAYOUT)/final.odb $(ENGINE_LAYOUT)/final.def \
                          $(ENGINE_LAYOUT)/final.gds $(ENGINE_LAYOUT)/final.v
-ENGINE_REPORTS        := $(foreach corner,slow typ fast,$(ENGINE_LAYOUT)/route_timing_$(corner).rpt)
+ENGINE_REPORTS        := $(foreach corner,slow typ fast,$(ENGINE_LAYOUT)/final_timing_$(corner).rpt)
 
 layout-engine: $(ENGINE_FINAL) $(ENGINE_REPORTS) $(ENGINE_VIEWS)
 
@@ -107,15 +107,20 @@ $(ENGINE_LAYOUT)/route.odb: $(ENGINE_LAYOUT)/cts.odb flow/engine/route.tcl $(ENG
                             flow/common/gate.tcl flow/common/global_route.tcl flow/common/timing_report.tcl
 	$(call run_layout_stage,engine,route,esp_engine,,CORNERS="$(ENGINE_REPAIR_CORNERS)")
 
-$(ENGINE_LAYOUT)/final.odb: $(ENGINE_LAYOUT)/route.odb flow/engine/finish.tcl flow/common/gds_merge.py \
+$(ENGINE_LAYOUT)/eco.odb: $(ENGINE_LAYOUT)/route.odb flow/engine/eco.tcl flow/common/eco.tcl $(ENGINE_FLOW_FILES) \
+                          flow/common/gate.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,engine,eco,esp_engine,,CORNERS="$(ENGINE_REPAIR_CORNERS)")
+
+$(ENGINE_LAYOUT)/final.odb: $(ENGINE_LAYOUT)/eco.odb flow/engine/finish.tcl flow/common/finish.tcl flow/common/gds_merge.py \
                             $(ENGINE_FLOW_FILES) flow/common/gate.tcl
 	$(call run_layout_stage,engine,finish,esp_engine)
 $(ENGINE_LAYOUT)/final.def $(ENGINE_LAYOUT)/final.gds $(ENGINE_LAYOUT)/final.v: $(ENGINE_LAYOUT)/final.odb
 	@test -f $@
 
-# Timing of the routed engine, one corner a session
-$(ENGINE_LAYOUT)/route_timing_%.rpt: $(ENGINE_LAYOUT)/route.odb flow/engine/report.tcl flow/common/timing_report.tcl
-	$(call run_layout_stage,engine,report,esp_engine,_route_$*,REPORT_STAGE=route CORNER=$*)
+# Timing of the final engine, one corner a session
+$(ENGINE_LAYOUT)/final_timing_%.rpt: $(ENGINE_LAYOUT)/final.odb flow/engine/report.tcl flow/common/report.tcl \
+                                      flow/common/timing_report.tcl
+	$(call run_layout_stage,engine,report,esp_engine,_final_$*,REPORT_STAGE=final CORNER=$*)
 
 
 $(CLUSTER_LAYOUT)/floorplan.odb: build/synth/esp_cluster/synth.v constraints/esp_cluster.func.sdc \
@@ -138,7 +143,7 @@ $(CLUSTER_LAYOUT)/ir.rpt: $(CLUSTER_LAYOUT)/place.odb $(ENGINE_LAYOUT)/esp_engin
 
 CLUSTER_FINAL   := $(CLUSTER_LAYOUT)/final.odb $(CLUSTER_LAYOUT)/final.def \
                    $(CLUSTER_LAYOUT)/final.gds $(CLUSTER_LAYOUT)/final.v
-CLUSTER_REPORTS := $(foreach corner,slow typ fast,$(CLUSTER_LAYOUT)/route_timing_$(corner).rpt)
+CLUSTER_REPORTS := $(foreach corner,slow typ fast,$(CLUSTER_LAYOUT)/final_timing_$(corner).rpt)
 
 layout-cluster: $(CLUSTER_FINAL) $(CLUSTER_REPORTS)
 
@@ -154,14 +159,19 @@ $(CLUSTER_LAYOUT)/route.odb: $(CLUSTER_LAYOUT)/hold_shift.odb flow/cluster/route
                              flow/common/gate.tcl flow/common/global_route.tcl flow/common/timing_report.tcl
 	$(call run_layout_stage,cluster,route,esp_cluster,,CORNERS="$(ENGINE_REPAIR_CORNERS)")
 
-$(CLUSTER_LAYOUT)/final.odb: $(CLUSTER_LAYOUT)/route.odb $(ENGINE_LAYOUT)/final.gds flow/cluster/finish.tcl \
+$(CLUSTER_LAYOUT)/eco.odb: $(CLUSTER_LAYOUT)/route.odb flow/cluster/eco.tcl flow/common/eco.tcl $(CLUSTER_FLOW_FILES) \
+                           flow/common/gate.tcl flow/common/timing_report.tcl
+	$(call run_layout_stage,cluster,eco,esp_cluster,,CORNERS="$(ENGINE_REPAIR_CORNERS)")
+
+$(CLUSTER_LAYOUT)/final.odb: $(CLUSTER_LAYOUT)/eco.odb $(ENGINE_LAYOUT)/final.gds flow/cluster/finish.tcl flow/common/finish.tcl \
                              flow/common/gds_merge.py $(CLUSTER_FLOW_FILES) flow/common/gate.tcl
 	$(call run_layout_stage,cluster,finish,esp_cluster)
 $(CLUSTER_LAYOUT)/final.def $(CLUSTER_LAYOUT)/final.gds $(CLUSTER_LAYOUT)/final.v: $(CLUSTER_LAYOUT)/final.odb
 	@test -f $@
 
-$(CLUSTER_LAYOUT)/route_timing_%.rpt: $(CLUSTER_LAYOUT)/route.odb flow/cluster/report.tcl flow/common/timing_report.tcl
-	$(call run_layout_stage,cluster,report,esp_cluster,_route_$*,REPORT_STAGE=route CORNER=$*)
+$(CLUSTER_LAYOUT)/final_timing_%.rpt: $(CLUSTER_LAYOUT)/final.odb flow/cluster/report.tcl flow/common/report.tcl \
+                                       flow/common/timing_report.tcl
+	$(call run_layout_stage,cluster,report,esp_cluster,_final_$*,REPORT_STAGE=final CORNER=$*)
 
 # =====================================================================
 # Floorplan check on both levels, and its bad cases
@@ -281,11 +291,11 @@ README_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_s
                    $(KIT_REF)/sg13g2_sram/lef/$(macro).lef) \
                $(CURDIR)/$(ENGINE_LAYOUT)/esp_engine.lef
 
-picture: $(CLUSTER_LAYOUT)/place.def
-	PICTURE_LEFS="$(README_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$(CLUSTER_LAYOUT)/readme.png \
+picture: $(CLUSTER_LAYOUT)/final.def
+	PICTURE_LEFS="$(strip $(README_LEFS))" PICTURE_DEF=$< PICTURE_PNG=$(CLUSTER_LAYOUT)/readme.png \
 	    PICTURE_SUPPLIES=0 PICTURE_PIXELS=1600 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/common/picture.tcl > $(CLUSTER_LAYOUT)/readme_picture.log 2>&1
-	convert $(CLUSTER_LAYOUT)/readme.png -resize 700x doc/figures/cluster_placed.png
+	convert $(CLUSTER_LAYOUT)/readme.png -resize 700x doc/figures/cluster_routed.png
 
 # =====================================================================
 # Early sign-off of the placed designs, equivalence of the routed netlists
@@ -315,8 +325,8 @@ $(FLAT_BUILD)/%.rpt: $(CLUSTER_LAYOUT)/final.v $(ENGINE_LAYOUT)/final.v $(CLUSTE
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
-	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/route_$(word 2,$(subst _, ,$*)).spef \
-	ENGINE_SPEF=$(ENGINE_LAYOUT)/route_$(word 2,$(subst _, ,$*)).spef \
+	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/final_$(word 2,$(subst _, ,$*)).spef \
+	ENGINE_SPEF=$(ENGINE_LAYOUT)/final_$(word 2,$(subst _, ,$*)).spef \
 	CLUSTER_SDC=constraints/esp_cluster.$(word 1,$(subst _, ,$*)).sdc \
 	ENGINE_SDC=constraints/esp_engine.$(word 1,$(subst _, ,$*)).sdc \
 	PENDING_FILE=signoff/pending REPORT_FILE=$@.tmp \
@@ -330,7 +340,7 @@ check-flat: $(FLAT_REPORTS)
 	@mkdir -p $(FLAT_BUILD)/case
 	! MODE=func CORNER=slow \
 	CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
-	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/route_slow.spef ENGINE_SPEF=$(ENGINE_LAYOUT)/route_slow.spef \
+	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/final_slow.spef ENGINE_SPEF=$(ENGINE_LAYOUT)/final_slow.spef \
 	CLUSTER_SDC=tests/cases/flat_uncertainty.sdc ENGINE_SDC=constraints/esp_engine.func.sdc \
 	PENDING_FILE=signoff/pending REPORT_FILE=$(FLAT_BUILD)/case/func_slow.rpt \
 	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/case/func_slow.log 2>&1

@@ -185,8 +185,22 @@ puts $report ""
 puts $report [format "%-28s %-6s %7s %7s  %s" port dir budget min_bgt \
     [join [lmap engine $engines {format "%8s %8s" [string map {u_engine setup} $engine] [string map {u_engine hold} $engine]}] " "]]
 
-# Worst slack through each engine pin in each placement. A pin that no
-# timed path crosses reads as unconstrained.
+# Worst slack through each engine pin in each placement, read at the cells
+# that the pin's net meets inside the engine (its port buffer), since a
+# pin of the hierarchy carries no timing of its own. A pin that no timed
+# path crosses reads as unconstrained.
+proc inner_slack {engine port_name side} {
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $engine/$port_name]] {
+        if {[get_property $pin is_hierarchical]} continue
+        set value [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+        if {$value eq "" || abs($value) > 1e6} continue
+        if {$worst eq "" || $value < $worst} {
+            set worst $value
+        }
+    }
+    return $worst
+}
 set worst_port_setup 1e9
 set worst_port_hold 1e9
 set engine_master_ports [lsort [lmap pin [get_pins [lindex $engines 0]/*] {get_property $pin lib_pin_name}]]
@@ -198,9 +212,8 @@ foreach port_name $engine_master_ports {
     set budget_min [port_budget $port_name min]
     set columns {}
     foreach engine $engines {
-        set pin [get_pins $engine/$port_name]
-        set setup [get_property $pin slack_max]
-        set hold  [get_property $pin slack_min]
+        set setup [inner_slack $engine $port_name max]
+        set hold  [inner_slack $engine $port_name min]
         foreach figure {setup hold} {
             set value [set $figure]
             if {$value eq "" || abs($value) > 1e6} {

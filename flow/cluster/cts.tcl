@@ -109,7 +109,10 @@ detailed_placement
 # 0.1 ns in hand at the fast corner. The engine outputs allow 300 fF, and
 # extraction read up to 314 fF on long top wires that the estimates had
 # kept under it (run C11), so design repair keeps 15% of each load limit.
-set setup_margin [setting SETUP_MARGIN 0.05]
+# Sign-off reads the slow corner with the extraction rules' capacitance
+# times 1.12, which put the top 0.33 ns behind this flow's timing (run
+# signoff-06), so setup repair aims that far past zero.
+set setup_margin [setting SETUP_MARGIN 0.35]
 set hold_margin  [setting HOLD_MARGIN 0.10]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin [setting CAP_MARGIN 15]

@@ -24,7 +24,10 @@ run_global_route route_global
 
 # Repair on the global routes, which price hold into the SRAMs closer
 # than the placement did. The margins are those of the clock tree stage.
-set setup_margin [setting SETUP_MARGIN 0.05]
+# Sign-off reads the slow corner with the extraction rules' capacitance
+# times 1.12, which put the top 0.33 ns behind this flow's timing (run
+# signoff-06), so setup repair aims that far past zero.
+set setup_margin [setting SETUP_MARGIN 0.35]
 set hold_margin  [setting HOLD_MARGIN 0.10]
 estimate_parasitics -global_routing
 global_route -start_incremental

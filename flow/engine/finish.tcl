@@ -3,40 +3,4 @@
 # ---------------------------------------------------------------------
 
 source [file join [file dirname [info script]] plan.tcl]
-source [file join [file dirname [info script]] .. common setup.tcl]
-source [file join [file dirname [info script]] .. common gate.tcl]
-
-set ::clock_tree_built 1
-load_stage route
-set_propagated_clock [all_clocks]
-
-check_placement
-check_antennas -report_file $build_dir/final_antenna.rpt
-stage_gate final
-
-# The database and the DEF are written before any extraction, which
-# drops the router's patches.
-save_stage final
-
-# =====================================================================
-# GDS
-# =====================================================================
-
-set kit_gds {}
-lappend kit_gds $kit_ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-foreach master $sram_masters {
-    if {[[ord::get_db] findMaster $master] ne "NULL" && [llength [get_cells -quiet -filter "ref_name == $master" *]]} {
-        lappend kit_gds $kit_ref/sg13g2_sram/gds/$master.gds
-    }
-}
-set merge_command [list $::env(PYTHON_EXE) $project_root/flow/common/gds_merge.py \
-    --def $build_dir/final.def \
-    --tech $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt \
-    --top $design --out $build_dir/final.gds]
-foreach lef $lef_files {
-    lappend merge_command --lef $lef
-}
-foreach gds $kit_gds {
-    lappend merge_command --gds $gds
-}
-exec {*}$merge_command >@ stdout 2>@ stderr
+source [file join [file dirname [info script]] .. common finish.tcl]
