@@ -11,7 +11,6 @@
 set eco_top_layer       TopMetal1
 set eco_setup_margin    0.35
 set eco_hold_margin     0.05
-set eco_kept_ports      {rst_n}
 set eco_area_per_period 20
 
 source [file join [file dirname [info script]] plan.tcl]

@@ -20,6 +20,34 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 estimate_parasitics -placement
 repair_timing -hold -hold_margin [setting HOLD_MARGIN 0.10]
 detailed_placement
+
+# The buffers between rst_n and its first flops stay as they are from
+# here on: under the function constraints alone the later repairs saw them
+# as waste and took them out, the port buffer too (run C13).
+set block [ord::get_db_block]
+set nets [list [[$block findBTerm rst_n] getNet]]
+set kept 0
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} continue
+        $inst setDoNotTouch 1
+        incr kept
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            }
+        }
+    }
+}
+puts "hold_shift: $kept buffers kept behind rst_n"
+if {$kept == 0} {
+    error "hold_shift: no buffer behind rst_n"
+}
 check_placement
 global_connect
 

@@ -14,37 +14,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_fill_* sg13g2_d
 set_routing_layers -signal Metal2-$eco_top_layer -clock Metal2-$eco_top_layer
 remove_fillers
 
-# The buffers between each port of eco_kept_ports and its first flops stay
-# as they are: under the function constraints alone the repair saw the
-# shift-mode hold buffers of rst_n as waste and took them out, with the
-# port buffer (run C13).
-proc keep_port_chain {port_name} {
-    set block [ord::get_db_block]
-    set nets [list [[$block findBTerm $port_name] getNet]]
-    set kept 0
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        $net setDoNotTouch 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {![$iterm isInputSignal] || ![string match {sg13g2_buf_*} [[$inst getMaster] getName]] &&
-                ![string match {sg13g2_dlygate*} [[$inst getMaster] getName]]} continue
-            $inst setDoNotTouch 1
-            incr kept
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend nets [$output getNet]
-                }
-            }
-        }
-    }
-    puts "eco: $kept buffers kept behind $port_name"
-}
-foreach port_name $eco_kept_ports {
-    keep_port_chain $port_name
-}
-
 # Margins and the price of area come from the level's own script
 set setup_margin [setting ECO_SETUP_MARGIN $eco_setup_margin]
 set hold_margin  [setting ECO_HOLD_MARGIN $eco_hold_margin]

@@ -11,7 +11,6 @@
 set eco_top_layer       Metal5
 set eco_setup_margin    0.20
 set eco_hold_margin     0.06
-set eco_kept_ports      {}
 set eco_area_per_period {}
 
 source [file join [file dirname [info script]] plan.tcl]
