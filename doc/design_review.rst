@@ -63,10 +63,12 @@ fix and the test or run that covers it. Bench runs are named by their test
 |       | top's chains 0 to 3 and leave chains 16 to 19  |          |                                          | through all 20 chains    |              |
 |       | undriven.                                      |          |                                          | (``make check-scan``)    |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| R9    | The cut of the west strip between engines 1    | High     | One broadcast pkt\_ bus, 64-bit out\_    | First global route of    | open: global |
-|       | and 2 needs up to 975 wires beside the SRAM    |          | beats, dispatcher and merge at mid-      | the top, with its        | route of C5  |
-|       | column, which leaves about 947 tracks.         |          | height, SRAMs against the die edge, and  | overflow map             | 12.6% of die |
-|       |                                                |          | a track budget for each cut.             |                          | over         |
+| R9    | The cut of the west strip between engines 1    | High     | One broadcast pkt\_ bus, 64-bit out\_    | First global route of    | passed: the  |
+|       | and 2 needs up to 975 wires beside the SRAM    |          | beats, dispatcher and merge at mid-      | the top, with its        | top routes   |
+|       | column, which leaves about 947 tracks.         |          | height, SRAMs against the die edge, and  | overflow map; detailed   | with no      |
+|       |                                                |          | a track budget for each cut. The column  | route of the top         | router fault |
+|       |                                                |          | takes the die area that the ceiling      |                          | (run C12)    |
+|       |                                                |          | leaves (Floorplan, Section 2.2).         |                          |              |
 +-------+------------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 | R10   | Two R90 replay columns put the inner column's  | Medium   | The columns face pin to pin with the RX, | Macro orientation check  | passed       |
 |       | pins against the outer column's back, so the   |          | EX and WR logic between them. The kit    | of the placed top, slow- |              |

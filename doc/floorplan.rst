@@ -21,23 +21,22 @@ figures below come from the layout runs listed in Section 9.
 1. Regions
 ==========
 
-The regions of the cluster as laid out in run C5 are listed in the
+The regions of the cluster as laid out in run C13 are listed in the
 following table. Coordinates are in um from the south-west die corner.
 
 ==============  ===============================  ===================================================
 Region          Place (um)                       Contents
 ==============  ===============================  ===================================================
-Die             2909.28 x 2400.30                6.983 mm2, set from the synthesized areas
-                                                 (Section 2)
-West strip      x 0 to 509.28                    SA table and lifetime SRAMs turned R90 against the
+Die             2957.76 x 2366.28                6.999 mm2, the die ceiling (Section 2)
+West strip      x 0 to 557.76                    SA table and lifetime SRAMs turned R90 against the
                                                  die edge (x 0.96 to 192.30), logic column x 202.30
-                                                 to 499.28
-Engine column   x 509.28 to 2409.28              ``u_engine0`` to ``u_engine3`` from the south,
-                                                 R0, MX, R0, MX, with 34.02 um channels
-East strip      x 2409.28 to 2909.28             Replay SRAMs in two columns from the south, bank
+                                                 to 547.76
+Engine column   x 557.76 to 2457.76              ``u_engine0`` to ``u_engine3`` from the south,
+                                                 R0, MX, R0, MX, with 22.68 um channels
+East strip      x 2457.76 to 2957.76             Replay SRAMs in two columns from the south, bank
                                                  logic between them, lane arbiter above them
-Keep-out        x 2409.28 to 2909.28,            No cells, pins or signal wires, TopMetal2 grid only
-                y 2000.30 to 2400.30
+Keep-out        x 2457.76 to 2957.76,            No cells, pins or signal wires, TopMetal2 grid only
+                y 1966.28 to 2366.28
 ==============  ===============================  ===================================================
 
 The channels between engines carry no cells. Rows within 10 um of an
@@ -85,57 +84,60 @@ Their 347 pins then need h of about 560 um.
 2.2 Cluster
 -----------
 
-The die is 4h + 3c tall for a channel width c, rounded up to whole rows.
+The die is 4h + 3c tall for a channel width c, a whole number of rows.
 Its width is the sum of the three strips. The east strip is 500 um wide,
 as wide as the keep-out above it, so that the keep-out never covers an
-engine. The west strip holds the SRAM column and a logic column that is
-sized for the cells of the west units at the start utilization of 62%::
+engine. The channels take the fewest rows that reach the 20 um floor, and
+the west strip takes the rest of the die ceiling::
 
     die height    H = 4h + 3c
-    logic column  w = A_west / (0.62 x H)
-    west strip      = 0.96 + 191.34 + 10 + w + 10, rounded up to a 0.48 um site
-    die width       = west strip + 1900 + 500
+    die width     W = 7.0 mm2 / H, rounded down to a 0.48 um site
+    west strip      = W - 1900 - 500
+    logic column  w = west strip - (0.96 + 191.34 + 10) - 10
 
 The 191.34 um is the depth of a 512x64 SRAM turned R90, and each 10 um is
-a halo. A_west counts every cell that goes to the west strip by the rule
-of Section 5.1, and the engine column then starts on the site grid, so
-that the engines' vertical tracks line up with the top's. The derivation
-for run C5 is given in the following table.
+a halo. The floorplan fails if w would hold the west cells (A_west, every
+cell that goes to the west strip by the rule of Section 5.1) at more than
+the start utilization of 62%. The engine column starts on the site grid,
+so that the engines' vertical tracks line up with the top's. The
+derivation for run C13 is given in the following table.
 
 =================================  ====================  ==============================================
 Item                               Value                 Source
 =================================  ====================  ==============================================
 h                                  574.56 um             Run E3
-c                                  34.02 um              Nine rows (Section 2.3)
-H                                  2400.30 um            635 rows
-A_west                             441,480 um2           West units and the cells that go with them
-A_east                             196,246 um2           East units and the cells that go with them
-w                                  296.66 um
-West strip                         509.28 um
-Die                                2909.28 x 2400.30 um  6.983 mm2
-Utilization of the top's rows      51.00%                At the floorplan, over the rows of both strips
+c                                  22.68 um              Six rows (Section 2.3)
+H                                  2366.28 um            626 rows
+A_west                             441,376 um2           West units and the cells that go with them
+A_east                             195,264 um2           East units and the cells that go with them
+w                                  345.46 um             54.0% for A_west
+West strip                         557.76 um
+Die                                2957.76 x 2366.28 um  6.999 mm2
+Utilization of the top's rows      47.58%                At the floorplan, over the rows of both strips
 =================================  ====================  ==============================================
 
-The die keeps within the specification's ceiling of 7.0 mm2 by 0.017 mm2.
-With nine-row channels the west-strip cells may grow to about 452,000 um2
-before the ceiling is reached, and the channels then narrow by a row
-(Section 2.3). The east strip is set by the keep-out and holds its cells
-at 36% of its rows, so the top as a whole starts at 51%.
-
-The specification's plan gives the west strip 400 um. At 62% that holds
-about 279,000 um2 of cells at this die height, against 441,480 um2 in
-run C5. The strip is therefore sized from the area, as the engine is.
+The first rule sized the logic column for A_west at exactly 62% (296.66 um
+in run C5). Scan flip-flops (64 um2 against 49 um2 for a plain one, on
+6,484 west flip-flops), timing repair and tie cells then took the column
+to 80% of its rows, and global routing left 36,695 overflow tracks on its
+vertical layers even at the shares of Section 7 (run C8 placement). The
+engine meets the same growth and routes, but the west column also carries
+every engine bus. The 62% of the specification is a start figure for the
+top's placeable area, which the floorplan check holds as a ceiling, so the
+die area that the ceiling leaves goes to the west column rather than to
+wider channels. The east strip is set by the keep-out and holds its cells
+at 36% of its rows, so the top as a whole starts at 47%.
 
 2.3 Channel width
 -----------------
 
-The channels take as many whole rows as the die ceiling leaves, up to the
-specification's 40 um, and never fewer than the 20 um of the plan. With
-the netlists of run C5 that is nine rows (34.02 um). The wires between the
-strips have nowhere else to go (Section 6), and the router does not spread
-them evenly over the three channels, because the middle one is the nearest
-for most of them. The widths were compared on the netlists of run C5, and
-the results are given in the following table.
+The channels take the fewest whole rows that reach the 20 um of the plan,
+six rows (22.68 um), and the specification allows up to 40 um. The wires
+between the strips have nowhere else to go (Section 6), and the router
+does not spread them evenly over the three channels. The widths were first
+compared on the netlists of run C5, with the global router keeping back
+half of Metal3 and 15% of Metal5, and the results are given in the
+following table.
 
 =================================  ==================  ==================  ==================
 Item                               Six rows            Nine rows (C5)      Ten rows
@@ -153,14 +155,16 @@ WNS at global route                -0.815 ns           -1.126 ns           -1.20
 VDD drop estimate                  0.26%               0.22%               0.48%
 =================================  ==================  ==================  ==================
 
-Ten rows, the widest within 40 um, miss the die ceiling. Six rows leave the
-middle channel with 101 nets on 106 tracks, which detailed routing is
-unlikely to complete over 1900 um, while nine rows leave a third of its
-160 tracks free. The rest of the figures move little with the width, because
-the overflow left lies in the strips (Section 7). On the top's netlist
-before its reduction (run C3, 333 crossing nets) the choice was starker:
-20 um channels sent 150 nets over the engines, where they have no track,
-and 37.80 um channels sent 57.
+Nine rows were taken then, since six left the middle channel at 141% of
+its usable tracks. The other figures moved little with the width, because
+the overflow lay in the strips (Section 7). At the shares that the top
+now routes with (Section 7), six rows give each channel 84.8 usable
+tracks, and run C13 put 40, 80 and 24 nets into channels 1 to 3 (47%, 94%
+and 28%), which detailed routing completed. The 34 um of die height that
+three narrower channels free widen the west logic column by 48 um, which
+the vertical buses need more (Section 7). On the top's netlist before its
+reduction (run C3, 333 crossing nets) 20 um channels sent 150 nets over
+the engines, where they have no track, and 37.80 um channels sent 57.
 
 3. Engine
 =========
@@ -227,31 +231,33 @@ TopMetal1    Straps, block pins      6.0 um     50 um      6 um           Rails 
 4.1 Macros
 ----------
 
-The top's macros are placed as in the following table (run C5). The
+The top's macros are placed as in the following table (run C13). The
 engine column starts at the west strip's width, and the replay columns
 follow from the engine column's east edge.
 
 ==============================================  ================================  ======  =================  ==========
 Instance                                        Master                            Orient  Lower left (um)    Pins face
 ==============================================  ================================  ======  =================  ==========
-``u_engine0``                                   esp_engine                        R0      509.28, 0.00       West, east
-``u_engine1``                                   esp_engine                        MX      509.28, 608.58     West, east
-``u_engine2``                                   esp_engine                        R0      509.28, 1217.16    West, east
-``u_engine3``                                   esp_engine                        MX      509.28, 1825.74    West, east
+``u_engine0``                                   esp_engine                        R0      557.76, 0.00       West, east
+``u_engine1``                                   esp_engine                        MX      557.76, 597.24     West, east
+``u_engine2``                                   esp_engine                        R0      557.76, 1194.48    West, east
+``u_engine3``                                   esp_engine                        MX      557.76, 1791.72    West, east
 ``u_lifetime.u_sram.u_macro``                   RM_IHPSG13_1P_512x64_c2_bm_bist   R90     0.96, 0.00         East
-``u_sa_table.u_sram_word0.u_macro``             RM_IHPSG13_1P_512x64_c2_bm_bist   R90     0.96, 807.91       East
-``u_sa_table.u_sram_word1.u_macro``             RM_IHPSG13_1P_512x64_c2_bm_bist   R90     0.96, 1615.82      East
-``u_replay.u_bank0.u_sram_esn.u_macro``         RM_IHPSG13_1P_256x64_c2_bm_bist   R90     2469.28, 0.00      East
-``u_replay.u_bank0.u_sram_window.u_macro``      RM_IHPSG13_1P_256x64_c2_bm_bist   R270    2789.54, 0.00      West
-``u_replay.u_bank1.u_sram_esn.u_macro``         RM_IHPSG13_1P_256x64_c2_bm_bist   R90     2469.28, 804.48    East
-``u_replay.u_bank1.u_sram_window.u_macro``      RM_IHPSG13_1P_256x64_c2_bm_bist   R270    2789.54, 804.48    West
+``u_sa_table.u_sram_word0.u_macro``             RM_IHPSG13_1P_512x64_c2_bm_bist   R90     0.96, 790.90       East
+``u_sa_table.u_sram_word1.u_macro``             RM_IHPSG13_1P_512x64_c2_bm_bist   R90     0.96, 1581.80      East
+``u_replay.u_bank0.u_sram_esn.u_macro``         RM_IHPSG13_1P_256x64_c2_bm_bist   R90     2517.76, 0.00      East
+``u_replay.u_bank0.u_sram_window.u_macro``      RM_IHPSG13_1P_256x64_c2_bm_bist   R270    2837.88, 0.00      West
+``u_replay.u_bank1.u_sram_esn.u_macro``         RM_IHPSG13_1P_256x64_c2_bm_bist   R90     2517.76, 804.48    East
+``u_replay.u_bank1.u_sram_window.u_macro``      RM_IHPSG13_1P_256x64_c2_bm_bist   R270    2837.88, 804.48    West
 ==============================================  ================================  ======  =================  ==========
 
 Each replay bank takes one row of the east strip, its ESN SRAM in the inner
 column (R90, pins east) and its window SRAM in the outer column (R270,
-pins west), so that both pin edges face the 201 um of bank logic between
-them. A 60 um band of logic between the engine column and the inner column
-serves the engines' east pins. The floorplan check holds every turned SRAM
+pins west), so that both pin edges face the 251 um of bank logic between
+them. The inner column stands one halo from the engine column. Run C5 left
+a 40 um band of logic there for the engines' east pins, which held its
+cells at 15% of its rows while the bank logic overflowed on its vertical
+layers, so the band went to the bank logic. The floorplan check holds every turned SRAM
 to the orientation and pin edge in this table.
 
 4.2 Pins
@@ -262,11 +268,11 @@ The top's pins are placed as in the following table.
 =====  ==========================================  ========================  ==============  =====
 Edge   Ports                                       Band (um)                 Layers          Pins
 =====  ==========================================  ========================  ==============  =====
-West   ``ing_*``, ``egr_*``                        y 984.48 to 1416.66       Metal5          422
-East   ``job*``, ``cpl*``                          y 1598.96 to 1995.30      Metal3, Metal5  648
-South  ``clk``, ``rst_n``, ``scan_en``,            x 202.30 to 504.28        Metal2, Metal4  41
+West   ``ing_*``, ``egr_*``                        y 968.10 to 1399.02       Metal5          422
+East   ``job*``, ``cpl*``                          y 1598.96 to 1961.28      Metal3, Metal5  648
+South  ``clk``, ``rst_n``, ``scan_en``,            x 202.30 to 552.76        Metal2, Metal4  41
        ``test_mode``, other ``scan_*``
-South  ``scan_out[2]``, ``scan_in[3]``,            x 2598.06 to 2779.54      Metal2, Metal4  3
+South  ``scan_out[2]``, ``scan_in[3]``,            x 2596.54 to 2828.02      Metal2, Metal4  3
        ``scan_out[3]``
 =====  ==========================================  ========================  ==============  =====
 
@@ -302,7 +308,7 @@ not bind them, and their gaps are 25 um or more anyway.
 Layer        Use                           Width      Pitch      Pair spacing   Reaches
 ===========  ============================  =========  =========  =============  =================================
 Metal1       Cell rails                    0.44 um    Row        -              Strips
-TopMetal1    Straps in the strips          2.0 um     30 um      8 um           Rails, turned SRAMs by stacked vias
+TopMetal1    Straps in the strips          2.0 um     60 um      8 um           Rails, turned SRAMs by stacked vias
 TopMetal2    Straps over the whole die     5.0 um     60 um      25 um          Engine TopMetal1 pins, TopMetal1
 ===========  ============================  =========  =========  =============  =================================
 
@@ -325,15 +331,24 @@ Top      C2     2.33%       0.78%       Repair buffers at the west mouth of the 
                                         engines 0 and 1 (74 of 65,573 pins over 1.5%)
 Top      C5     0.22%       0.61%       Repair buffers at the west mouth of the middle channel
                                         (no pin over 1.5%)
+Top      C13    0.80%       0.79%       East strip and the west column beside the middle channel
+                                        (no pin over 1.5%)
 =======  =====  ==========  ==========  ============================================================
 
 In run C2 the TopMetal1 straps stood 60 um apart and 4 um wide. The
 buffers that drive the channel wires crowd into a few rows at the column's
 edge, and their current came down through the one or two via stacks that
-each of those rails had. The straps now stand 30 um apart and 2 um wide,
+each of those rails had. Run C5 put them 30 um apart and 2 um wide,
 which doubles the stacks on every rail for the same TopMetal1 area. The
 short ``VDD!`` stripes of the turned SRAMs (38.8 um long) also fell
-between straps 60 um apart and now meet at least one.
+between straps 60 um apart and met at least one at 30 um. Each strap,
+however, brings a stack of vias down to every rail that it crosses, and
+each stack closes Metal2 to Metal5 tracks beside it. With the outline of
+run C13, global routing left 24,214 overflow tracks with pairs every 30 um
+and 8,418 with pairs every 60 um (trials T8 and T9 in the record of runs
+C9 to C11). The top therefore has its pairs 60 um apart again, 2 um wide.
+The drop stays under 0.8% on both rails, because the buffers at the
+channel mouths now spread over a wider column.
 
 5. Strip Placement
 ==================
@@ -392,45 +407,55 @@ placement, where repair has split some of the 141 into buffered parts.
 The engines' abstract blocks every signal layer up to TopMetal1, and
 TopMetal2 carries power only, so a wire between the strips can cross the
 engine column only in the three channels, on Metal3 and Metal5. The
-global router keeps back half of Metal3 and 15% of Metal5 for detailed
-routing. The budget of each channel is given in the following table for
-run C5, with the nets whose global routes cross the middle of the engine
-column in that channel.
+global router keeps back 30% of Metal3 and 10% of Metal5 for detailed
+routing (Section 7). The budget of each channel is given in the following
+table for run C13, with the nets whose global routes cross the middle of
+the engine column in that channel.
 
 =========  =====================  ==============  ==============  ======  =======
 Channel    Place (um)             Tracks          Usable tracks   Nets    Use
 =========  =====================  ==============  ==============  ======  =======
-1          y 574.56 to 608.58     160             108.0           13      12%
-2          y 1183.14 to 1217.16   160             108.0           109     101%
-3          y 1791.72 to 1825.74   160             108.0           30      28%
-All                               480             324.0           152     47%
+1          y 574.56 to 597.24     106             84.8            40      47%
+2          y 1171.80 to 1194.48   106             84.8            80      94%
+3          y 1769.04 to 1791.72   106             84.8            24      28%
+All                               318             254.4           144     57%
 =========  =====================  ==============  ==============  ======  =======
 
-No crossing net is routed over the engines. The middle channel is the
-nearest for the configuration unit, which sits at mid-height of the west
-strip, and takes most of the crossing. The crossing is the configuration
+No crossing net is routed over the engines. In run C5 the middle channel,
+nearest to the configuration unit at mid-height of the west strip, took
+most of the crossing, and in run C13 it takes 80 of 144 nets.
+The crossing is the configuration
 path to the replay unit and back, 32 bits a cycle in each direction, the
 order list appends and the status signals. In run C3, with 128-bit words
 in each direction, the middle channel took 181 nets and 57 more went over
 the engines. The floorplan check allows the nets that join the strips 65%
-of the channels' Metal3 and Metal5 tracks, 312 of 480 in run C5.
+of the channels' Metal3 and Metal5 tracks, 206 of 318 in run C13.
 
 The west strip's logic column also carries the engine buses along the
-engine column on Metal2, Metal4 and TopMetal1. At 297 um wide it has about
-618 tracks on each of Metal2 and Metal4 and about 80 on TopMetal1 after
-the straps, about 1,300 in all. The busiest cuts, below and above the
-egress merge, carry about 680 wires of the engine buses, about half of
-these tracks, on top of the strip's own wiring.
+engine column on Metal2, Metal4 and TopMetal1. At 297 um wide (run C8) it
+had about 618 tracks on each of Metal2 and Metal4 and about 50 on
+TopMetal1 after the straps, and the via stacks of the straps closed about
+a sixth of the Metal2 and Metal4 tracks. The global routes of that
+placement crossed each horizontal cut of the column with 1,060 to 1,260
+nets, about as many as its tracks. Of the 949 nets across the cut between
+engines 0 and 1, when each buffered net is counted once from its driver to
+its loads, 333 belong to the dispatcher's broadcast and the SA table's
+fill responses, 138 are output beats of engines 1 to 3 whose egress slots
+the full column had placed below the cut, about 160 are lifetime requests
+and the lifetime SRAM's words, and about 250 are logic of the units
+themselves. At 345 um
+(run C13) the column has about 720 tracks on each of Metal2 and Metal4.
 
 7. Global Route
 ===============
 
 Each level is routed globally after placement and judged there, before
-any detailed routing. The router keeps back 65% of Metal2, 50% of Metal3
-and 15% of the layers above. The tracks are those of the kit's technology
-LEF: 0.48 um on the vertical layers Metal2 and Metal4, 0.42 um on Metal1,
-Metal3 and Metal5, and 3.28 um on TopMetal1, all starting at 0. The
-results are given in the following table.
+any detailed routing. The engine's router keeps back 65% of Metal2, 50% of
+Metal3 and 15% of the layers above, and the top's 30% of Metal2 and
+Metal3 and 10% of the layers above. The tracks are those of the kit's
+technology LEF: 0.48 um on the vertical layers Metal2 and Metal4, 0.42 um
+on Metal1, Metal3 and Metal5, and 3.28 um on TopMetal1, all starting at 0.
+The results are given in the following table.
 
 =======  ==========  ========  ========  ========  ========  =========  ==================================
 Run      All layers  Metal2    Metal3    Metal4    Metal5    TopMetal1  Over capacity
@@ -439,19 +464,29 @@ E3       51.9%       58.7%     65.7%     45.6%     47.0%     -          115 trac
 C2       94.9%       125.0%    87.6%     112.6%    71.0%     159.6%     50% of the die
 C3       74.4%       138.1%    90.0%     83.3%     47.1%     74.4%      187,163 tracks, 24% of the die
 C5       62.4%       127.8%    68.2%     76.9%     36.0%     71.8%      105,830 tracks, 13% of the die
+C13      47.7%       61.9%     46.7%     69.5%     27.7%     52.1%      7,928 tracks
 =======  ==========  ========  ========  ========  ========  =========  ==================================
 
 Run C2 used the first netlists, a share of 0.5 on Metal2 and 0.3 above,
-and is given for comparison. The engine routes. In run C5 the overflow
-left is on the vertical layers of the west logic column, which holds its
-cells at 81% of its rows after placement and carries the engine buses,
-in the 60 um band beside the engine column's east edge, and in the bank
-logic between the replay columns. The east strip ends placement at 48% of
-its rows, so moving logic from the west strip to the east would relieve
-the worst of it. The congestion map of each level (``global_route_congestion.png`` in its
-layout folder) marks the gcells over capacity, from yellow at one track
-to dark red at the worst, over the macro outlines and the keep-out. The
-router's report holds the 20,000 worst gcells.
+and is given for comparison. Usage in run C13 is taken against its lower
+shares, so it reads lower for the same wires. In run C5 the overflow lay
+on the vertical layers of the west logic column, which held its cells at
+80% of its rows after placement and carried the engine buses, and in the
+bank logic between the replay columns. On the placement of run C8, lower
+shares alone (30%, 30% and 10%) left 36,695 overflow tracks, and at 15%,
+15% and 5% the detailed router still found 100,000 violations and did
+not converge. A lower density target or a placement driven by routability
+changed the overflow by 3% or less, since the west column was full. The
+wider west column, the sparser TopMetal1 straps and the wider bank logic
+(Sections 2.2 and 4) took the overflow from 36,695 to 7,961 tracks at the
+same shares, and the detailed router then converged (runs C9 to C13). Moving the
+lane arbiter between the replay banks was tried and raised it to 29,876,
+because each bank's logic then had only its own height. The trials are
+recorded in the run record of runs C9 to C11. The congestion map of each
+level (``global_route_congestion.png`` in its layout folder) marks the
+gcells over capacity, from yellow at one track to dark red at the worst,
+over the macro outlines and the keep-out. The router's report holds the
+20,000 worst gcells.
 
 8. Scan Chains
 ==============
@@ -528,7 +563,46 @@ the replay unit that feeds its order list, and 689 nets crossed. The top
 is timed against the engine's views written from E3, before its clock
 tree.
 
-10. Checks
+10. Clock Tree and Routing of the Top
+=====================================
+
+The top's tree drives its flip-flops, clock gates and SRAMs and the four
+engine clock pins, from a root buffer at the ``clk`` pin on the south
+edge. Each engine view carries the engine's own insertion delay (1.40 ns
+at the slow corner in run E8) as its clock tree path, and the tree builder
+reaches the engine pins that much earlier than the top's flip-flops. The
+tree's own skew is bounded at 0.2 ns, and leaves hold 8 sinks at most.
+After the tree, diodes stand beside every engine input pin, every gate
+that an engine output drives and every input port buffer, 4,206 in run
+C13, because the engine abstract carries no antenna figures and the west
+ports cross the SRAM column on Metal5.
+
+Timing repair then runs at the slow and fast corners together, first
+under the function constraints with the scan controls free, then under
+the shift constraints for hold alone, where ``rst_n`` reaches the reset
+synchronizer's clears as a tester input. Global routing keeps back the
+shares of Section 7, and the detailed router runs until it ends with no
+violation, followed by up to three rounds of antenna repair and routing
+again. A last stage repairs timing and limits on the extracted routed
+database, routes the touched nets again and checks that routing and
+antennas stay clean. The figures of run C13 on this flow's extraction
+are given in the following table.
+
+=================================  ====================  ==================================
+Figure                             Value                 Note
+=================================  ====================  ==================================
+Mean insertion at the flip-flops   2.449 ns slow,        Engine pins about 1.40 ns earlier
+                                   1.079 ns fast
+Flip-flop spread                   0.325 ns slow,        Top flip-flops only
+                                   0.087 ns fast
+Setup WNS                          +0.137 ns slow        The replay bank's ESN SRAM input
+Hold WNS                           +0.065 ns fast
+Row utilization                    69.54%                After fill, of the rows left by
+                                                         macros, halos and the keep-out
+Router and antenna violations      0 and 0
+=================================  ====================  ==================================
+
+11. Checks
 ==========
 
 ``scripts/check_floorplan.tcl`` holds a placed level to this floorplan and

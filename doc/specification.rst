@@ -823,3 +823,18 @@ without the drain, no forwarding, a commit that infers the high half again,
 a late strobe and others) was run once and caught. The sizes, the choices
 made in writing the models and what they leave out are given in the
 Sundress-ESP Protocol Models document.
+
+10. RTL Freeze
+==============
+
+The RTL of both levels is frozen at commit c6a83c4. The last change before
+the freeze opened the engine's thread clock gates while reset is asserted,
+because the sign-off gate-level simulation of the top failed from random
+start states without it. The first full pass routed the top without the
+narrower engine ports that its global route had first seemed to need, so
+no port changed. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test, named in its commit. The outlines at
+the freeze are those of the Sundress-ESP Floorplan, Section 2: the engine
+is 1900.00 x 574.56 um at 62% start utilization, and the die is 2957.76 x
+2366.28 um (6.999 mm2), with the west logic column at 54% and the top's
+rows at 48%.
