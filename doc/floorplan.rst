@@ -585,19 +585,20 @@ shares of Section 7, and the detailed router runs until it ends with no
 violation, followed by up to three rounds of antenna repair and routing
 again. A last stage repairs timing and limits on the extracted routed
 database, routes the touched nets again and checks that routing and
-antennas stay clean. The figures of run C13 on this flow's extraction
-are given in the following table.
+antennas stay clean. Run C14 repeats run C13 from the shift-mode hold
+repair on. Its figures on this flow's extraction are given in the
+following table.
 
 =================================  ====================  ==================================
 Figure                             Value                 Note
 =================================  ====================  ==================================
-Mean insertion at the flip-flops   2.449 ns slow,        Engine pins about 1.40 ns earlier
-                                   1.079 ns fast
-Flip-flop spread                   0.325 ns slow,        Top flip-flops only
-                                   0.087 ns fast
-Setup WNS                          +0.137 ns slow        The replay bank's ESN SRAM input
-Hold WNS                           +0.065 ns fast
-Row utilization                    69.54%                After fill, of the rows left by
+Mean insertion at the flip-flops   2.436 ns slow,        Engine pins about 1.40 ns earlier
+                                   1.071 ns fast
+Flip-flop spread                   0.320 ns slow,        Top flip-flops only
+                                   0.083 ns fast
+Setup WNS                          +0.161 ns slow
+Hold WNS                           +0.063 ns fast
+Row utilization                    69.43%                After fill, of the rows left by
                                                          macros, halos and the keep-out
 Router and antenna violations      0 and 0
 =================================  ====================  ==================================

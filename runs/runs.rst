@@ -34,10 +34,31 @@ C8          top     global route    -1.010      -17.8     n/a     108,619       
 E6          engine  detailed route  +0.547      0         +0.076  n/a                 0    460,990          layout-03.rst
 signoff-01  engine  sign-off        +0.357      0         +0.083  n/a                 0    460,990          signoff-01.rst
 signoff-02  engine  sign-off        +0.357      0         +0.083  n/a                 0    460,990          signoff-02.rst
+signoff-03  engine  sign-off        +0.357      0         +0.083  n/a                 0    460,990          signoff-03.rst
+C9          top     detailed route  n/a         n/a       n/a     7,961               61   637,740          layout-04.rst
+C10         top     detailed route  n/a         n/a       n/a     8,418               3    637,740          layout-04.rst
+C11         top     detailed route  +0.417      0         +0.036  6,367               0    637,740          layout-04.rst
+signoff-04  top     sign-off        -0.015      -0.030    n/a     n/a                 0    637,740          signoff-04.rst
+E7          engine  detailed route  +0.375      0         +0.019  n/a                 0    459,661          layout-05.rst
+signoff-05  engine  sign-off        +0.404      0         -0.015  n/a                 0    459,661          layout-05.rst
+C12         top     detailed route  +0.245      0         +0.095  8,691               0    636,440          layout-05.rst
+signoff-06  top     sign-off        -0.082      -0.082    n/a     n/a                 n/a  636,440          layout-05.rst
+E8          engine  ECO             +0.375      0         +0.088  n/a                 0    459,661          layout-05.rst
+C13         top     ECO             +0.137      0         +0.065  7,928               0    636,440          layout-05.rst
+signoff-07  engine  sign-off        +0.404      0         +0.076  n/a                 0    459,661          signoff-07.rst
+signoff-08  top     sign-off        -0.213      -0.425    n/a     n/a                 n/a  636,440          signoff-07.rst
+C14         top     ECO             +0.161      0         +0.063  7,928               0    636,440          signoff-07.rst
+signoff-09  top     sign-off        +0.014      0         +0.062  n/a                 n/a  636,440          signoff-07.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
-ns, C7 +0.111 ns, C8 +0.118 ns. Hold is the fast-corner figure on
-extracted parasitics for the routed runs. The top has not reached detailed
-routing. The mutant and coverage runs of the bench are recorded in
-mutants-01.rst to mutants-03.rst.
+ns, C7 +0.111 ns, C8 +0.118 ns, C11 +0.647 ns, C13 +0.113 ns. Hold is the
+fast-corner figure on extracted parasitics for the routed runs, on this
+flow's extraction for the layout runs and on the sign-off command's for
+the sign-off runs; a sign-off row gives the worst of setup, or of removal
+where that is the check that fails (signoff-04, signoff-08). Overflow for the top's
+routed runs is that of global routing after placement. Runs signoff-06
+and signoff-08 were stopped after their timing checks had failed, before
+DRC. The mutant and coverage runs of the bench are recorded in
+mutants-01.rst to mutants-03.rst, and the flat timing runs in the record
+of run signoff-09.

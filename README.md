@@ -6,50 +6,55 @@ the SA parameter table, the sequence and anti-replay unit, the lifetime
 counters, the dispatcher, the cipher-lane arbiter and the egress merge,
 with 7 SRAMs. Four copies of one hardened partition, `esp_engine`, each with
 16 packet threads and 4 SRAMs, parse the headers, build the cipher jobs and
-complete the packets. The cluster has 134,884 cells at synthesis.
+complete the packets. The cluster has 134,507 cells at synthesis.
 
-![Placed top level](doc/figures/cluster_placed.png)
+![Routed top level](doc/figures/cluster_routed.png)
 
-The placed top level of run C5 (commit 0ffc334 RTL, a4391d0 flow), drawn
-without supply nets by `make picture`: the SA table and lifetime SRAMs in
-the west strip, the four engines (grey blocks) in the column, the replay
-SRAMs facing pin to pin in the east strip and the keep-out at the
-north-east corner.
+The routed top level of run C14, drawn without supply nets by
+`make picture`: the SA table and lifetime SRAMs against the west edge with
+the logic column beside them, the four engines (light blue blocks) in the
+column with 22.68 um channels, the replay SRAMs facing pin to pin in the
+east strip, and the keep-out at the north-east corner.
 
-**The design is not signed off.** The engine partition is routed with its
-GDS and views, and its whole sign-off run gives SIGNOFF PASS (run
-signoff-02). The top is placed and globally routed against the routed
-engine (run C8) but does not route yet, so the cluster is not signed off.
+**The cluster is not signed off yet.** The engine partition has SIGNOFF
+PASS from its whole sign-off run (run signoff-07). The top routes with no
+router or antenna violation and reaches GDS (run C14); its whole sign-off
+run (run signoff-09) passed every check that had finished when this
+version was recorded, timing (setup +0.014 ns, hold +0.062 ns), the
+electrical, structure, gate-level simulation, mutant and IR checks among
+them, while its DRC and LVS were still running.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure measured so far, with the run that made it. Slack figures include
-OCV and uncertainty; the top's are before its clock tree.
+figure measured, with the run that made it. Slack figures include OCV and
+uncertainty, and the sign-off figures are the worst over its corners.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup and hold | 8 ns, slack >= 0 | engine routed: setup +0.357 ns, hold +0.083 ns (sign-off, worst corners); top placed +0.108 ns, -1.010 ns after global route | signoff-02, C8 |
-| Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload`, commit 0ffc334 |
-| Throughput, one SA | <= 10 cycles per packet | 8.0 | bench `test=one_sa`, commit 0ffc334 |
+| Clock, setup and hold | 8 ns, slack >= 0 | engine: setup +0.404 ns, hold +0.076 ns; top: setup +0.014 ns, hold +0.062 ns (sign-off, the engines by their views) | signoff-07, signoff-09 |
+| Flat timing across both levels | slack >= 0 | setup +0.170 ns (function, slow), hold +0.025 ns (function and shift, fast); every engine port meets in all four placements | signoff-09 record |
+| Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload` |
+| Throughput, one SA | <= 10 cycles per packet | 8.0 | bench `test=one_sa` |
 | Sequence request to grant | <= 8 cycles | 5 at every engine | bench `test=latency` |
 | SA cache fill | <= 8 cycles | 4 measured, 7 worst by construction | bench `test=latency` |
-| Die area | <= 7.0 mm2 | 6.983 mm2 | C5 |
-| Utilization at start | 62% | engine 61.95%, top west strip 62% | E3, C5 |
-| Channels between partitions | <= 40 um | 34.02 um | C5 |
-| Cells | about 130,000 | 134,884 | synth-02 |
-| Scan chains | 4 per level | 4 per level, all 20 flushed in simulation | E3, C8, `make check-scan` |
-| Static IR drop | 1.5% per level | engine 0.02% (sign-off); top 0.61% (estimate, typical corner) | signoff-01, C5 |
-| Skew at flip-flops | <= 0.7 ns | engine 0.171 ns (sign-off), top tree not built | signoff-01 |
-| DC electromigration | technology limits | engine 10% of the Metal1 limit (own check on a scratch routed run); top not routed | E4 |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | 86.7% of 30, 90% of 20 | mutants-03 |
-| Coverage (sign-off) | 90% lines and branches | passed | mutants-01 |
+| Die area | <= 7.0 mm2 | 6.999 mm2 (2957.76 x 2366.28 um) | C14 |
+| Utilization at start | 62% | engine 61.95%; top 47.6% of its rows, west logic column 54% | E3, C14 |
+| Channels between partitions | <= 40 um | 22.68 um | C14 |
+| Cells | about 130,000 | 134,507 | synthesis of E7 and C12 |
+| Scan chains | 4 per level | 4 per level, all 20 flushed in simulation | `make check-scan` |
+| Static IR drop | 1.5% per level | engine 0.03%, top 0.13% VDD and 0.10% VSS (sign-off, supplies ideal at the TopMetal1 and TopMetal2 pins) | signoff-07, signoff-09 |
+| Skew at flip-flops | <= 0.7 ns | 0.393 ns slow, 0.134 ns fast over the top's flip-flops and the engines' (own check on the sign-off extraction); engine alone 0.180 ns | `make targets` on signoff-07, signoff-09 |
+| DC electromigration | technology limits | worst wire at 19.2% of its limit (top, Metal1), 9.4% in the engine; worst via 5.6% (own check on the sign-off currents) | `make targets` on signoff-07, signoff-09 |
+| Mutants (sign-off) | 85% of 30, 70% of 20 | passed, 2 of 2 items (the engine's run: 90% of all, 80% of control) | signoff-07, signoff-09 |
+| Coverage (sign-off) | 90% lines and branches | passed | signoff-09 |
 
 The runs are listed in the [Run Table](runs/runs.rst), each with its record.
 
 ## State
 
-Closed at this stage:
+The RTL of both levels is frozen at commit c6a83c4 (Design
+Specification, Section 10). Closed at this stage:
 
 - The [Design Specification](doc/specification.rst), the
   [Interface Specification](doc/interface.rst), the integration notes, the
@@ -59,21 +64,27 @@ Closed at this stage:
   passes the sign-off command's bench, coverage and mutant checks.
 - Scan flush through all 20 chains of the placed netlists, and the
   four-state check that no control output is unknown after reset.
-- Synthesis at the slow corner with equivalence to the RTL, and placement
-  of both levels at full size with scan chains, within the slack target.
-- The engine through clock tree, detailed routing (no router or antenna
-  violation) and GDS, with SIGNOFF PASS from its whole sign-off run (run
-  signoff-02).
+- Both levels through synthesis, placement, clock tree, detailed routing
+  with no router or antenna violation, an ECO stage on the extracted
+  routed database, and GDS merged with the SRAM and engine GDS, each
+  routed netlist proved equal to the RTL.
+- The engine's views for the top (LEF, and a Liberty view per corner, each
+  written in a session of its own), GDS, netlist and extraction.
+- Flat timing across both levels in both modes at the slow and fast
+  corners (`make flat`), with each engine port's budget and its worst
+  slack in all four placements.
+- The whole sign-off run on the engine (SIGNOFF PASS, run signoff-07), and
+  on the top every check but DRC and LVS (run signoff-09).
 
 Open, with their figures in the [pending list](signoff/pending):
 
-- The top does not route yet: about 108,600 overflow tracks after global
-  route (run C8), from vertical bus demand in the west logic column.
-- The top's clock tree, routing and GDS, flat timing across both levels,
-  the full sign-off runs, and RTL freeze (the top's routing calls for
-  narrower engine ports first).
 - `HDR_WIDTH` moves the engine by only 3%, against the third of the cluster
   that the specification expects.
+- The partition budget's one revision from flat timing: the flat run asks
+  for an early budget of 0.1 ns on the engine outputs `job_data`,
+  `seq_req_*` and `out_*`, which keep 25 to 80 ps of hold at the fast
+  corner in placements 0 and 1. It is not applied in this pass, because it
+  needs another implementation and sign-off of both levels.
 
 ## Test command
 
@@ -82,17 +93,22 @@ Open, with their figures in the [pending list](signoff/pending):
 `.ci/run` installs what is missing and calls it. It runs, at full size:
 the sign-off command's lock, design, bench, coverage and mutant checks; the
 four-state reset checks of both levels; synthesis of both levels; both
-levels through placement and global route, each placement passing a gate
-that fails on an unmatched constraint, an unconstrained endpoint, an
-illegal macro, an open supply pin or negative slack not listed in
-`signoff/pending`; the floorplan check; the scan flush through all 20
-chains; the sign-off command's early run on each placed DEF; and the
-equivalence proof of each placed netlist against the RTL. Each own check
+levels through placement, clock tree, detailed routing, the ECO stage and
+GDS, each stage passing a gate that fails on an unmatched constraint, an
+unconstrained endpoint, an illegal macro, an open supply pin or negative
+slack not listed in `signoff/pending`, and each route failing on a router
+or antenna violation; the floorplan check; the scan flush through all 20
+chains; flat timing across both levels in both modes at the slow and fast
+corners; the sign-off command's early run on each placed DEF; and the
+equivalence proof of each routed netlist against the RTL. Each own check
 also runs on its bad inputs in `tests/cases/` and must fail there. The run
-ends with a line `ci: N passed, N failed`.
+ends with a line `ci: N passed, N failed`. A clean clone with an empty
+HOME took 39 minutes on 15 cores.
 
-Other targets: `make model` (protocol models, outside CI), `make bench`,
-`make synth`, `make layout`, `make picture`.
+`make signoff` runs the sign-off command whole on both levels and then the
+project's own target checks. Other targets: `make model` (protocol
+models, outside CI), `make bench`, `make synth`, `make layout`, `make flat`,
+`make picture`.
 
 ## Tools
 
@@ -101,8 +117,8 @@ only SIGNOFF PASS is signed off. Synthesis, placement and routing,
 simulation and equivalence run through the team's tools, which are named
 only under [tools/](tools/README.rst) with their versions and the steps
 that each runs. OpenROAD draws the pictures and reads the floorplan check,
-Verilator runs the bench inside the sign-off command, and rumur (Debian)
-runs the protocol models.
+OpenSTA runs the flat timing, Verilator runs the bench inside the sign-off
+command, and rumur (Debian) runs the protocol models.
 
 ## Layout of the repository
 
@@ -112,8 +128,8 @@ runs the protocol models.
 | `tb/` | Testbench, reference model and neighbour models |
 | `model/` | Murphi protocol models |
 | `constraints/` | SDC by mode, and the engine's partition budget |
-| `flow/` | Floorplan, grid, scan, placement and global-route scripts |
-| `scripts/` | Floorplan and scan-target check |
+| `flow/` | Layout stages of both levels, from the floorplan to the ECO stage and GDS |
+| `scripts/` | Floorplan and scan-target check, flat timing, own target checks |
 | `signoff/` | Sign-off configurations, locked limits and pending items |
 | `doc/` | Specification, interface, integration notes, floorplan, models, review |
 | `runs/` | Run table and run records |
