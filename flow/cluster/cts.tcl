@@ -115,7 +115,7 @@ detailed_placement
 set setup_margin [setting SETUP_MARGIN 0.35]
 set hold_margin  [setting HOLD_MARGIN 0.10]
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -cap_margin [setting CAP_MARGIN 15] -max_wire_length $max_wire_length
+repair_design -cap_margin [setting CAP_MARGIN 15]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -11,60 +11,37 @@ link_design $design
 read_sdc $sdc_file
 set_kit_rc
 
-# West strip: the turned SRAMs against the die edge, then a logic column,
-# then the engine halo
+# West strip: the turned SRAMs against the die edge, then a logic column
+# that holds the west units at the start utilization, then the engine halo
 set engine_master [[ord::get_db] findMaster esp_engine]
 set engine_height [ord::dbu_to_microns [$engine_master getHeight]]
 set engine_width  [ord::dbu_to_microns [$engine_master getWidth]]
 set block [ord::get_db_block]
-set sides [strip_sides $block [unit_side_patterns $west_units $east_units $east_parts] \
+set sides [strip_sides $block [unit_side_patterns $west_units $east_units] \
     [port_sides $west_pin_pattern $east_pin_pattern $east_scan_ports] $side_fanout_limit]
 set areas [side_areas $block $sides]
 set sram_depth [ord::dbu_to_microns [[[ord::get_db] findMaster $west_srams] getHeight]]
 set sram_column [expr {2 * $site_width + $sram_depth + $macro_halo}]
 
 # Channels: the fewest whole rows that reach the floor. Four engines and
-# three channels set the height.
+# three channels set the height, and the west strip takes what the die
+# ceiling leaves of the width, on the site grid.
 set channel_rows [expr {int(ceil($channel_floor / $row_height))}]
 set channel_width [expr {$channel_rows * $row_height}]
 set die_height [expr {round(100 * (4 * $engine_height + 3 * $channel_width)) / 100.0}]
+set engine_west [expr {$site_width * floor(($die_area_limit * 1e6 / $die_height - $engine_width - $east_strip_width) / $site_width)}]
+set die_width [expr {$engine_west + $engine_width + $east_strip_width}]
+set logic_width [expr {$engine_west - $sram_column - $macro_halo}]
 if {$channel_width > $channel_limit} {
     error "floorplan: channels of $channel_width um exceed $channel_limit um"
 }
-
-# Placeable area outside the west logic column. The east strip loses the
-# engine halo, the keep-out and the replay SRAMs with their halos, less
-# the halo parts that fall outside the core at the south and east edges.
-# Each channel keeps the strip between the two engine halos.
-set replay_master [[ord::get_db] findMaster $east_srams]
-set replay_length [ord::dbu_to_microns [$replay_master getWidth]]
-set replay_depth  [ord::dbu_to_microns [$replay_master getHeight]]
-set replay_boxes  [llength [lmap inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $east_srams} continue
-    set inst
-}]]
-set replay_blocked [expr {$replay_boxes * ($replay_depth + 2 * $macro_halo) * ($replay_length + 2 * $macro_halo) \
-    - $replay_boxes / 2 * ($replay_depth + 2 * $macro_halo) * $macro_halo \
-    - $replay_boxes / 2 * $macro_halo * ($replay_length + 2 * $macro_halo)}]
-set east_placeable [expr {($east_strip_width - 2 * $site_width - $macro_halo) * ($die_height - $keepout_height) - $replay_blocked}]
-set channel_placeable [expr {3 * ($channel_width - 2 * $macro_halo) * $engine_width}]
-
-# The logic column brings the whole top to the start utilization
-set cell_area [expr {[dict get $areas -1] + [dict get $areas 1]}]
-set logic_width [expr {($cell_area / $target_utilization - $east_placeable - $channel_placeable) / $die_height}]
-set engine_west [expr {$site_width * ceil(($sram_column + $logic_width + $macro_halo) / $site_width)}]
-set logic_width [expr {$engine_west - $sram_column - $macro_halo}]
-set die_width [expr {$engine_west + $engine_width + $east_strip_width}]
-set placeable [expr {$logic_width * $die_height + $east_placeable + $channel_placeable}]
-if {$die_width * $die_height > $die_area_limit * 1e6} {
-    error [format "floorplan: a die of %.2f x %.2f um exceeds %.2f mm2" $die_width $die_height $die_area_limit]
+if {[dict get $areas -1] > $target_utilization * $logic_width * $die_height} {
+    error [format "floorplan: the west cells need %.0f um of logic column at %.0f%%, the ceiling leaves %.0f um" \
+        [expr {[dict get $areas -1] / ($target_utilization * $die_height)}] [expr {100 * $target_utilization}] $logic_width]
 }
 puts [format "outline: engine %.2f x %.2f um, west cells %.0f um2, east cells %.0f um2, channels %.2f um, die %.2f x %.2f um (%.3f mm2)" \
     $engine_width $engine_height [dict get $areas -1] [dict get $areas 1] $channel_width $die_width $die_height \
     [expr {$die_width * $die_height / 1e6}]]
-puts [format "outline: placeable %.0f um2 at %.2f%%, west column %.2f%%, east strip %.2f%%" $placeable \
-    [expr {100 * $cell_area / $placeable}] [expr {100 * [dict get $areas -1] / ($logic_width * $die_height)}] \
-    [expr {100 * [dict get $areas 1] / $east_placeable}]]
 
 # The core is the die but for two sites on the west and east edges, so
 # that the engines and SRAM columns stand against the die edges while no
@@ -100,8 +77,6 @@ puts $record [format "engine_column_um     %.2f %.2f" $engine_west [expr {$engin
 puts $record [format "west_cells_um2       %.1f" [dict get $areas -1]]
 puts $record [format "east_cells_um2       %.1f" [dict get $areas 1]]
 puts $record [format "logic_column_um      %.2f" $logic_width]
-puts $record [format "placeable_um2        %.1f" $placeable]
-puts $record [format "utilization_pct      %.2f" [expr {100 * $cell_area / $placeable}]]
 puts $record [format "channel_um           %.2f" $channel_width]
 puts $record [format "engine_um            %.2f %.2f" $engine_width $engine_height]
 puts $record [format "keepout_um           %.2f %.2f %.2f %.2f" {*}$keepout]

@@ -27,8 +27,8 @@ proc place_fixed {name x y orientation} {
     [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
 }
 
-# Engines from the south. The floorplan made the die four engines and
-# three channels tall.
+# Engines from the south, mirrored in turn so that SRAM backs meet. The
+# floorplan made the die four engines and three channels tall.
 set engine_height [ord::dbu_to_microns [[[ord::get_db] findMaster esp_engine] getHeight]]
 set channel_width [expr {round(100 * ($die_height - 4 * $engine_height) / 3) / 100.0}]
 for {set position 0} {$position < 4} {incr position} {
@@ -49,8 +49,7 @@ foreach name $west_names {
 
 # East strip: one replay bank per row, its ESN SRAM in the inner column
 # and its window SRAM in the outer column, pins facing across the bank
-# logic between them. Bank 0 stands on the south edge and bank 1 against
-# the keep-out's halo, and the band between them is the lane arbiter's.
+# logic between them.
 set master [[ord::get_db] findMaster $east_srams]
 set length [ord::dbu_to_microns [$master getWidth]]
 set depth  [ord::dbu_to_microns [$master getHeight]]
@@ -66,10 +65,11 @@ set track_pitch 0.48
 set inner_offset [expr {fmod($inner_x + $depth - $pin_depth, $track_pitch)}]
 set outer_x [expr {$outer_x - fmod($outer_x - $inner_offset + $track_pitch, $track_pitch)}]
 set outer_x [expr {round($outer_x * 200) / 200.0}]
-set bank_rows [list 0.0 [expr {$die_height - $keepout_height - $macro_halo - $length}]]
-foreach {inner outer} [instances_of $east_srams] y $bank_rows {
+set y 0.0
+foreach {inner outer} [instances_of $east_srams] {
     place_fixed $inner $inner_x $y $east_inner_orient
     place_fixed $outer $outer_x $y $east_outer_orient
+    set y [expr {$y + $length + 2 * $macro_halo}]
 }
 
 # Rows: cut around macros and the channels, which are plain, then take out

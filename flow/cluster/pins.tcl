@@ -80,11 +80,10 @@ foreach name $west_names track [lsort -integer $taken] {
 puts [format "pins: %d west pins on Metal5 between y %.2f and %.2f um" [llength $west_names] \
     [expr {[tcl::mathfunc::min {*}$taken] * $track_pitch}] [expr {[tcl::mathfunc::max {*}$taken] * $track_pitch}]]
 
-# East: cipher lanes in the band between the replay banks, beside the
-# lane arbiter
+# East: cipher lanes above the replay columns and below the keep-out
 set east_names [macros_of $east_srams]
-set east_low  [expr {[lindex [macro_box [lindex $east_names 0]] 3] + $macro_halo}]
-set east_high [expr {[lindex [macro_box [lindex $east_names end]] 1] - $macro_halo}]
+set east_low  [expr {[lindex [macro_box [lindex $east_names end]] 3] + $macro_halo}]
+set east_high [expr {$die_height - $keepout_height - $pin_corner_space}]
 
 # South: clock, reset and test in the west logic column; the scan pins
 # of the chains that end in the east strip between the replay columns

@@ -22,7 +22,7 @@ set engine_width [ord::dbu_to_microns [[[ord::get_db] findMaster esp_engine] get
 set engine_west [engine_column_west $block $east_strip_width]
 set engine_east [expr {$engine_west + $engine_width}]
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set sides [strip_sides $block [unit_side_patterns $west_units $east_units $east_parts] \
+set sides [strip_sides $block [unit_side_patterns $west_units $east_units] \
     [port_sides $west_pin_pattern $east_pin_pattern $east_scan_ports] $side_fanout_limit]
 strip_regions $block $sides [dict create west_strip [list 0 $engine_west] east_strip [list $engine_east $die_width]] \
     $strip_band_rows $row_height
@@ -130,7 +130,7 @@ estimate_parasitics -placement
 # Design repair, with the scan enable tree
 scan_enable_root
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -max_wire_length $max_wire_length
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement

@@ -6,24 +6,21 @@ set design          esp_cluster
 set hardened_blocks {esp_engine}
 
 # Outline. The east strip is as wide as the keep-out above it. The west
-# strip holds the SRAM column and a logic column, whose width brings the
-# top's placeable area to the start utilization with the cells of both
-# strips. The die ceiling is the outline fixed at RTL freeze.
+# strip holds the SRAM column and a logic column sized for the west units
+# at the start utilization, and the die width follows from the two.
 set east_strip_width   500.0
 set target_utilization 0.62
 set site_width         0.48
 set row_height         3.78
-set die_area_limit     6.72
 
-# Channels take the fewest whole rows that reach 20 um. The specification
-# allows channels up to 40 um.
+# Channels take the fewest whole rows that reach 20 um, and the west strip
+# takes the rest of the die ceiling. Scan flops and repair took the west
+# logic column from 62% to 80% of its rows, and its vertical tracks then
+# ran out (run C8). The specification allows channels up to 40 um.
 set channel_limit      40.0
 set channel_floor      20.0
-
-# Every engine is mirrored, so that its east pins stand in the lowest
-# 160 um of its slot and the four engines meet the east strip at even
-# steps, the top one below the keep-out.
-set engine_orients     {MX MX MX MX}
+set die_area_limit     7.0
+set engine_orients     {R0 MX R0 MX}
 
 # North-east keep-out for the key fuse bank
 set keepout_width      500.0
@@ -32,9 +29,7 @@ set keepout_height     400.0
 # Macros, found by master and placed in instance-name order. Every kit
 # SRAM has its pins along the bottom edge of its LEF, so R90 faces them
 # east and R270 west: the replay columns face each other as inner R90 and
-# outer R270. Bank 0 stands at the south edge and bank 1 below the
-# keep-out, and the lane arbiter takes the band between them, level with
-# the middle engines.
+# outer R270.
 set macro_halo         10.0
 set west_srams         RM_IHPSG13_1P_512x64_c2_bm_bist
 set east_srams         RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -57,11 +52,6 @@ set synchronizer_pattern {u_reset_sync*}
 # Strips: units by side, and bands of region rows between free rows
 set west_units         {u_dispatch u_config u_sa_table u_lifetime u_egress u_reset_sync}
 set east_units         {u_replay u_lane_arb}
-
-# The egress merge's order list goes east, beside the replay unit that
-# appends to it. Only the removal tag and the permits then cross, and the
-# west column keeps its tracks for the engine buses.
-set east_parts         {u_egress.g_order* u_egress.slot_* u_egress.queue_* u_egress.append* u_egress.out_permit*}
 set strip_band_rows    7
 set side_fanout_limit  64
 
@@ -70,8 +60,3 @@ set side_fanout_limit  64
 # (0.65, 0.50, 0.15) its vertical tracks fell short by a quarter; these
 # routed clean in detail (run C11).
 set routing_adjustments {0.30 0.30 0.10}
-
-# Longest wire that design repair leaves without a repeater. Two-pin nets
-# of 4.2 mm from the replay unit to the west column read 2.99 ns of slew
-# at sign-off before the routed ECO split them (run C17).
-set max_wire_length    1000.0

@@ -32,7 +32,7 @@ set hold_margin  [setting HOLD_MARGIN 0.10]
 estimate_parasitics -global_routing
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -cap_margin [setting CAP_MARGIN 15] -max_wire_length $max_wire_length
+repair_design -cap_margin [setting CAP_MARGIN 15]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -249,13 +249,9 @@ proc strip_sides {block unit_sides port_sides fanout_limit} {
     return $sides
 }
 
-# Name patterns of the units' cells, with their sides. Parts of a unit
-# come first, since the first pattern that matches decides.
-proc unit_side_patterns {west_units east_units {east_parts {}}} {
+# Name patterns of the units' cells, with their sides
+proc unit_side_patterns {west_units east_units} {
     set sides {}
-    foreach part $east_parts {
-        lappend sides $part 1
-    }
     foreach unit $west_units {
         lappend sides $unit.* -1
     }
