@@ -177,7 +177,8 @@ $(CLUSTER_LAYOUT)/final_timing_%.rpt: $(CLUSTER_LAYOUT)/final.odb flow/cluster/r
 # Floorplan check on both levels, and its bad cases
 # =====================================================================
 
-# Each bad case must fail, and on the items it breaks.
+# Each bad case must fail, and on the items it breaks. The top's case
+# reads an empty pending list, so that its listed misses fail as well.
 check-floorplan: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
 	CHECK_LEVEL=esp_engine $(STA_SESSION) scripts/check_floorplan.tcl > $(ENGINE_LAYOUT)/check_floorplan.log 2>&1 \
 	    || { grep -E '^FAIL|check_floorplan' $(ENGINE_LAYOUT)/check_floorplan.log; exit 1; }
@@ -187,13 +188,16 @@ check-floorplan: $(ENGINE_LAYOUT)/place.odb $(CLUSTER_LAYOUT)/place.odb
 	    $(STA_SESSION) scripts/check_floorplan.tcl > $(ENGINE_LAYOUT)/check_floorplan_bad.log 2>&1
 	grep -q '^FAIL  macro u_sa_cache' $(ENGINE_LAYOUT)/check_floorplan_bad.log
 	grep -q '^FAIL  pin sides' $(ENGINE_LAYOUT)/check_floorplan_bad.log
-	! CHECK_LEVEL=esp_cluster CHECK_CASE=tests/cases/floorplan_split_strip.tcl \
+	grep -q '^FAIL  utilization' $(ENGINE_LAYOUT)/check_floorplan_bad.log
+	! CHECK_LEVEL=esp_cluster CHECK_CASE=tests/cases/floorplan_split_strip.tcl PENDING_FILE=/dev/null \
 	    $(STA_SESSION) scripts/check_floorplan.tcl > $(CLUSTER_LAYOUT)/check_floorplan_bad.log 2>&1
 	grep -q '^FAIL  macro u_replay' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
 	grep -q '^FAIL  strip units' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
 	grep -q '^FAIL  channel crossing' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
 	grep -q '^FAIL  channel rows' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
 	grep -q '^FAIL  channel widths' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
+	grep -q '^FAIL  utilization' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
+	grep -q '^FAIL  die area' $(CLUSTER_LAYOUT)/check_floorplan_bad.log
 
 # The stage gate must fail on a constraint that matches nothing.
 # Once the tree is built it must also fail on a used input without a delay.

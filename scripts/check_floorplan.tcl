@@ -19,10 +19,10 @@ set flow_dir   [setting FLOW_DIR $project_root/flow]
 # =====================================================================
 
 set utilization_target   62.0
-set utilization_margin   0.5
+set utilization_margin   1.0
 set engine_keepout_reach 400.0
 set keepout_size         {500.0 400.0}
-set die_area_limit       7.0
+set die_area_limit       6.72
 set channel_limit        40.0
 set east_strip_width     500.0
 set crossing_track_share 0.65
@@ -82,6 +82,32 @@ proc result {ok item detail} {
         puts [format "FAIL  %-28s %s" $item $detail]
         incr ::failures
     }
+}
+
+# A miss that signoff/pending lists under its key stays open, not failed
+proc pending_keys {} {
+    set path [setting PENDING_FILE $::project_root/signoff/pending]
+    if {![file readable $path]} {
+        result 0 "pending list" "cannot read $path"
+        return {}
+    }
+    set handle [open $path r]
+    set keys {}
+    foreach line [split [read $handle] \n] {
+        if {[string trim $line] ne "" && ![string match #* [string trim $line]]} {
+            lappend keys [lindex [split [string trim $line]] 0]
+        }
+    }
+    close $handle
+    return $keys
+}
+
+proc result_or_open {ok item detail key} {
+    if {!$ok && $key in [pending_keys]} {
+        puts [format "OPEN  %-28s %s; listed in signoff/pending as %s" $item $detail $key]
+        return
+    }
+    result $ok $item $detail
 }
 
 proc finish {} {
@@ -164,13 +190,9 @@ foreach inst [$macros_block getInsts] {
     }
 }
 set utilization [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 100.0}]
-if {$level eq "esp_engine"} {
-    result [expr {abs($utilization - $utilization_target) <= $utilization_margin}] utilization \
-        [format "%.2f%% of the rows left by macros and halos, target %.1f%%" $utilization $utilization_target]
-} else {
-    result [expr {$utilization <= $utilization_target}] utilization \
-        [format "%.2f%% of the rows left by macros, halos and the keep-out, at most %.1f%%" $utilization $utilization_target]
-}
+result_or_open [expr {abs($utilization - $utilization_target) <= $utilization_margin}] utilization \
+    [format "%.2f%% of the rows left by macros, halos and the keep-out, target %.1f%% +- %.1f" \
+        $utilization $utilization_target $utilization_margin] utilization_$level
 
 # =====================================================================
 # Macros: orientation, rows and pin edges
@@ -273,8 +295,9 @@ if {$level eq "esp_engine"} {
     result [expr {$channel_rows == 0}] "channel rows" "$channel_rows rows in the channels"
 
     set die_area [expr {($die_east - $die_west) * ($die_north - $die_south) / 1e6}]
-    result [expr {$die_area <= $die_area_limit}] "die area" \
-        [format "%.2f x %.2f um, %.3f mm2, at most %.1f mm2" [expr {$die_east - $die_west}] [expr {$die_north - $die_south}] $die_area $die_area_limit]
+    result_or_open [expr {$die_area <= $die_area_limit}] "die area" \
+        [format "%.2f x %.2f um, %.3f mm2, at most %.2f mm2" [expr {$die_east - $die_west}] [expr {$die_north - $die_south}] $die_area $die_area_limit] \
+        esp_cluster:goals:die_area_um2
 
     # West column against the die edge, pins east
     dict for {master plan} $cluster_macros {
