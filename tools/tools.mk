@@ -180,6 +180,20 @@ define run_layout_stage_expecting_failure
 	! THREADS=$(THREADS) $(TOOL_PREFIX) $(LAYPNR) -exit $(1) > $(2) 2>&1
 endef
 
+# A session of any layout script, with its log where the caller puts it:
+# $(1) script, $(2) log, $(3) settings for the session
+define run_layout_session
+	@mkdir -p $(dir $(2))
+	$(3) THREADS=$(THREADS) $(TOOL_PREFIX) $(LAYPNR) -exit $(1) > $(2) 2>&1 \
+	    || { tail -20 $(2); exit 1; }
+endef
+
+# The same session where it must fail: $(1) script, $(2) log, $(3) settings
+define run_layout_session_expecting_failure
+	@mkdir -p $(dir $(2))
+	! $(3) THREADS=$(THREADS) $(TOOL_PREFIX) $(LAYPNR) -exit $(1) > $(2) 2>&1
+endef
+
 # Tree builder's own bound on skew; without it the SRAM clocks come 1 ns
 # early and every SRAM data input needs hold buffers.
 LAYOUT_CTS_OPTIONS ?= -max_skew 0.2
