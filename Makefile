@@ -12,7 +12,7 @@ include tools/tools.mk
 include tools/sim.mk
 
 .PHONY: all model bench function synth layout early equivalence check-floorplan check-gate ci picture \
-        ci signoff clean
+        ci signoff handoff clean
 
 all: synth layout
 
@@ -499,3 +499,5 @@ signoff: layout
 
 clean:
 	rm -rf build/*
+
+include handoff.mk
