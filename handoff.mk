@@ -6,11 +6,15 @@ HANDOFF         := build/handoff
 ENGINE_HANDOFF  := $(HANDOFF)/esp_engine
 CLUSTER_HANDOFF := $(HANDOFF)/esp_cluster
 BUDGET_HANDOFF  := $(HANDOFF)/budget
+HANDOFF_CHECKS  := $(HANDOFF)/checks
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_LOGS    := $(HANDOFF)/logs
 
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES   := func shift
+
+ENGINE_PORT_GROUPS  := pkt_* out_* fill_* life_* seq_* job_* cpl_*
+CLUSTER_PORT_GROUPS := ing_* egr_* job* cpl*
 
 # The layout's files that the hand-off reads. Once both levels are laid
 # out, 'make handoff $(make -s handoff-inputs)' builds the views without
@@ -19,7 +23,7 @@ HANDOFF_INPUTS := $(addprefix $(ENGINE_LAYOUT)/,final.odb final.gds final.v $(no
                   $(addprefix $(CLUSTER_LAYOUT)/,final.odb final.gds final.v $(notdir $(CLUSTER_REPORTS))) \
                   $(FLAT_REPORTS)
 
-.PHONY: handoff-inputs
+.PHONY: check-handoff handoff-inputs
 
 handoff-inputs:
 	@echo $(addprefix -o ,$(HANDOFF_INPUTS))
@@ -33,11 +37,12 @@ endef
 # rule that reads a SPEF names the report as its prerequisite.
 
 # =====================================================================
-# Engine: the layout's views
+# Engine: the layout's views, and constraints that stand alone
 # =====================================================================
 
 ENGINE_HANDOFF_VIEWS := $(addprefix $(ENGINE_HANDOFF)/esp_engine,.gds .lef .v \
-                            $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+                            $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                            $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
 $(ENGINE_HANDOFF)/esp_engine.gds: $(ENGINE_LAYOUT)/final.gds
 	$(copy_view)
@@ -55,13 +60,20 @@ $(ENGINE_HANDOFF)/esp_engine_%.spef: $(ENGINE_LAYOUT)/final_timing_%.rpt
 	@mkdir -p $(@D)
 	cp $(ENGINE_LAYOUT)/final_$*.spef $@
 
+$(ENGINE_HANDOFF)/esp_engine.%.sdc: constraints/esp_engine.%.sdc flow/engine/handoff_sdc.tcl flow/common/handoff_sdc.tcl \
+                                    flow/engine/plan.tcl flow/common/setup.tcl $(ENGINE_LAYOUT)/final.odb \
+                                    $(ENGINE_LAYOUT)/final_timing_slow.rpt $(ENGINE_LAYOUT)/final_timing_fast.rpt
+	$(call run_layout_session,flow/engine/handoff_sdc.tcl,$(HANDOFF_LOGS)/esp_engine_sdc_$*.log, \
+	    CORNERS="slow fast" MODE=$* SDC_FILE=$< HANDOFF_SDC=$@)
+
 # =====================================================================
 # Cluster: GDS with and without the engines, abstract, views per
-# corner and netlists
+# corner, netlists and constraints
 # =====================================================================
 
 CLUSTER_HANDOFF_VIEWS := $(addprefix $(CLUSTER_HANDOFF)/esp_cluster,.gds _top.gds .lef .v _flat.v \
-                             $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+                             $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
+                             $(foreach mode,$(HANDOFF_MODES),.$(mode).sdc))
 
 $(CLUSTER_HANDOFF)/esp_cluster.gds: $(CLUSTER_LAYOUT)/final.gds
 	$(copy_view)
@@ -101,19 +113,75 @@ $(CLUSTER_HANDOFF)/esp_cluster_%.spef: $(CLUSTER_LAYOUT)/final_timing_%.rpt
 	@mkdir -p $(@D)
 	cp $(CLUSTER_LAYOUT)/final_$*.spef $@
 
+$(CLUSTER_HANDOFF)/esp_cluster.%.sdc: constraints/esp_cluster.%.sdc flow/cluster/handoff_sdc.tcl flow/common/handoff_sdc.tcl \
+                                      flow/cluster/plan.tcl flow/common/setup.tcl $(CLUSTER_LAYOUT)/final.odb \
+                                      $(CLUSTER_LAYOUT)/final_timing_slow.rpt $(CLUSTER_LAYOUT)/final_timing_fast.rpt $(ENGINE_VIEWS)
+	$(call run_layout_session,flow/cluster/handoff_sdc.tcl,$(HANDOFF_LOGS)/esp_cluster_sdc_$*.log, \
+	    CORNERS="slow fast" MODE=$* SDC_FILE=$< HANDOFF_SDC=$@)
+
 # =====================================================================
-# Budget: the flat timing of every placement
+# Budget: the engine's constraints as revised, and the flat timing of
+# every placement
 # =====================================================================
 
-BUDGET_HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(BUDGET_HANDOFF)/flat_$(mode)_$(corner).rpt))
+BUDGET_HANDOFF_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(BUDGET_HANDOFF)/esp_engine.$(mode).sdc) \
+                        $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(BUDGET_HANDOFF)/flat_$(mode)_$(corner).rpt))
+
+$(BUDGET_HANDOFF)/esp_engine.%.sdc: $(ENGINE_HANDOFF)/esp_engine.%.sdc
+	$(copy_view)
 
 $(BUDGET_HANDOFF)/flat_%.rpt: $(FLAT_BUILD)/%.rpt
 	$(copy_view)
 
 # =====================================================================
-# Hand-off: every view
+# Timing of each routed level under the project's constraints and under
+# the stand-alone ones, which must agree within 1 ps
+# =====================================================================
+
+HANDOFF_COMPARISONS := $(foreach level,esp_engine esp_cluster, \
+                           $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/compare_$(level)_$(mode).rpt))
+
+# $(1) level, $(2) flow folder, $(3) mode, $(4) port groups, $(5) hand-off
+# constraints, $(6) report
+define compare_constraints
+	$(call run_layout_session,scripts/handoff/compare_sdc.tcl,$(HANDOFF_LOGS)/$(notdir $(basename $(6))).log, \
+	    LEVEL_FLOW=$(2) MODE=$(3) PROJECT_SDC=constraints/$(1).$(3).sdc HANDOFF_SDC=$(5) \
+	    PORT_GROUPS="$(4)" REPORT_FILE=$(6).tmp)
+	@grep -E '^(PASS|FAIL)  |^compare_sdc' $(HANDOFF_LOGS)/$(notdir $(basename $(6))).log
+	@mv $(6).tmp $(6)
+endef
+
+$(HANDOFF_CHECKS)/compare_esp_engine_%.rpt: $(ENGINE_HANDOFF)/esp_engine.%.sdc constraints/esp_engine.%.sdc \
+                                            scripts/handoff/compare_sdc.tcl $(ENGINE_LAYOUT)/final.odb \
+                                            $(ENGINE_LAYOUT)/final_timing_slow.rpt $(ENGINE_LAYOUT)/final_timing_fast.rpt
+	@mkdir -p $(@D)
+	$(call compare_constraints,esp_engine,engine,$*,$(ENGINE_PORT_GROUPS),$<,$@)
+
+$(HANDOFF_CHECKS)/compare_esp_cluster_%.rpt: $(CLUSTER_HANDOFF)/esp_cluster.%.sdc constraints/esp_cluster.%.sdc \
+                                             scripts/handoff/compare_sdc.tcl $(CLUSTER_LAYOUT)/final.odb \
+                                             $(CLUSTER_LAYOUT)/final_timing_slow.rpt $(CLUSTER_LAYOUT)/final_timing_fast.rpt \
+                                             $(ENGINE_VIEWS)
+	@mkdir -p $(@D)
+	$(call compare_constraints,esp_cluster,cluster,$*,$(CLUSTER_PORT_GROUPS),$<,$@)
+
+# =====================================================================
+# Hand-off: every view and the comparisons
 # =====================================================================
 
 HANDOFF_VIEWS := $(ENGINE_HANDOFF_VIEWS) $(CLUSTER_HANDOFF_VIEWS) $(BUDGET_HANDOFF_VIEWS)
 
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS)
+
+# The comparison must fail on hand-off constraints whose ingress budget
+# was moved by 0.1 ns.
+check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) tests/cases/handoff_sdc_late_ingress.sed
+	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
+	sed -f tests/cases/handoff_sdc_late_ingress.sed $(CLUSTER_HANDOFF)/esp_cluster.func.sdc \
+	    > $(HANDOFF_WORK)/esp_cluster.func.late_ingress.sdc
+	$(call run_layout_session_expecting_failure,scripts/handoff/compare_sdc.tcl,$(HANDOFF_LOGS)/compare_late_ingress.log, \
+	    LEVEL_FLOW=cluster MODE=func PROJECT_SDC=constraints/esp_cluster.func.sdc \
+	    HANDOFF_SDC=$(HANDOFF_WORK)/esp_cluster.func.late_ingress.sdc PORT_GROUPS="$(CLUSTER_PORT_GROUPS)" \
+	    REPORT_FILE=$(HANDOFF_WORK)/compare_late_ingress.rpt)
+	grep '^FAIL  ' $(HANDOFF_LOGS)/compare_late_ingress.log
+	grep -q '^FAIL  ing_\* setup' $(HANDOFF_LOGS)/compare_late_ingress.log
+	! grep -q '^FAIL  egr_' $(HANDOFF_LOGS)/compare_late_ingress.log
