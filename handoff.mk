@@ -165,17 +165,32 @@ $(HANDOFF_CHECKS)/compare_esp_cluster_%.rpt: $(CLUSTER_HANDOFF)/esp_cluster.%.sd
 	$(call compare_constraints,esp_cluster,cluster,$*,$(CLUSTER_PORT_GROUPS),$<,$@)
 
 # =====================================================================
-# Hand-off: every view and the comparisons
+# Hand-off: every view, then the check that each is there and names its
+# design
 # =====================================================================
 
 HANDOFF_VIEWS := $(ENGINE_HANDOFF_VIEWS) $(CLUSTER_HANDOFF_VIEWS) $(BUDGET_HANDOFF_VIEWS)
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS)
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) scripts/handoff/check_views.py
+	@mkdir -p $(HANDOFF_LOGS)
+	$(LAYOUT_PYTHON) scripts/handoff/check_views.py $(HANDOFF) > $(HANDOFF_LOGS)/check_views.log 2>&1; \
+	    status=$$?; cat $(HANDOFF_LOGS)/check_views.log; exit $$status
 
-# The comparison must fail on hand-off constraints whose ingress budget
-# was moved by 0.1 ns.
-check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) tests/cases/handoff_sdc_late_ingress.sed
+# The check must fail on a LEF without its MACRO line and on constraints
+# that still source a file, and the comparison on hand-off constraints
+# whose ingress budget was moved by 0.1 ns.
+check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) scripts/handoff/check_views.py \
+               tests/cases/handoff_lef_no_macro.lef tests/cases/handoff_sdc_sourcing.sdc \
+               tests/cases/handoff_sdc_late_ingress.sed
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_WORK)
+	! $(LAYOUT_PYTHON) scripts/handoff/check_views.py $(HANDOFF) \
+	    --substitute esp_cluster/esp_cluster.lef=tests/cases/handoff_lef_no_macro.lef \
+	    --substitute esp_cluster/esp_cluster.func.sdc=tests/cases/handoff_sdc_sourcing.sdc \
+	    > $(HANDOFF_LOGS)/check_views_bad.log 2>&1
+	grep '^FAIL  ' $(HANDOFF_LOGS)/check_views_bad.log
+	grep -q '^FAIL  esp_cluster/esp_cluster.lef: MACRO esp_cluster' $(HANDOFF_LOGS)/check_views_bad.log
+	grep -q '^FAIL  esp_cluster/esp_cluster.func.sdc: no source' $(HANDOFF_LOGS)/check_views_bad.log
+	tail -n 1 $(HANDOFF_LOGS)/check_views_bad.log | grep -qx FAIL
 	sed -f tests/cases/handoff_sdc_late_ingress.sed $(CLUSTER_HANDOFF)/esp_cluster.func.sdc \
 	    > $(HANDOFF_WORK)/esp_cluster.func.late_ingress.sdc
 	$(call run_layout_session_expecting_failure,scripts/handoff/compare_sdc.tcl,$(HANDOFF_LOGS)/compare_late_ingress.log, \
