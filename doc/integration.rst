@@ -182,6 +182,160 @@ SPEF         Parasitics of the top and of the engine              Maximum, typic
 SDC          Constraints of the cluster                           ``func``, ``shift``
 ===========  ===================================================  ====================
 
+8.1 Manifest
+------------
+
+``make handoff`` writes the views below ``build/handoff`` from the routed
+databases of run E10 (engine) and run C17 (top) and from the flat timing on
+both. It copies the files that the layout already writes, writes the others
+in layout sessions of their own, and compares the timing of the stand-alone
+constraints with that of the project's constraints. It ends with a check
+that every file is present, is not empty and names its design and macros.
+``make check-handoff`` shows that the check fails on a LEF without its
+``MACRO`` line and on constraints that still source a file, and that the
+comparison fails when the ingress budget is moved by 0.1 ns. With the
+layout of both levels in place, ``make handoff`` took 34 s on 4 threads.
+
+The engine's files stand in ``esp_engine/`` and are listed in the
+following table. Every one comes from run E10.
+
+==============================  ==================================  ==============================================  =========
+File                            Contents                            Made from                                       Estimates
+==============================  ==================================  ==============================================  =========
+``esp_engine.gds``              Layout of the engine with its       Copy of ``build/layout/esp_engine/final.gds``   None
+                                four SRAMs
+``esp_engine.lef``              Abstract with pins, Metal1 to       ``build/layout/esp_engine/esp_engine.lef``,     None
+                                TopMetal1 closed over the outline   slow session of ``flow/engine/abstract.tcl``
+                                                                    on ``final.odb``
+``esp_engine_slow.lib``,        Timing model at each corner         ``build/layout/esp_engine/esp_engine_*.lib``,   None
+``esp_engine_typ.lib``,                                             one session a corner on ``final.odb``
+``esp_engine_fast.lib``
+``esp_engine.v``                Routed netlist                      Copy of ``build/layout/esp_engine/final.v``     None
+``esp_engine_slow.spef``,       Parasitics of the engine's wires    Extraction of the final report of each corner   None
+``esp_engine_typ.spef``,                                            (``build/layout/esp_engine/final_*.spef``)
+``esp_engine_fast.spef``
+``esp_engine.func.sdc``,        Stand-alone partition budget        ``flow/common/handoff_sdc.tcl`` from            None
+``esp_engine.shift.sdc``                                            ``constraints/esp_engine.*.sdc`` on
+                                                                    ``final.odb``
+==============================  ==================================  ==============================================  =========
+
+The top's files stand in ``esp_cluster/`` and are listed in the following
+table. They come from run C17, with the engine of run E10 in it.
+
+==============================  ==================================  ==============================================  =====================
+File                            Contents                            Made from                                       Estimates
+==============================  ==================================  ==============================================  =====================
+``esp_cluster.gds``             Assembled layout of the top, the    Copy of ``build/layout/esp_cluster/final.gds``  None
+                                four engines and all 23 SRAMs
+``esp_cluster_top.gds``         The top's own layout with its 7     ``scripts/handoff/top_gds.py`` from the         None
+                                SRAMs, where ``esp_engine`` is an   assembled layout
+                                empty cell at its four placements
+``esp_cluster.lef``             Abstract with pins, merged          Slow session of ``flow/cluster/abstract.tcl``   None
+                                obstructions and the keep-out open  on ``final.odb``
+                                below TopMetal2
+``esp_cluster_slow.lib``,       Timing model at each corner         ``flow/cluster/abstract.tcl``, one session a    Arcs of the engine
+``esp_cluster_typ.lib``,                                            corner with the engine's view of that corner    scan ports and the
+``esp_cluster_fast.lib``                                                                                            clock tree paths
+``esp_cluster.v``               Routed netlist of the top, with     Copy of ``build/layout/esp_cluster/final.v``    None
+                                ``esp_engine`` as a module
+``esp_cluster_flat.v``          The engine's routed netlist         ``handoff.mk`` from both ``final.v`` files      None
+                                followed by the top's
+``esp_cluster_slow.spef``,      Parasitics of the top's wires       Extraction of the final report of each corner   None
+``esp_cluster_typ.spef``,                                           (``build/layout/esp_cluster/final_*.spef``)
+``esp_cluster_fast.spef``
+``esp_cluster.func.sdc``,       Stand-alone constraints             ``flow/common/handoff_sdc.tcl`` from            None
+``esp_cluster.shift.sdc``                                           ``constraints/esp_cluster.*.sdc`` on
+                                                                    ``final.odb``
+==============================  ==================================  ==============================================  =====================
+
+The budget and the flat timing stand in ``budget/``, and the timing
+comparisons in ``checks/``. They are listed in the following table.
+
+==================================  ==================================  ==========================================  ======================
+File                                Contents                            Made from                                   Estimates
+==================================  ==================================  ==========================================  ======================
+``esp_engine.func.sdc``,            Partition budget with its one       Copies of the engine's stand-alone          None
+``esp_engine.shift.sdc``            revision (Design Specification,     constraints, run E10
+                                    Section 8.12)
+``flat_func_slow.rpt``,             Flat timing of both levels, with    ``build/flat``, ``make flat`` on runs       None
+``flat_func_fast.rpt``,             each engine port's budget and its   C17 and E10
+``flat_shift_slow.rpt``,            worst slack in each of the four
+``flat_shift_fast.rpt``             placements
+``compare_esp_engine_func.rpt``,    Timing of each routed level under   ``scripts/handoff/compare_sdc.tcl``, runs   The top's figures
+``compare_esp_engine_shift.rpt``,   the project's and the stand-alone   E10 and C17
+``compare_esp_cluster_func.rpt``,   constraints
+``compare_esp_cluster_shift.rpt``
+==================================  ==================================  ==========================================  ======================
+
+The cluster's Liberty views and the comparison on the top time the engines
+by their Liberty views. The arcs of ``scan_in[19:4]`` and ``scan_out[19:4]``,
+which the top passes straight to the engines, therefore rest on an
+abstract and are estimates, and so are the clock tree paths, because the
+engines' share of the tree comes from their views. The flat timing reads
+both netlists with their parasitics and is the figure across both levels.
+Every SRAM has a Liberty view at each of the three corners, so no figure
+rests on a typical-only SRAM model.
+
+The clock tree paths of the cluster's Liberty views on run C17 are given
+in the following table, at the sharpest clock slew. The chip's tree
+balances the cluster's ``clk`` pin by them (Section 3). They are
+estimates.
+
+==========  ===================  ===================
+Corner      Shortest path (ns)   Longest path (ns)
+==========  ===================  ===================
+Slow        1.844                2.224
+Typical     1.209                1.480
+Fast        0.840                1.063
+==========  ===================  ===================
+
+The stand-alone constraints hold every constraint of the project's file,
+written out port by port with each figure in full. They are generated in a
+session that reads the routed database with the parasitics of the slow and
+fast corners. Each port delay names as its reference pin the register
+clock pin nearest the mean clock arrival at both corners. The project's
+constraints measure that pin when they are read, and the stand-alone ones
+name it. Each file says in its header from which file and database it was
+generated. The driving cells name no library, so the files read at any
+corner. The comparison reads
+both files in turn in one session of the routed level at both corners and
+fails where WNS, TNS or the worst slack of a port group differs by more
+than 1 ps. It gave the figures in the following table on run C17, where
+both files agree to within 0.1 ps. They are estimates, because the
+engines are timed by their views.
+
+=========================  ===============  ===============  ===============  ===============
+Figure on run C17 (ns)     Setup, func      Hold, func       Setup, shift     Hold, shift
+=========================  ===============  ===============  ===============  ===============
+WNS                        0.4535           0.0596           22.6657          0.0596
+TNS                        0.0000           0.0000           0.0000           0.0000
+``ing_*``                  2.7704           0.1782           27.9704          0.1782
+``egr_*``                  0.6989           0.2215           25.8989          0.2215
+``job*``                   1.0361           0.1083           27.0361          0.1083
+``cpl*``                   1.3959           0.1736           27.3959          0.1736
+=========================  ===============  ===============  ===============  ===============
+
+The engine's stand-alone budget agrees in the same way on run E10. Its
+setup WNS is 0.5026 ns in function and 17.0765 ns in shift, its hold WNS is
+0.0855 ns in both modes, and the worst slack of each of its port groups
+(``pkt_*``, ``out_*``, ``fill_*``, ``life_*``, ``seq_*``, ``job_*`` and
+``cpl_*``) is the same under both files.
+
+The kit has one set of extraction rules, so the three SPEF files of each
+level carry the same parasitics and differ only in rounding. No maximum or
+minimum RC corner is delivered. The cluster's Liberty views time ``rst_n``
+without the exception that cuts the synchronizer's bypass in function,
+because the model writer leaves out exceptions with ``-through``, so its
+check there is tighter than the constraints. The LEF of the cluster is
+written with the keep-out's routing obstructions taken off, so that the
+keep-out is open below TopMetal2 for the fuse bank and its supply. The
+engine's LEF closes Metal1 to TopMetal1 over its whole outline and leaves
+TopMetal2 to the top.
+
+The check confirms presence and names only. The views have not been read
+back into a chip-level session, and the top's own GDS has not been run
+through DRC or LVS on its own.
+
 9. Not Yet Delivered
 ====================
 
