@@ -470,7 +470,7 @@ targets-bench:
 # Each check must fail on its bad input, on the figure that it breaks.
 targets-cases:
 	$(call target_case,case_utilization,TARGET_LEVEL=esp_engine FLOORPLAN_DEF=tests/cases/targets_utilization_crowded.def \
-	    $(TARGET_SESSION) scripts/targets/utilization.tcl,^utilization esp_engine: 72.29% at the floorplan)
+	    $(TARGET_SESSION) scripts/targets/utilization.tcl,^utilization esp_engine: 66.67% at the floorplan)
 	$(call target_case,case_channels,TARGET_LEVEL=esp_cluster TOP_DEF=tests/cases/targets_channels_wide.def \
 	    $(TARGET_SESSION) scripts/targets/channels.tcl,too wide: u_engine0-u_engine1)
 	$(call target_case,case_em,TARGET_LEVEL=esp_engine EM_DEF=tests/cases/targets_em_overload.def \

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------
-# utilization.tcl    Placeable-area utilization at floorplan and end
+# utilization.tcl    Row utilization at floorplan and end
 # ---------------------------------------------------------------------
 
 source [file join [file dirname [info script]] views.tcl]
@@ -13,10 +13,6 @@ source [file join [file dirname [info script]] views.tcl]
 set target_pct  62.0
 set margin_pct  1.0
 
-# The DEF keeps no halos, so the floorplan's 10 um is put round every
-# macro and partition here.
-set halo_um     [setting MACRO_HALO_UM 10.0]
-
 set floorplan_def [setting FLOORPLAN_DEF ""]
 set final_def     [setting FINAL_DEF ""]
 
@@ -24,50 +20,18 @@ set final_def     [setting FINAL_DEF ""]
 # Area
 # =====================================================================
 
-# Area of a union of boxes, by slabs between the distinct x edges
-proc union_area {boxes} {
-    set edges [lsort -real -unique [concat {*}[lmap box $boxes {list [lindex $box 0] [lindex $box 2]}]]]
-    set area 0.0
-    foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
-        set spans [lsort -real -index 0 [lmap box $boxes {
-            if {[lindex $box 0] > $west || [lindex $box 2] < $east} continue
-            list [lindex $box 1] [lindex $box 3]
-        }]]
-        set covered 0.0
-        set top -1e30
-        foreach span $spans {
-            lassign $span low high
-            set low [expr {max($low, $top)}]
-            if {$high > $low} {
-                set covered [expr {$covered + $high - $low}]
-                set top $high
-            }
-        }
-        set area [expr {$area + $covered * ($east - $west)}]
-    }
-    return $area
-}
-
-proc clip {box core} {
-    lassign $box x0 y0 x1 y1
-    lassign $core cx0 cy0 cx1 cy1
-    set clipped [list [expr {max($x0, $cx0)}] [expr {max($y0, $cy0)}] [expr {min($x1, $cx1)}] [expr {min($y1, $cy1)}]]
-    if {[lindex $clipped 0] >= [lindex $clipped 2] || [lindex $clipped 1] >= [lindex $clipped 3]} {
-        return {}
-    }
-    return [list $clipped]
-}
-
-# Standard cells over the core less macros, their halos and the hard
-# placement blockages. Fill, decap and tap cells do not count.
+# Standard cells over the rows, which the floorplan leaves only where
+# cells may stand (outside macros, halos, channels and the keep-out).
+# Fill, decap and tap cells do not count.
 proc utilization {def_file} {
     set block [load_block utilization $def_file]
     set dbu [$block getDbUnitsPerMicron]
-    set core [box_um [$block getCoreArea] $dbu]
-    lassign $core cx0 cy0 cx1 cy1
-    set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
 
-    set blocked {}
+    set row_area 0.0
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox] $dbu] x0 y0 x1 y1
+        set row_area [expr {$row_area + ($x1 - $x0) * ($y1 - $y0)}]
+    }
     set cell_area 0.0
     set cells 0
     set macros 0
@@ -77,9 +41,6 @@ proc utilization {def_file} {
             if {![$inst isPlaced]} {
                 verdict 0 "utilization: macro [$inst getName] is not placed in $def_file"
             }
-            lassign [box_um [$inst getBBox] $dbu] x0 y0 x1 y1
-            set halo $::halo_um
-            lappend blocked {*}[clip [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]] $core]
             incr macros
             continue
         }
@@ -89,16 +50,10 @@ proc utilization {def_file} {
         set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / ($dbu * $dbu)}]
         incr cells
     }
-    foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft]} {
-            lappend blocked {*}[clip [box_um [$blockage getBBox] $dbu] $core]
-        }
+    if {$cells == 0 || $row_area <= 0.0} {
+        verdict 0 "utilization: $def_file has $cells cells and [format %.0f $row_area] um2 of rows"
     }
-    set placeable [expr {$core_area - [union_area $blocked]}]
-    if {$cells == 0 || $placeable <= 0.0} {
-        verdict 0 "utilization: $def_file has $cells cells and [format %.0f $placeable] um2 placeable"
-    }
-    return [list [expr {100.0 * $cell_area / $placeable}] $cell_area $placeable $macros]
+    return [list [expr {100.0 * $cell_area / $row_area}] $cell_area $row_area $macros]
 }
 
 # =====================================================================
@@ -106,8 +61,8 @@ proc utilization {def_file} {
 # =====================================================================
 
 lassign [utilization $floorplan_def] start start_cells placeable macros
-set figure [format "utilization %s: %.2f%% at the floorplan (%.0f of %.0f um2 placeable, %d macros, %.0f um halo)" \
-    $level $start $start_cells $placeable $macros $halo_um]
+set figure [format "utilization %s: %.2f%% at the floorplan (%.0f of %.0f um2 of rows, %d macros)" \
+    $level $start $start_cells $placeable $macros]
 if {$final_def ne ""} {
     lassign [utilization $final_def] final
     append figure [format ", %.2f%% at the end (%s)" $final [file tail $final_def]]

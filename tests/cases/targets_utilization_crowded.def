@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------
-# targets_utilization_crowded.def Crowded rows beside a blockage
+# targets_utilization_crowded.def Short rows crowded beside a blockage
 # ---------------------------------------------------------------------
 
 VERSION 5.8 ;
@@ -8,16 +8,16 @@ BUSBITCHARS "[]" ;
 DESIGN targets_utilization_crowded ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 40000 40000 ) ;
-ROW ROW_0 CoreSite 0 0 N DO 83 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 0 3780 FS DO 83 BY 1 STEP 480 0 ;
-ROW ROW_2 CoreSite 0 7560 N DO 83 BY 1 STEP 480 0 ;
-ROW ROW_3 CoreSite 0 11340 FS DO 83 BY 1 STEP 480 0 ;
-ROW ROW_4 CoreSite 0 15120 N DO 83 BY 1 STEP 480 0 ;
-ROW ROW_5 CoreSite 0 18900 FS DO 83 BY 1 STEP 480 0 ;
-ROW ROW_6 CoreSite 0 22680 N DO 83 BY 1 STEP 480 0 ;
-ROW ROW_7 CoreSite 0 26460 FS DO 83 BY 1 STEP 480 0 ;
-ROW ROW_8 CoreSite 0 30240 N DO 83 BY 1 STEP 480 0 ;
-ROW ROW_9 CoreSite 0 34020 FS DO 83 BY 1 STEP 480 0 ;
+ROW ROW_0 CoreSite 0 0 N DO 18 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 0 3780 FS DO 18 BY 1 STEP 480 0 ;
+ROW ROW_2 CoreSite 0 7560 N DO 18 BY 1 STEP 480 0 ;
+ROW ROW_3 CoreSite 0 11340 FS DO 18 BY 1 STEP 480 0 ;
+ROW ROW_4 CoreSite 0 15120 N DO 18 BY 1 STEP 480 0 ;
+ROW ROW_5 CoreSite 0 18900 FS DO 18 BY 1 STEP 480 0 ;
+ROW ROW_6 CoreSite 0 22680 N DO 18 BY 1 STEP 480 0 ;
+ROW ROW_7 CoreSite 0 26460 FS DO 18 BY 1 STEP 480 0 ;
+ROW ROW_8 CoreSite 0 30240 N DO 18 BY 1 STEP 480 0 ;
+ROW ROW_9 CoreSite 0 34020 FS DO 18 BY 1 STEP 480 0 ;
 COMPONENTS 40 ;
     - fill_0 sg13g2_inv_1 + PLACED ( 480 30240 ) N ;
     - fill_1 sg13g2_inv_1 + PLACED ( 1920 30240 ) N ;
