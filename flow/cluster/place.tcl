@@ -130,7 +130,7 @@ estimate_parasitics -placement
 # Design repair, with the scan enable tree
 scan_enable_root
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 estimate_parasitics -placement

@@ -60,3 +60,8 @@ set side_fanout_limit  64
 # (0.65, 0.50, 0.15) its vertical tracks fell short by a quarter; these
 # routed clean in detail (run C11).
 set routing_adjustments {0.30 0.30 0.10}
+
+# Longest wire that design repair leaves without a repeater. Two-pin nets
+# of 4.2 mm from the replay unit to the west column read 2.99 ns of slew
+# at sign-off before the routed ECO split them (run C17).
+set max_wire_length    1000.0
