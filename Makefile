@@ -489,13 +489,17 @@ targets-cases:
 	$(call target_case,case_latency,python3 scripts/targets/latency.py tests/cases/targets_latency_report.json,bench_fill_latency_e3 9)
 
 # =====================================================================
-# Sign-off: the whole run at each level, engine first (outside CI)
+# Sign-off: the whole run at each level, engine first, then the own
+# checks on the final layouts (outside CI)
 # =====================================================================
 
 signoff: layout
 	signoff run signoff/esp_engine.toml --out build/signoff/esp_engine
 	signoff run signoff/esp_cluster.toml --out build/signoff/esp_cluster
 	$(MAKE) targets
+	$(MAKE) check-flat
+	$(MAKE) check-scan SCAN_STAGE=final
+	$(MAKE) check-reset
 
 clean:
 	rm -rf build/*
