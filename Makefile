@@ -80,7 +80,7 @@ $(ENGINE_LAYOUT)/ir.rpt: $(ENGINE_LAYOUT)/place.odb flow/engine/ir.tcl flow/comm
 	$(call run_layout_stage,engine,ir,esp_engine)
 
 # Views from the routed engine: one corner a session; the slow session also writes the LEF
-$(ENGINE_LAYOUT)/esp_engine_%.lib: $(ENGINE_LAYOUT)/final.odb flow/engine/abstract.tcl
+$(ENGINE_LAYOUT)/esp_engine_%.lib: $(ENGINE_LAYOUT)/final.odb flow/engine/abstract.tcl flow/common/view_sdc.tcl
 	$(call run_layout_stage,engine,abstract,esp_engine,_$*,ABSTRACT_STAGE=final CORNER=$*)
 
 $(ENGINE_LAYOUT)/esp_engine.lef: $(ENGINE_LAYOUT)/esp_engine_slow.lib

@@ -87,7 +87,7 @@ $(CLUSTER_HANDOFF)/esp_cluster_top.gds: $(CLUSTER_LAYOUT)/final.gds scripts/hand
 # session also writes the LEF.
 $(CLUSTER_HANDOFF)/esp_cluster_%.lib: $(CLUSTER_LAYOUT)/final.odb $(CLUSTER_LAYOUT)/final_timing_%.rpt \
                                       $(ENGINE_LAYOUT)/esp_engine_%.lib $(ENGINE_LAYOUT)/esp_engine.lef \
-                                      constraints/esp_cluster.func.sdc flow/cluster/abstract.tcl \
+                                      constraints/esp_cluster.func.sdc flow/cluster/abstract.tcl flow/common/view_sdc.tcl \
                                       flow/cluster/plan.tcl flow/common/setup.tcl
 	$(call run_layout_session,flow/cluster/abstract.tcl,$(HANDOFF_LOGS)/esp_cluster_abstract_$*.log, \
 	    CORNER=$* HANDOFF_DIR=$(CLUSTER_HANDOFF) VIEW_SDC=$(HANDOFF_WORK)/esp_cluster.view_$*.sdc)

@@ -4,24 +4,15 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common view_sdc.tcl]
 
 read_db $build_dir/final.odb
 
-# The view is written from the constraints without their driving cells,
-# because the timing model would otherwise fold the slow library's driver
-# into every arc.
+# Constraints of the view
 set handoff_dir [setting HANDOFF_DIR $project_root/build/handoff/$design]
 set view_sdc [setting VIEW_SDC $handoff_dir/$design.view_$corner.sdc]
 file mkdir $handoff_dir [file dirname $view_sdc]
-set source_sdc [open $sdc_file r]
-set target_sdc [open $view_sdc w]
-foreach line [split [read $source_sdc] "\n"] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-        puts $target_sdc $line
-    }
-}
-close $source_sdc
-close $target_sdc
+write_view_sdc $sdc_file $view_sdc
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_kit_rc

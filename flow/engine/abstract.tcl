@@ -4,23 +4,14 @@
 
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] .. common setup.tcl]
+source [file join [file dirname [info script]] .. common view_sdc.tcl]
 
 set stage [setting ABSTRACT_STAGE place]
 read_db $build_dir/$stage.odb
 
-# The view is written from the budget without its driving cells, because
-# the timing model would otherwise fold the slow library's driver into
-# every arc.
+# Constraints of the view
 set view_sdc $build_dir/$design.view.sdc
-set source_sdc [open $sdc_file r]
-set target_sdc [open $view_sdc w]
-foreach line [split [read $source_sdc] "\n"] {
-    if {![regexp {^\s*set_driving_cell\M} $line]} {
-        puts $target_sdc $line
-    }
-}
-close $source_sdc
-close $target_sdc
+write_view_sdc $sdc_file $view_sdc
 read_sdc $view_sdc
 set_kit_rc
 
