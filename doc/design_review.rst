@@ -118,7 +118,7 @@ worst fill, the single-SA throughput, the order of fills and invalidations
 on one channel, the keep-out's effect on the top engine's pin band, the
 20 um channels and the IR-drop split.
 
-2. Findings of Later Work
+3. Findings of Later Work
 =========================
 
 Faults found after the review, by the protocol models, the bench and the
@@ -154,3 +154,54 @@ L7     A bench run that drives the design before   Every bench run holds reset f
        assertions judge a state that no reset      act while it holds.
        made, so they fire from all ones.
 =====  ==========================================  ===========================================  ==================================  ========
+
+4. Findings on the Outline
+==========================
+
+The outline fixed at RTL freeze, the top's start utilization and the
+long top nets were worked through after the first full sign-off, and the
+floorplan attempts that followed were checked by recomputing their
+geometry, rows and tracks. The findings are listed in the following
+table. O1 to O5 come from reading the runs, and V1 to V5 from the check
+of the attempts.
+
+=====  ==========================================  ========  ==========================================  ==============================  ========
+ID     Failing case                                Severity  Fix                                         Covered by                      State
+=====  ==========================================  ========  ==========================================  ==============================  ========
+O1     The top starts at 47.62% of its rows        High      Three floorplans at the outline (attempts   Record layout-07, floorplan     open
+       against the 62% of the specification, and             A to C) left 65,321 to 91,478 overflow      check (utilization and die
+       its die of 6.999 mm2 exceeds the outline              tracks on the west column's vertical        area reported open), pending
+       of 6.72 mm2.                                          layers. Run C17's floorplan stays, and      list
+                                                             both misses are listed.
+O2     Global routing of runs C16 and C17 left     High      Design repair buffers every wire over 1 mm  Run C18                         open
+       14,125 overflow tracks, and detailed                  (run C18), and detailed routing closes in
+       routing closed only in its third round.               its first round. The overflow (14,144) in
+                                                             the bank logic and the middle channel
+                                                             remains at this outline.
+O3     Two-pin nets of 4.2 mm from the replay      Medium    Design repair after placement buffers       Run C18 (2 nets split by the    passed
+       unit to the west column read 2.99 ns of               every wire over 1 mm. Only nets across      ECO stage, counted in its log)
+       slew at sign-off until the routed ECO                 the channels, which have no rows, are
+       split them.                                           still split by the ECO stage.
+O4     The constraints source the sign-off         Medium    ``make handoff`` writes stand-alone         Timing comparison of both       passed
+       command's helper file for the mean clock              constraints with every figure written out,  constraints on the routed
+       arrival, so the hand-off SDC cannot stand             and times the routed top with both.         levels, ``make check-handoff``
+       alone at chip level.
+O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold.    Release sign-off of run C18     passed
+       signoff-15).
+V1     Attempt A counted the channels' slivers as  High      Attempt C is sized from the rows (62.01%),  Attempt C, ``make               passed
+       placeable, so its rows were at 63.48%,                and the utilization target now divides by   targets-cases``
+       outside the band, and the utilization                 the rows as the floorplan check does.
+       target read 1.3 points below the
+       floorplan check.
+V2     The first cut count left out every net to   Medium    The nets were counted again by one method;  Record layout-07, Section 3     passed
+       an engine pin in run C17, so it showed the            the demand at the middle cut is 1,309 to
+       demand rising as the column narrowed.                 1,389 nets in every floorplan and the
+                                                             supply falls.
+V3     The track estimates left out the two 10 um  Low       Added, about 67 tracks.                     Record layout-07, Section 3     passed
+       halos, which carry Metal2 and Metal4.
+V4     The record gave 1,028,130 um2 for 62% of    Low       Corrected to 1,027,740 um2 of rows, and     Record layout-07, Section 1     passed
+       the cells and an unrounded ceiling width.             227.4 um on the site grid.
+V5     The floorplan said that the inner replay    Low       Corrected to 60 um, which leaves a 40 um    Sundress-ESP Floorplan,         passed
+       column stands one halo from the engine                band of rows between the halos.             Section 4.1
+       column, where it stands 60 um from it.
+=====  ==========================================  ========  ==========================================  ==============================  ========

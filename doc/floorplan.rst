@@ -123,10 +123,21 @@ to 80% of its rows, and global routing left 36,695 overflow tracks on its
 vertical layers even at the shares of Section 7 (run C8 placement). The
 engine meets the same growth and routes, but the west column also carries
 every engine bus. The 62% of the specification is a start figure for the
-top's placeable area, which the floorplan check holds as a ceiling, so the
-die area that the ceiling leaves goes to the west column rather than to
-wider channels. The east strip is set by the keep-out and holds its cells
-at 36% of its rows, so the top as a whole starts at 47%.
+top's placeable area, and the die area that the 7.0 mm2 ceiling left went
+to the west column rather than to wider channels. The east strip is set
+by the keep-out and holds its cells at 36% of its rows, so the top as a
+whole starts at 47.62% of its rows.
+
+The outline fixed at RTL freeze allows 6.72 mm2, and the start
+utilization is 62% of the rows within one point. Both are missed. At the
+outline the west logic column is 202 to 227 um wide, and at 62% it is
+212.5 um. Three floorplans at that outline, with the egress order list
+in the east strip, mirrored engines, the lane arbiter between the replay
+banks and the lifetime SRAM at mid-height, left 65,321 to 91,478
+overflow tracks at global routing, on the vertical layers of the west
+column, whose middle cut needs about 1,300 tracks there against 855 to
+945. The attempts are recorded in the record of attempts A to C, and
+both misses stand in the pending list.
 
 2.3 Channel width
 -----------------
@@ -254,10 +265,9 @@ Instance                                        Master                          
 Each replay bank takes one row of the east strip, its ESN SRAM in the inner
 column (R90, pins east) and its window SRAM in the outer column (R270,
 pins west), so that both pin edges face the 251 um of bank logic between
-them. The inner column stands one halo from the engine column. Run C5 left
-a 40 um band of logic there for the engines' east pins, which held its
-cells at 15% of its rows while the bank logic overflowed on its vertical
-layers, so the band went to the bank logic. The floorplan check holds every turned SRAM
+them. The inner column stands 60 um from the engine column, which leaves
+a 40 um band of rows between the two halos for the logic behind the
+engines' east pins. The floorplan check holds every turned SRAM
 to the orientation and pin edge in this table.
 
 4.2 Pins
@@ -272,7 +282,7 @@ West   ``ing_*``, ``egr_*``                        y 968.10 to 1399.02       Met
 East   ``job*``, ``cpl*``                          y 1598.96 to 1961.28      Metal3, Metal5  648
 South  ``clk``, ``rst_n``, ``scan_en``,            x 202.30 to 552.76        Metal2, Metal4  41
        ``test_mode``, other ``scan_*``
-South  ``scan_out[2]``, ``scan_in[3]``,            x 2596.54 to 2828.02      Metal2, Metal4  3
+South  ``scan_out[2]``, ``scan_in[3]``,            x 2646.54 to 2827.88      Metal2, Metal4  3
        ``scan_out[3]``
 =====  ==========================================  ========================  ==============  =====
 
@@ -591,22 +601,28 @@ repair on the extracted routes leaves a long net over its slew limit
 less 20%, the ECO stage puts a buffer halfway along it. Every session
 takes the technology LEF's via resistance, which the sign-off extraction
 uses, in place of the tenth of it that the platform's RC script sets.
-Run C17, against the views of run E10 with the revised early budget of
-the Design Specification, Section 8.12, is the top that is signed off.
-Its figures on this flow's extraction are given in the following table.
+Design repair after placement buffers every wire longer than 1 mm, so
+that no long top net reaches routing without a repeater except where it
+crosses a channel, which has no rows. Run C18, against the views of run
+E10 with the revised early budget of the Design Specification, Section
+8.12, is the top of release 1.0. Its figures are given in the following
+table, the timing on this flow's extraction and the clock on the
+sign-off extraction of run signoff-17.
 
 =================================  ====================  ==================================
 Figure                             Value                 Note
 =================================  ====================  ==================================
-Mean insertion at the flip-flops   2.118 ns slow,        Engine pins about 1.5 ns earlier
-                                   0.957 ns fast
-Flip-flop spread                   0.320 ns slow,        Top flip-flops only
-                                   0.152 ns fast
-Setup WNS                          +0.454 ns slow
-Hold WNS                           +0.060 ns fast
-Row utilization                    70.40%                After fill, of the rows left by
+Mean insertion at the flip-flops   2.450 ns slow,        Engine pins earlier by the
+                                   1.084 ns fast         engine's own 1.495 ns slow
+Skew at flip-flops                 0.369 ns slow,        Top and engine flip-flops
+                                   0.155 ns fast
+Setup WNS                          +0.425 ns slow
+Hold WNS                           +0.074 ns fast
+Row utilization                    72.45%                At the end, of the rows left by
                                                          macros, halos and the keep-out
-Router and antenna violations      0 and 0
+Global-route overflow              14,144 tracks         Before detailed routing
+Router and antenna violations      0 and 0               Closed in the first round
+Nets split by the ECO stage        2                     Both cross a channel
 =================================  ====================  ==================================
 
 11. Checks
@@ -617,12 +633,15 @@ its scan targets. It reads the level's ``macros.def`` for the utilization at
 the floorplan and its ``place.def`` for the rest. It checks the
 utilization, the macro orientations and pin edges of Sections 3.1 and 4.1,
 the engine column with equal channels of at most 40 um and no rows in
-them, the 500 um east strip, the die area of at most 7.0 mm2, the keep-out,
+them, the 500 um east strip, the die area of at most 6.72 mm2, the keep-out,
 the strip of every unit cell and the channel crossing of Section 6, the
 pin sides, the four chains and their cover, the scan enable tree, and the
-signal and supply layers of the flow and the layout. It prints one line for
-each item and exits with 1 if any item fails or a file is missing. It runs
-in OpenROAD:
+signal and supply layers of the flow and the layout. Utilization must lie
+within one point of 62% at both levels. It prints one line for each item
+and exits with 1 if any item fails or a file is missing. An item that
+fails but stands in the pending list under its key is printed as open
+(``utilization_LEVEL``, and ``esp_cluster:goals:die_area_um2`` for the
+die area). It runs in OpenROAD:
 
     CHECK_LEVEL=esp_cluster openroad -no_init -exit scripts/check_floorplan.tcl
 
@@ -633,4 +652,7 @@ its row and the pin sides. ``floorplan_split_strip.tcl`` turns the first
 replay ESN SRAM to R270, moves the configuration unit into the east strip,
 moves the top engine 10 um north and lays a row into the channel below
 it, and the check fails the macro, the strip units, the channel crossing,
-the engine column, the channel widths and the channel rows.
+the engine column, the channel widths and the channel rows. It is run
+with an empty pending list, so it also fails the top's utilization and
+die area. The engine's case also removes every tenth row, and the check
+fails its utilization.

@@ -846,8 +846,10 @@ because the sign-off gate-level simulation of the top failed from random
 start states without it. The first full pass routed the top without the
 narrower engine ports that its global route had first seemed to need, so
 no port changed. After the freeze, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit. The outlines at
-the freeze are those of the Sundress-ESP Floorplan, Section 2: the engine
-is 1900.00 x 574.56 um at 62% start utilization, and the die is 2957.76 x
-2366.28 um (6.999 mm2), with the west logic column at 54% and the top's
-rows at 48%.
+report, a review or a failing test, named in its commit. The outlines
+fixed at the freeze are an engine of at most 1,092,000 um2, which its
+1900.00 x 574.56 um at 62% start utilization meets, and a die of at most
+6.72 mm2, at which the top's cells start at 62% of its rows. The layout
+keeps the die of 2957.76 x 2366.28 um (6.999 mm2), with the top's rows at
+47.62%, because no floorplan at the fixed outline routed (Sundress-ESP
+Floorplan, Section 2.2). Both misses are open items.
