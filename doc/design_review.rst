@@ -179,9 +179,9 @@ O2     Global routing of runs C16 and C17 left     High      Design repair buffe
                                                              the bank logic and the middle channel
                                                              remains at this outline.
 O3     Two-pin nets of 4.2 mm from the replay      Medium    Design repair after placement buffers       Run C18 (2 nets split by the    passed
-       unit to the west column read 2.99 ns of               every wire over 1 mm. Only nets across      ECO stage, counted in its log)
-       slew at sign-off until the routed ECO                 the channels, which have no rows, are
-       split them.                                           still split by the ECO stage.
+       unit to the west column read 2.99 ns of               every wire over 1 mm. One net along a       ECO stage, counted in its log)
+       slew at sign-off until the routed ECO                 channel, which has no rows, and one short
+       split them.                                           net in the west column are still split.
 O4     The constraints source the sign-off         Medium    ``make handoff`` writes stand-alone         Timing comparison of both       passed
        command's helper file for the mean clock              constraints with every figure written out,  constraints on the routed
        arrival, so the hand-off SDC cannot stand             and times the routed top with both.         levels, ``make check-handoff``

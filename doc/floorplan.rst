@@ -603,7 +603,7 @@ takes the technology LEF's via resistance, which the sign-off extraction
 uses, in place of the tenth of it that the platform's RC script sets.
 Design repair after placement buffers every wire longer than 1 mm, so
 that no long top net reaches routing without a repeater except where it
-crosses a channel, which has no rows. Run C18, against the views of run
+runs along a channel, which has no rows. Run C18, against the views of run
 E10 with the revised early budget of the Design Specification, Section
 8.12, is the top of release 1.0. Its figures are given in the following
 table, the timing on this flow's extraction and the clock on the
@@ -622,7 +622,7 @@ Row utilization                    72.45%                At the end, of the rows
                                                          macros, halos and the keep-out
 Global-route overflow              14,144 tracks         Before detailed routing
 Router and antenna violations      0 and 0               Closed in the first round
-Nets split by the ECO stage        2                     Both cross a channel
+Nets split by the ECO stage        2                     One along a channel
 =================================  ====================  ==================================
 
 11. Checks

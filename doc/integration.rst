@@ -8,8 +8,10 @@ Sundress-ESP Integration Notes
 ==============================
 
 Sundress-ESP (``esp_cluster``) is delivered to the gateway chip as one hard
-block with a planned outline of 2800 x 2420 um, which is fixed at RTL
-freeze. It connects to the packet buffer on its west edge, to the crypto
+block of 2957.76 x 2366.28 um (6.999 mm2, run C18), which holds four
+placements of one hardened partition (``esp_engine``) and 23 SRAMs. The
+block is larger than the outline of 6.72 mm2 fixed at RTL freeze (Section
+9). It connects to the packet buffer on its west edge and to the crypto
 subsystem on its east edge, and takes its clock, reset and test signals on
 its south edge. It has one clock and one reset. The ports and fields are
 defined in the Sundress-ESP Interface Specification, and the design in the
@@ -21,30 +23,38 @@ Sundress-ESP Design Specification.
 ``rst_n`` is the gateway's datapath reset. The chip must assert it together
 with the interface resets of the packet buffer and of the crypto subsystem,
 so that no job, completion or partly sent packet survives on either side.
-It must stay low for at least 4 rising edges of ``clk`` (Interface
-Specification, Section 1.1). Assertion may be asynchronous, and the
-cluster synchronizes the release.
+It must stay low for at least 4 rising edges of ``clk``, which covers the
+two synchronizer stages with a margin of two edges. Assertion may be
+asynchronous and clears every flip-flop at once, and the cluster
+synchronizes the release (Sundress-ESP Interface Specification, Section
+1.1).
 
-After release the cluster sweeps its tables for 512 cycles. Until the sweep
-ends, ``ing_tready``, ``cpl0_ready`` and ``cpl1_ready`` stay low, and
-``egr_tvalid``, ``job0_valid`` and ``job1_valid`` stay low. The first
-transfer is taken at exactly the 517th rising edge of ``clk`` after the
-release (Interface Specification, Section 1.1). Packets
-inside the cluster at the assertion are lost, and the packet buffer must
-free their slots on its own reset.
+After release the cluster sweeps its SA table, replay and lifetime entries
+to zero for 512 cycles. From the assertion until the sweep ends,
+``ing_tready``, ``cpl0_ready`` and ``cpl1_ready`` stay low, and so do
+``egr_tvalid``, ``job0_valid`` and ``job1_valid``. ``ing_tready`` is low at
+the first 516 rising edges of ``clk`` after the release and high at the
+517th, so the first transfer is taken at exactly the 517th rising edge
+(Sundress-ESP Interface Specification, Section 1.1). Packets inside the
+cluster at the assertion are lost, and the packet buffer must free their
+slots on its own reset.
 
 A reset of the cluster without the crypto subsystem's interface reset is
 not supported, because a completion from before the reset can then meet a
-new job on the same tag (Design Specification, Section 5.1).
+new job on the same tag (Sundress-ESP Design Specification, Section 5.1).
 
 2. Ports and Budgets
 ====================
 
+2.1 Budgets at the edges
+------------------------
+
 The port budgets of the functional mode are listed by edge in the
-following table. Delays are referenced to the clock edge at the cluster's
-``clk`` pin, and the chip's side of each path must fit within them. Every
-output is driven by a flip-flop and every input is captured by a
-flip-flop, so the cluster's side is one register and its wire.
+following table. Delays count from the mean clock arrival at the cluster's
+own flip-flops, and the chip's side of each path must fit within them once
+its tree balances the cluster as Section 3 describes. Every output is
+driven by a flip-flop and every input is captured by a flip-flop, so the
+cluster's side is one register and its wire.
 
 =======================  =====  =========  ==========  ==========  =====================
 Ports                    Edge   Input max  Output max  Min (both)  Driver and load
@@ -56,52 +66,253 @@ Ports                    Edge   Input max  Output max  Min (both)  Driver and lo
 =======================  =====  =========  ==========  ==========  =====================
 
 The east ports have the larger budget because the crypto lanes sit farther
-away. The south edge carries the ports in the following table.
+away. The south edge carries the ports in the following table, with their
+timing in each mode.
 
-========================================  ==========================================
-Ports                                     Timing
-========================================  ==========================================
-``clk``                                   125 MHz in function, 25 MHz in scan shift
-``rst_n``                                 Asynchronous assertion, synchronized release
-``test_mode``                             Static, high in every test mode
-``scan_en``                               Static in each mode, high during shift
-``scan_in``, ``scan_out``                 10 ns in and out in shift (a quarter period)
-========================================  ==========================================
+=========================  ==================================  ==================================
+Ports                      Function                            Shift
+=========================  ==================================  ==================================
+``clk``                    125 MHz (8 ns)                      25 MHz (40 ns)
+``rst_n``                  Asynchronous assertion, at most     Tester input of 10 ns, which
+                           2.0 ns of wire to the synchronizer  reaches every clear directly
+``test_mode``              Static low                          Static high
+``scan_en``                Static low                          High during shift
+``scan_in``, ``scan_out``  2.0 ns in and out                   10 ns in and out
+=========================  ==================================  ==================================
 
-In the shift mode the data ports of the other edges also have the budget
-of 10 ns, because the tester drives and samples every pin a quarter period
+The removal of ``rst_n`` is not checked in function, because its release
+is random with respect to ``clk`` and the synchronizer takes it. In the
+shift mode the data ports of the other edges also have the budget of
+10 ns, because the tester drives and samples every pin a quarter period
 from the edge.
+
+2.2 Pins
+--------
+
+The pins stand on the west, east and south edges as in the following
+table, as they are placed in run C18. Each band runs from the centre of
+its first pin to the centre of its last, in um from the south-west die
+corner. Every pin reaches the die edge, neighbouring pins on one layer
+stand at least two routing tracks apart, and no pin stands within 5 um of
+a die corner. The north edge has no pins.
+
+=====  ==========================================  ========================  ==============  =====
+Edge   Ports                                       Band (um)                 Layers          Pins
+=====  ==========================================  ========================  ==============  =====
+West   ``ing_*``, ``egr_*``                        y 968.10 to 1399.02       Metal5          422
+East   ``job0_*``, ``job1_*``, ``cpl0_*``,         y 1599.78 to 1960.98      Metal3, Metal5  648
+       ``cpl1_*``
+South  ``clk``, ``rst_n``, ``scan_en``,            x 202.56 to 552.00        Metal2, Metal4  41
+       ``test_mode``, other ``scan_*``
+South  ``scan_out[2]``, ``scan_in[3]``,            x 2646.72 to 2781.12      Metal2          3
+       ``scan_out[3]``
+=====  ==========================================  ========================  ==============  =====
+
+The west pins cross the column of SA table and lifetime SRAMs on Metal5,
+in bus order on the open tracks nearest mid-height of the die. The east
+pins stand above the replay SRAM columns and end 5.2 um below the keep-out,
+beside the lane arbiter. The main south band lies below the west logic
+column, and the reset synchronizer stands two rows above the ``rst_n``
+pin. The three scan pins of the chains that end in the east strip (the
+end of chain 2 and both ends of chain 3) stand on the south edge between
+the two replay SRAM columns, near their flip-flops.
+
+2.3 Order at the ports
+----------------------
+
+The Sundress-ESP Interface Specification fixes the order of the outcomes
+wherever requests meet on one SA, one thread or one table. Its rules are
+summarized in the following table, each with its section there.
+
+=======  ======================================================
+Section  Rule
+=======  ======================================================
+1.1      No port accepts a transfer from the assertion of
+         ``rst_n`` until the sweep ends, and the first transfer
+         is taken at exactly the 517th rising edge after the
+         release.
+2.4      Every drop names one reason. The checks are made in the
+         order of the codes, and the first that fails gives the
+         reason.
+4.1, 5   Packets are dispatched in ingress order. A packet
+         behind an ``install`` or ``remove`` waits until its
+         last write and invalidation have reached every engine.
+4.2      Of two inbound packets with one sequence number, only
+         the first commit succeeds, and the other is dropped
+         with ``replay``.
+4.4      Packets already past their lookup when their SA
+         expires are forwarded. Later packets are dropped with
+         ``sa_expired``.
+4.5      For every outbound SA, packets leave egress in
+         sequence-number order, and a dropped packet never
+         blocks its SA. Inbound packets, control responses and
+         notices leave in any order.
+4.6      The egress merge serves the engines and the
+         configuration unit round robin, one packet at a time.
+5        From the acceptance of an ``install`` until its new SA
+         entry is written, a hard expiry of that SA is
+         discarded. The old SA's hard notice is still sent.
+5        Whether a packet accepted before a ``read`` is counted
+         in the values read is free.
+7        Each job goes to the free lane, lane 0 first on a tie.
+         Completions are matched to their jobs by the tag
+         {``engine``, ``thread``}, and a completion for a thread
+         that waits for none is dropped and counted as stale.
+=======  ======================================================
+
+Because completions are matched by tag, they may return in any order, and
+the order list cannot deadlock when they do (Sundress-ESP Design
+Specification, Section 4.6).
+
+2.4 Engine partition budget
+---------------------------
+
+The four engines are placed from one netlist and one layout under one
+partition budget, which holds in all four placements, the mirrored ones
+included (Sundress-ESP Design Specification, Section 8.12). Placements 0
+to 3 are ``u_engine0`` to ``u_engine3`` from the south, R0, MX, R0 and MX.
+Each crossing between the levels is one path from a flip-flop to a
+flip-flop through the top's wires. The delays count from the mean clock
+arrival at the engine's flip-flops, so the engine's insertion delay
+cancels and no clock latency is set at its ports. Inputs are driven by
+sg13g2_buf_4, and outputs drive 50 fF.
+
+The budget was revised once, on the early side alone. With a minimum of
+0 ns, flat timing on runs C14 and E8 left the outputs that feed the lane
+arbiter, the replay unit and the egress slots with only 25 to 80 ps of
+hold at the fast corner in placements 0 and 1, because their top
+endpoints stand close to the engine's edges. From runs E10 and C16 on,
+``job_data*``, ``seq_req_*``, ``out_valid``, ``out_data*``, ``out_last``,
+``out_ordered`` and ``out_thread*`` have a minimum output delay of -0.1 ns
+in both modes, so that the engine keeps 0.1 ns of hold at its own pins.
+Every other port keeps the first budget.
+
+The revised budget of the functional mode is given in the following
+table, with the worst flat slack of each group over the four placements
+and the slow and fast corners (flat timing on runs C18 and E10).
+
+====  ====  ========================================  ======  =======  =========================  ============================
+Edge  Dir   Ports                                     Max     Min      Worst setup (placement)    Worst hold (placement)
+====  ====  ========================================  ======  =======  =========================  ============================
+West  In    ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,  4.5 ns  0 ns     +1.746 ns,                 +0.306 ns,
+            ``pkt_data*``, ``pkt_desc*``,                              ``fill_rsp_data[96]`` (0)  ``out_permit_thread[0]`` (0)
+            ``out_credit``, ``out_permit_*``,
+            ``fill_rsp_*``, ``life_ack``
+West  Out   ``pkt_credit``, ``fill_req_*``,           4.5 ns  0 ns     +3.450 ns,                 +0.187 ns,
+            ``life_valid``, ``life_sa*``,                              ``fill_req_valid`` (1)     ``life_bytes[5]`` (3)
+            ``life_bytes*``, ``life_soft*``,
+            ``life_hard*``
+West  Out   ``out_valid``, ``out_data*``,             4.5 ns  -0.1 ns  +2.863 ns,                 +0.115 ns,
+            ``out_last``, ``out_ordered``,                             ``out_valid`` (0)          ``out_data[30]`` (2)
+            ``out_thread*``
+West  In    ``rst_n``                                 4.5 ns  0 ns     +1.129 ns (3)              +1.184 ns (1)
+West  Both  ``scan_in*``, ``scan_out*``               4.5 ns  0 ns     +2.490 ns,                 +0.180 ns,
+                                                                       ``scan_in[1]`` (3)         ``scan_out[1]`` (1)
+East  In    ``seq_slot``, ``seq_rsp_*``,              4.5 ns  0 ns     +3.023 ns,                 +0.370 ns,
+            ``job_credit``, ``cpl_valid``,                             ``seq_rsp_seq[49]`` (2)    ``seq_rsp_thread[0]`` (0)
+            ``cpl_data*``
+East  Out   ``seq_req_*``, ``job_data*``              4.5 ns  -0.1 ns  +3.880 ns,                 +0.091 ns,
+                                                                       ``job_data[82]`` (0)       ``seq_req_seq[7]`` (1)
+East  Out   ``job_valid``                             4.5 ns  0 ns     +4.955 ns (0)              +0.195 ns (3)
+====  ====  ========================================  ======  =======  =========================  ============================
+
+In shift every engine port has 20 ns, half the 40 ns period, with the
+same minimums. There the worst flat slack at an engine port is +22.748 ns
+of setup (``rst_n``, placement 3) and +0.091 ns of hold (``seq_req_seq[7]``,
+placement 1), on the same runs. The budget files and the flat timing of
+every port in every placement are part of the hand-off (Section 8.1).
 
 3. Clock
 ========
 
-The clock enters on the south edge. Inside the cluster one tree drives the
-top's flip-flops, its 7 SRAMs and the clock pins of the four engines, and
-it is balanced against the engine insertion delay that the partition
-budget states. Skew at flip-flops stays within 0.7 ns across the top and
-the engines. The chip's tree must balance the cluster's ``clk`` pin
-against the packet buffer and the crypto subsystem using the cluster's
-insertion delay from its Liberty view. There is no other clock, and scan
-shift uses the same pin at 25 MHz.
+The clock enters on the south edge at ``clk`` (Section 2.2). A root
+buffer at the pin drives one tree to the top's flip-flops, clock gates and
+7 SRAMs and to the clock pins of the four engines. Each engine has its own
+tree behind its clock pin, and the top's tree reaches the engine pins
+earlier by the engine's insertion delay, so that the flip-flops of both
+levels are balanced. Skew at flip-flops must stay within 0.7 ns across the
+top and the engines. There is no other clock, and scan shift uses the same
+pin at 25 MHz.
+
+The clock figures of both levels are given in the following table, as
+the release run measured them on the engine of run E10 and the top of run
+C18.
+
+=========================================================  ==============================  ======================
+Figure                                                     Value                           Run
+=========================================================  ==============================  ======================
+Engine's insertion delay, clock pin to its flip-flops      1.495 ns slow, 0.659 ns fast    E10
+Top's mean insertion delay at its flip-flops               2.450 ns slow, 1.084 ns fast    C18
+Spread over the top's flip-flops                           0.332 ns slow, 0.118 ns fast    C18
+Skew at flip-flops across both levels                      0.369 ns slow, 0.155 ns fast    C18 and E10
+Clock tree path of the cluster's Liberty view (estimate)   1.958 to 2.480 ns slow,         C18
+                                                           0.972 to 1.198 ns fast
+=========================================================  ==============================  ======================
+
+The top's tree reaches the engine pins earlier than its own flip-flops by
+about the engine's insertion delay. The chip's tree must balance the
+cluster's ``clk`` pin against the packet buffer and the crypto subsystem
+by the clock tree path of the cluster's Liberty view (Section 8.1),
+because the port budgets of Section 2.1 count from the clock arrival at
+the cluster's flip-flops.
 
 4. Keep-out and Power
 =====================
 
-A 500 x 400 um keep-out at the north-east corner of the cluster is left for
-the crypto subsystem's key fuse bank and its programming supply. The
-cluster places no cells and routes no signals there, and only its TopMetal2
-power grid crosses it. The fuse bank is placed there by the chip, and its
-programming supply can reach it from the north or east edge.
+4.1 Keep-out
+------------
 
-The cluster routes signals on Metal1 to TopMetal1 over its whole outline,
-and its TopMetal2 straps carry its power across the whole die, so the chip
-routes no signals over the cluster. The chip's supply joins the cluster's
-TopMetal2 straps. TopMetal2 lines wider than 5 um must keep 5 um of spacing
-where they run side by side for more than 50 um, at the boundary too. The
-cluster's static IR-drop limit of 3% per rail is shared out as 1.5% in the
-top and 1.5% in each engine, measured from its TopMetal2 straps, and any
-drop in the chip's grid up to them adds to it. Strap pitch and widths are
-given in the Sundress-ESP Floorplan document.
+A 500 x 400 um keep-out at the north-east corner of the cluster (x
+2457.76 to 2957.76 um, y 1966.28 to 2366.28 um, run C18) is left for the
+crypto subsystem's key fuse bank and its programming supply. The cluster
+places no cells, pins or signal wires there. The keep-out has a placement
+blockage and a routing blockage on every signal layer from Metal1 to
+TopMetal1, the rows within 10 um of it are removed, and the top's
+TopMetal1 straps stop below it. Only the cluster's TopMetal2 straps cross
+it (Section 4.2), and the fuse bank and its supply must keep clear of
+them.
+
+The cluster's LEF abstract is written with the keep-out's routing
+obstructions taken off, so it leaves the keep-out open below TopMetal2 for
+the fuse bank and its supply (Section 8.1). The fuse bank is placed there
+by the chip, and its programming supply can reach it from the north or
+east die edge.
+
+The cluster routes signals on Metal1 to TopMetal1 over the rest of its
+outline, and its TopMetal2 straps carry its power across the whole die,
+so the chip routes no signals over the cluster.
+
+4.2 Supply straps and IR drop
+-----------------------------
+
+The cluster's supply pins are its TopMetal2 straps, which run east to west
+over the whole die, the keep-out included, from x 0.96 to 2956.80 um.
+They are given in the following table (run C18). The gap between a VSS
+strap and the VDD strap above it is 25 um (Sundress-ESP Floorplan,
+Section 4.4).
+
+=====  =======  =======  ==============================  ======
+Net    Width    Pitch    Centres (y um)                  Straps
+=====  =======  =======  ==============================  ======
+VSS    5.0 um   60 um    10 + 60k, from 10 to 2350       40
+VDD    5.0 um   60 um    40 + 60k, from 40 to 2320       39
+=====  =======  =======  ==============================  ======
+
+The chip's grid must join these straps on TopMetal2. Below them the top's
+TopMetal1 straps feed the cell rails and the SRAMs, and the engines'
+TopMetal1 supply pins meet the TopMetal2 straps directly. TopMetal2 lines
+wider than 5 um must keep 5 um of spacing where they run side by side for
+more than 50 um, at the boundary too. The cluster's straps are 5.0 um wide,
+so the rule binds only the chip's wider lines beside them.
+
+The static IR-drop limit of 3% per rail is shared out as 1.5% in the top,
+from its TopMetal2 straps to the engine pins and its own cells, and 1.5%
+in each engine, from its TopMetal1 pins to its cells (Sundress-ESP Design
+Specification, Section 8.10). The drop in the chip's grid up to the
+cluster's straps comes on top of these shares. With ideal supplies at
+those pins the sign-off drop is 0.10% on VDD and 0.12% on VSS in the top
+(run signoff-17), and 0.03% on VDD and 0.02% on VSS in the engine (run
+signoff-16).
 
 5. Scan
 =======
@@ -109,10 +320,13 @@ given in the Sundress-ESP Floorplan document.
 Scan is full scan with 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Chains 0 to 3 belong to the top, and engine e
 (``u_engine0`` to ``u_engine3``) owns chains 4e+4 to 4e+7, as listed in
-Section 6.2 of the Design Specification. ``test_mode`` must be held high in
-every test mode, because it bypasses the reset synchronizer and opens the
-clock gates. In function ``scan_en`` and ``test_mode`` are low and
-``scan_out`` is driven low.
+the Sundress-ESP Design Specification, Section 6.2. ``test_mode`` must be
+held high in every test mode, because it bypasses the reset synchronizer
+and opens the clock gates. In function ``scan_en`` and ``test_mode`` are
+low. ``scan_out`` is driven low in the RTL, and in the layout each bit
+follows the last flip-flop of its chain, so in function it is known after
+reset but carries no meaning (Sundress-ESP Interface Specification,
+Section 1.2). The scan pins stand on the south edge (Section 2.2).
 
 6. Packet Buffer
 ================
@@ -120,8 +334,8 @@ clock gates. In function ``scan_en`` and ``test_mode`` are low and
 The packet buffer must do the following.
 
 * Send each packet's header region with its descriptor on the first beat,
-  in ``hdr_len``/16 beats rounded up (Interface Specification, Sections 2.1
-  and 2.2).
+  in ``hdr_len``/16 beats rounded up (Sundress-ESP Interface
+  Specification, Sections 2.1 and 2.2).
 * For an inbound packet, send the first ``hdr_len`` bytes of the packet,
   from the outer IP header through the ESP header and the IV.
 * For an outbound packet, send the SA's outer-header template, an IPv4
@@ -131,8 +345,8 @@ The packet buffer must do the following.
   limit, traffic class, flow label and UDP ports must be correct in the
   template.
 * Join each forwarded packet's new header region with its payload as the
-  egress descriptor directs (Interface Specification, Section 2.3), and free
-  the slot on every forward, drop or response.
+  egress descriptor directs (Sundress-ESP Interface Specification, Section
+  2.3), and free the slot on every forward, drop or response.
 * Treat a notice (status 3, slot 0) as a message for the control plane that
   frees no slot.
 * Accept egress without waiting for the cluster to accept ingress. The
@@ -142,8 +356,8 @@ The packet buffer must do the following.
 7. Crypto Subsystem
 ===================
 
-The crypto subsystem must do the following (Interface Specification,
-Section 7).
+The crypto subsystem must do the following (Sundress-ESP Interface
+Specification, Section 7).
 
 * Return exactly one completion for every job, on either lane, with the
   job's ``thread`` and ``engine`` tag unchanged. Completions may return in
@@ -162,13 +376,14 @@ Section 7).
 
 At one packet every 10 cycles the 64 threads of the cluster allow a mean
 residence of 640 cycles for each packet, and the crypto round trip must fit
-within it for the rate to hold.
+within it for the rate to hold (Sundress-ESP Design Specification, Section
+8.4).
 
 8. Hand-off Views
 =================
 
-The planned hand-off views are listed in the following table. The Makefile
-builds them from the routed databases.
+The hand-off views are listed in the following table. ``make handoff``
+builds them from the routed databases (Section 8.1).
 
 ===========  ===================================================  ====================
 View         Contents                                             Corners or modes
@@ -177,8 +392,8 @@ GDS          Assembled layout of the top with the four engines    None
 LEF          Abstract with pins, obstructions and the keep-out    None
 Liberty      Timing model of ``esp_cluster`` at its ports          Slow, typical, fast
 Netlist      Verilog netlist, with ``esp_engine`` as one module   None
-SPEF         Parasitics of the top and of the engine              Maximum, typical and
-                                                                  minimum RC
+SPEF         Parasitics of the top and of the engine, from one    Slow, typical, fast
+             set of extraction rules
 SDC          Constraints of the cluster                           ``func``, ``shift``
 ===========  ===================================================  ====================
 
@@ -186,7 +401,7 @@ SDC          Constraints of the cluster                           ``func``, ``sh
 ------------
 
 ``make handoff`` writes the views below ``build/handoff`` from the routed
-databases of run E10 (engine) and run C17 (top) and from the flat timing on
+databases of run E10 (engine) and run C18 (top) and from the flat timing on
 both. It copies the files that the layout already writes, writes the others
 in layout sessions of their own, and compares the timing of the stand-alone
 constraints with that of the project's constraints. It ends with a check
@@ -194,7 +409,8 @@ that every file is present, is not empty and names its design and macros.
 ``make check-handoff`` shows that the check fails on a LEF without its
 ``MACRO`` line and on constraints that still source a file, and that the
 comparison fails when the ingress budget is moved by 0.1 ns. With the
-layout of both levels in place, ``make handoff`` took 34 s on 4 threads.
+layout of both levels in place, ``make handoff`` took 35 s on 8 threads
+in the release run, and its check passed all 124 items.
 
 The engine's files stand in ``esp_engine/`` and are listed in the
 following table. Every one comes from run E10.
@@ -220,7 +436,7 @@ File                            Contents                            Made from   
 ==============================  ==================================  ==============================================  =========
 
 The top's files stand in ``esp_cluster/`` and are listed in the following
-table. They come from run C17, with the engine of run E10 in it.
+table. They come from run C18, with the engine of run E10 in it.
 
 ==============================  ==================================  ==============================================  =====================
 File                            Contents                            Made from                                       Estimates
@@ -258,11 +474,11 @@ File                                Contents                            Made fro
 ``esp_engine.shift.sdc``            revision (Design Specification,     constraints, run E10
                                     Section 8.12)
 ``flat_func_slow.rpt``,             Flat timing of both levels, with    ``build/flat``, ``make flat`` on runs       None
-``flat_func_fast.rpt``,             each engine port's budget and its   C17 and E10
+``flat_func_fast.rpt``,             each engine port's budget and its   C18 and E10
 ``flat_shift_slow.rpt``,            worst slack in each of the four
 ``flat_shift_fast.rpt``             placements
 ``compare_esp_engine_func.rpt``,    Timing of each routed level under   ``scripts/handoff/compare_sdc.tcl``, runs   The top's figures
-``compare_esp_engine_shift.rpt``,   the project's and the stand-alone   E10 and C17
+``compare_esp_engine_shift.rpt``,   the project's and the stand-alone   E10 and C18
 ``compare_esp_cluster_func.rpt``,   constraints
 ``compare_esp_cluster_shift.rpt``
 ==================================  ==================================  ==========================================  ======================
@@ -276,7 +492,7 @@ both netlists with their parasitics and is the figure across both levels.
 Every SRAM has a Liberty view at each of the three corners, so no figure
 rests on a typical-only SRAM model.
 
-The clock tree paths of the cluster's Liberty views on run C17 are given
+The clock tree paths of the cluster's Liberty views on run C18 are given
 in the following table, at the sharpest clock slew. The chip's tree
 balances the cluster's ``clk`` pin by them (Section 3). They are
 estimates.
@@ -284,9 +500,9 @@ estimates.
 ==========  ===================  ===================
 Corner      Shortest path (ns)   Longest path (ns)
 ==========  ===================  ===================
-Slow        1.844                2.224
-Typical     1.209                1.480
-Fast        0.840                1.063
+Slow        1.958                2.480
+Typical     1.332                1.656
+Fast        0.972                1.198
 ==========  ===================  ===================
 
 The stand-alone constraints hold every constraint of the project's file,
@@ -300,19 +516,19 @@ generated. The driving cells name no library, so the files read at any
 corner. The comparison reads
 both files in turn in one session of the routed level at both corners and
 fails where WNS, TNS or the worst slack of a port group differs by more
-than 1 ps. It gave the figures in the following table on run C17, where
+than 1 ps. It gave the figures in the following table on run C18, where
 both files agree to within 0.1 ps. They are estimates, because the
 engines are timed by their views.
 
 =========================  ===============  ===============  ===============  ===============
-Figure on run C17 (ns)     Setup, func      Hold, func       Setup, shift     Hold, shift
+Figure on run C18 (ns)     Setup, func      Hold, func       Setup, shift     Hold, shift
 =========================  ===============  ===============  ===============  ===============
-WNS                        0.4535           0.0596           22.6657          0.0596
+WNS                        0.4254           0.0740           22.3316          0.0740
 TNS                        0.0000           0.0000           0.0000           0.0000
-``ing_*``                  2.7704           0.1782           27.9704          0.1782
-``egr_*``                  0.6989           0.2215           25.8989          0.2215
-``job*``                   1.0361           0.1083           27.0361          0.1083
-``cpl*``                   1.3959           0.1736           27.3959          0.1736
+``ing_*``                  2.8320           0.0808           28.0320          0.0808
+``egr_*``                  0.4385           0.1914           25.6385          0.1914
+``job*``                   0.8919           0.1869           26.8919          0.1869
+``cpl*``                   1.2468           0.1606           27.2468          0.1606
 =========================  ===============  ===============  ===============  ===============
 
 The engine's stand-alone budget agrees in the same way on run E10. Its
@@ -336,12 +552,61 @@ The check confirms presence and names only. The views have not been read
 back into a chip-level session, and the top's own GDS has not been run
 through DRC or LVS on its own.
 
-9. Not Yet Delivered
-====================
+9. Known Limits
+===============
 
-No view of the table in Section 8 is delivered yet, because the design has
-not been synthesized or laid out. The following figures also wait for the
-layout: the cluster's clock insertion delay, the pin positions and strap
-pitch, the per-placement flat timing with the revised partition budget,
-and the IR-drop results. The cluster is not signed off, and test patterns
-are not part of the hand-off.
+In the release run the engine gave SIGNOFF PASS (run signoff-16). The top
+passed 30 checks and left only the goal on the die area open, so its
+verdict is SIGNOFF OPEN (run signoff-17). The items in the following table
+are still open, so the cluster is not signed off against every target.
+Each is named by its key in the list of open sign-off items.
+
+====================================  ========================================  ==========================================
+Item                                  Figure                                    Reason
+====================================  ========================================  ==========================================
+``hdr_width_sizing``                  The engine's cell count changes by only   Only the parser's step datapath scales
+                                      3% over the range of ``HDR_WIDTH``        with the width. The thread contexts, the
+                                      (26,399 to 27,245 cells, run synth-02),   cache tags and the port flip-flops, which
+                                      against the third of the cluster that     are most of the engine, do not.
+                                      the specification expects.                ``HDR_WIDTH`` is 32.
+``esp_cluster:goals:die_area_um2``    6.999 mm2 (2957.76 x 2366.28 um, run      At that outline the west logic column is
+                                      C18) against the outline of 6.72 mm2.     202 to 227 um wide, too narrow for the
+                                                                                vertical wiring of the engine buses and
+                                                                                the west units. Three floorplans there
+                                                                                (attempts A to C) left 65,321 to 91,478
+                                                                                overflow tracks at global routing.
+``utilization_esp_cluster``           47.62% of the top's rows at the           At 62% the west logic column is 212.5 um
+                                      floorplan (run C18) against 62%           wide. Global routing then left 76,308
+                                      within one point.                         overflow tracks on its vertical layers
+                                                                                (attempt C), where its middle cut needs
+                                                                                about 1,316 tracks and has about 890.
+====================================  ========================================  ==========================================
+
+The design also has the weaknesses in the following table, which miss no
+target.
+
+====================================  ========================================  ==========================================
+Weakness                              Figure                                    Reason
+====================================  ========================================  ==========================================
+Small hold margin of the top          +0.059 ns at sign-off (run signoff-17),   The margin is positive in every mode and
+                                      +0.070 ns in flat timing (runs C18 and    at every corner. In flat timing the worst
+                                      E10).                                     hold path lies inside the top, not at an
+                                                                                engine port.
+Long nets split after routing         2 nets of run C18, ``net16270`` (about    The first runs from the replay unit to the
+                                      2.1 mm) and ``_03769_`` (about 0.63 mm).  west column along the channel between
+                                                                                ``u_engine0`` and ``u_engine1``. The
+                                                                                channel has no rows, so no repeater can
+                                                                                stand along the net there. The second
+                                                                                carries a bit of the SA table's write data
+                                                                                within the west column. The routed ECO
+                                                                                stage puts a buffer on each to keep its
+                                                                                slew within the limit. The buffer of
+                                                                                ``net16270`` stands 956 um from the middle
+                                                                                of the net, in the nearest free row at its
+                                                                                west end.
+Global-route overflow                 14,144 tracks at global routing after     The detailed router closes it with no
+                                      placement (run C18).                      violation in its first round.
+====================================  ========================================  ==========================================
+
+The views have been checked for presence and names only (Section 8.1).
+Test patterns are not part of the hand-off.

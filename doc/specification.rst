@@ -805,8 +805,9 @@ engine's east and west edges. These outputs get a minimum output delay of
 -0.1 ns in both modes, so that the engine keeps 0.1 ns of hold at its own
 pins. Every other port keeps the first budget, whose late side leaves at
 least 0.9 ns of flat setup slack at every port. On the revised runs C17
-and E10 the worst flat hold at an engine port is +0.127 ns at the fast
-corner (``job_data[90]``, placement 2).
+and E10 the worst flat hold at an engine port was +0.127 ns at the fast
+corner (``job_data[90]``, placement 2), and on runs C18 and E10 of
+release 1.0 it is +0.091 ns (``seq_req_seq[7]``, placement 1).
 
 9. Protocol Models
 ==================
