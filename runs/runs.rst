@@ -60,6 +60,14 @@ C16         top     ECO             +0.453      0         +0.060  14,125        
 signoff-14  top     sign-off        n/a         n/a       n/a     n/a                 n/a  636,662          layout-06.rst
 C17         top     ECO             +0.454      0         +0.060  14,125              0    636,662          layout-06.rst
 signoff-15  top     sign-off        +0.288      0         +0.042  n/a                 0    636,662          layout-06.rst
+A           top     global route    -2.041      n/a       n/a     91,478              n/a  636,662          layout-07.rst
+B           top     global route    -1.451      n/a       n/a     65,321              n/a  636,662          layout-07.rst
+C           top     global route    -0.971      n/a       n/a     76,308              n/a  636,662          layout-07.rst
+C18         top     ECO             +0.425      0         +0.074  14,144              0    636,662          release-01.rst
+signoff-16  engine  sign-off        +0.513      0         +0.065  n/a                 0    459,661          release-01.rst
+signoff-17  top     sign-off        +0.254      0         +0.059  n/a                 0    636,662          release-01.rst
+signoff-18  engine  release         +0.513      0         +0.065  n/a                 0    459,661          release-01.rst
+signoff-19  top     release         +0.254      0         +0.059  n/a                 0    636,662          release-01.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -75,6 +83,11 @@ report while run signoff-07 was rewriting it), and run signoff-10 repeated
 it on the same layout to SIGNOFF PASS. Runs E9 to signoff-12 tried the
 early budget revision in a scratch checkout; runs signoff-12 and
 signoff-14 failed checks other than slack (record layout-06), so their
-slack is left out. Runs E10 to signoff-15 carry the revision. The mutant and coverage runs of the bench are recorded in
+slack is left out. Runs E10 to signoff-15 carry the revision. Attempts
+A to C are floorplans at the outline fixed at RTL freeze, judged at
+global routing (record layout-07); their slack is that of global
+routing. Runs C18 to signoff-19 are the release run from a clean
+checkout (record release-01), and runs signoff-18 and signoff-19 are the
+sign-off command's release runs on the same layouts. The mutant and coverage runs of the bench are recorded in
 mutants-01.rst to mutants-03.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
