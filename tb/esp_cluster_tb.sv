@@ -673,6 +673,8 @@ module esp_cluster_tb;
   task automatic run_errors();
     esp_packet p;
     esp_packet pair[$];
+    esp_packet held[$];
+    esp_packet last_thread[$];
     sb.ingress_gap_percent = 20;
     sb.egress_stall_percent = 20;
     reset_cluster(8);
@@ -687,6 +689,8 @@ module esp_cluster_tb;
     install(68, new_sa(1, 1, 0, 1, 1, 1), 64'hFFFF_FFFF_FFFF_FFFF, 0, 0, 4);
     install(70, new_sa(0, 0, 1, 0, 1, 0), 0, 0, 0, 4);
     install(71, new_sa(0, 0, 0, 0, 0, 0), 0, 0, 0, 4);
+    install(72, new_sa(0, 0, 0, 1, 1, 2), 0, 0, 0, 4);
+    install(76, new_sa(1, 0, 0, 1, 1, 2), 0, 0, 0, 4);
     outer_version[69] = 4;
     drain();
 
@@ -845,6 +849,43 @@ module esp_cluster_tb;
     p = outbound(63, 65500);
     intend(p, R_BAD_PAYLOAD);
     send(p);
+
+    // Payload limits at zero bytes, at 16-byte blocks, and at an outer
+    // length that only a 16-byte pad takes over 65,535
+    p = inbound(60, 0);
+    intend(p, R_BAD_PAYLOAD);
+    send(p);
+    p = inbound(72, 20);
+    intend(p, R_BAD_PAYLOAD);
+    send(p);
+    send(inbound(72, 32));
+    p = outbound(76, 65472);
+    intend(p, R_BAD_PAYLOAD);
+    send(p);
+    send(outbound(76, 65456));
+
+    // Beat count faults in the sixteenth thread of engine 0, behind 15
+    // held packets
+    drain();
+    for (int i = 0; i < 15; i++) begin
+      p = inbound(60);
+      p.held = 1;
+      held.push_back(p);
+      send(p);
+    end
+    wait_for(held, 1);
+    for (int beats = 2; beats <= 4; beats += 2) begin
+      last_thread.delete();
+      p = inbound(60, -1, 48);
+      p.beats = beats;
+      sb.build.seal(p);
+      intend(p, R_BAD_DESCRIPTOR);
+      last_thread.push_back(p);
+      send(p);
+      wait_for(last_thread, 0);
+    end
+    release_all(held);
+    drain();
 
     // Precedence of two faults
     p = inbound(60);
