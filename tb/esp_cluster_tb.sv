@@ -1156,9 +1156,6 @@ module esp_cluster_tb;
   endtask
 
   task automatic run_cache();
-    esp_packet long_jobs[$];
-    esp_packet p;
-    int sas[$];
     sb.ingress_gap_percent = 10;
     sb.egress_stall_percent = 10;
     sb.completion_order = 1;
@@ -1178,48 +1175,66 @@ module esp_cluster_tb;
       void'(control(OP_REMOVE, s));
     check_outcomes(0, 256, 0);
 
-    // Eighty SAs of one home engine under stalls
+    // Eighty SAs through the caches of engines 0 and 3 in turn
+    max_cycles = 90000;
+    churn(0);
+    churn(3);
+    finish_run('{0, 8, 12, 316, 11, 15, 319});
+  endtask
+
+  // Eighty SAs of one home engine under stalls, two of them held in long
+  // jobs while the others replace each other in the cache
+  task automatic churn(int home);
+    esp_packet long_jobs[$];
+    esp_packet p;
+    int sas[$];
+    int first;
+    int second;
+    int spare;
+    first = 8 + home;
+    second = 12 + home;
+    spare = 16 + home;
     sb.ingress_gap_percent = 40;
     sb.egress_stall_percent = 50;
     for (int k = 0; k < 80; k++) begin
-      sas.push_back(4 * k);
-      install(4 * k, random_sa(k % 3 == 0));
+      sas.push_back(4 * k + home);
+      install(4 * k + home, random_sa(k % 3 == 0));
     end
     drain();
 
     // Two long jobs hold their entries while 80 SAs pass through the cache
-    cfg[8][2] = 1;
-    install(8, cfg[8], 64'd10, 0, 0, 4);
-    cfg[12][2] = 1;
-    install(12, cfg[12], 64'd20, 0, 0, 6);
+    cfg[first][2] = 1;
+    install(first, cfg[first], 64'd10, 0, 0, 4);
+    cfg[second][2] = 1;
+    install(second, cfg[second], 64'd20, 0, 0, 6);
     drain();
-    p = outbound(8, 900);
+    p = outbound(first, 900);
     p.held = 1;
     long_jobs.push_back(p);
     send(p);
-    p = outbound(12, 300);
+    p = outbound(second, 300);
     p.held = 1;
     long_jobs.push_back(p);
     send(p);
     wait_for(long_jobs, 1);
     for (int i = 0; i < 160; i++) begin
-      send(traffic(sas[i % 80] == 8 || sas[i % 80] == 12 ? 16 : sas[i % 80]));
+      send(traffic(sas[i % 80] == first || sas[i % 80] == second ? spare : sas[i % 80]));
       if (i == 60)
-        void'(control(OP_REMOVE, 12));
+        void'(control(OP_REMOVE, second));
     end
     cycles(400);
-    install(8, new_sa(1, 0, 1, 2, 2, 2), 64'd500, 0, 0, 6);
+    install(first, new_sa(1, 0, 1, 2, 2, 2), 64'd500, 0, 0, 6);
     cycles(100);
     release_all(long_jobs);
     for (int i = 0; i < 6; i++)
-      send(outbound(8));
+      send(outbound(first));
     drain();
     foreach (long_jobs[i])
       if (!long_jobs[i].forwarded())
         sb.error($sformatf("long job %s came out as %s", long_jobs[i].name(), reason_name(long_jobs[i].reason)));
     for (int i = 0; i < 80; i++)
-      send(traffic(sas[(i * 7) % 80] == 12 ? 8 : sas[(i * 7) % 80]));
-    finish_run('{0, 8, 12, 316});
+      send(traffic(sas[(i * 7) % 80] == second ? first : sas[(i * 7) % 80]));
+    drain();
   endtask
 
   // Rounds of one packet for every SA in a range, 48 at a time so that each
