@@ -37,7 +37,7 @@ figures are the worst over its corners.
 | Clock, setup and hold | 8 ns, slack >= 0 | engine: setup +0.513 ns, hold +0.065 ns; top: setup +0.254 ns, hold +0.059 ns (sign-off, the engines by their views) | signoff-16, signoff-17 | yes |
 | Flat timing across both levels | slack >= 0 | setup +0.426 ns (function, slow), hold +0.070 ns (function and shift, slow); every engine port meets in all four placements, the worst by +0.091 ns of hold | `make flat` on C18 and E10 | yes |
 | Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload` in signoff-17 | yes |
-| Throughput, one SA | <= 10 cycles per packet | 8.0 | bench `test=one_sa` in signoff-17 | yes |
+| Throughput, one SA | <= 10 cycles per packet | inbound 8.0 (signoff-17); outbound 32.0, measured after the release by the bench of commit 79ef0b4's line | bench `test=one_sa` | inbound yes, outbound **no** (pending) |
 | Sequence request to grant | <= 8 cycles | 5 at every engine | bench `test=latency` in signoff-17 | yes |
 | SA cache fill | <= 8 cycles | 4 measured, 7 worst by construction | bench `test=latency` in signoff-17 | yes |
 | Engine outline | <= 1,092,000 um2 | 1,091,664 um2 (1900.00 x 574.56 um) | E10 | yes |
