@@ -89,5 +89,5 @@ global routing (record layout-07); their slack is that of global
 routing. Runs C18 to signoff-19 are the release run from a clean
 checkout (record release-01), and runs signoff-18 and signoff-19 are the
 sign-off command's release runs on the same layouts. The mutant and coverage runs of the bench are recorded in
-mutants-01.rst to mutants-03.rst, and the flat timing runs in the records
+mutants-01.rst to mutants-04.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
