@@ -139,7 +139,7 @@ L2     An engine's lifetime request stays          The lifetime unit takes no up
 L3     A read waits for the lifetime unit while    A waiting notice holds off engine updates    test=config, 12 seeds               passed
        the lifetime unit waits for its notice to   only.
        be taken, and egress and ingress stop.
-L4     Top wires between the strips can pass only  The replay words cross 32 bits a cycle, the  Floorplan check (channel           passed
+L4     Top wires between the strips can pass only  The replay words cross 32 bits a cycle, the  Floorplan check (channel            passed
        through the channels (about 280 tracks),    order list stays in the merge, units are     crossing: 144 nets, 206 of 318
        and 689 nets crossed.                       held to their strips, channels sized to the  tracks in run C14), runs C11 to
                                                    crossing (141 nets).                         C14 (routed with no violation)
@@ -162,8 +162,8 @@ The outline fixed at RTL freeze, the top's start utilization and the
 long top nets were worked through after the first full sign-off, and the
 floorplan attempts that followed were checked by recomputing their
 geometry, rows and tracks. The findings are listed in the following
-table. O1 to O5 come from reading the runs, and V1 to V5 from the check
-of the attempts.
+table. O1 to O5 come from reading the runs, O6 from a bench run added
+after the release, and V1 to V5 from the check of the attempts.
 
 =====  ==========================================  ========  ==========================================  ==============================  ========
 ID     Failing case                                Severity  Fix                                         Covered by                      State
@@ -186,16 +186,21 @@ O4     The constraints source the sign-off         Medium    ``make handoff`` wr
        command's helper file for the mean clock              constraints with every figure written out,  constraints on the routed
        arrival, so the hand-off SDC cannot stand             and times the routed top with both.         levels, ``make check-handoff``
        alone at chip level.
-O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold.    Release sign-off of run C18     passed
-       signoff-15).
-V1     Attempt A counted the channels' slivers as  High      Attempt C is sized from the rows (62.01%),  Attempt C, ``make               passed
-       placeable, so its rows were at 63.48%,                and the utilization target now divides by   targets-cases``
+O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold,    Run signoff-17                  passed
+       signoff-15).                                          and sign-off reads +0.059 ns.
+O6     On one outbound SA a packet may enter       High      None yet. The merge would have to keep the  Bench ``test=one_sa`` (32.00    open
+       egress only after the one before it has               SA order itself, so that the next permit    cycles), throughput target,
+       left, and that loop takes about 32 cycles,            can go out before the packet ahead has      pending list
+       against 10 for a 64-byte packet (found                left, which changes the egress merge's RTL
+       after the release, record mutants-04).                and its protocol model.
+V1     Attempt A counted the channels' slivers as  High      Attempt C is sized from the rows (62.01%),  Attempt C, ``make targets-      passed
+       placeable, so its rows were at 63.48%,                and the utilization target now divides by   cases``
        outside the band, and the utilization                 the rows as the floorplan check does.
-       target read 1.3 points below the
-       floorplan check.
-V2     The first cut count left out every net to   Medium    The nets were counted again by one method;  Record layout-07, Section 3     passed
-       an engine pin in run C17, so it showed the            the demand at the middle cut is 1,309 to
-       demand rising as the column narrowed.                 1,389 nets in every floorplan and the
+       target read 1.3 points below the floorplan
+       check.
+V2     The first cut count left out every net to   Medium    The nets were counted again by one method.  Record layout-07, Section 3     passed
+       an engine pin in run C17, so it showed the            The demand at the middle cut is 1,309 to
+       demand rising as the column narrowed.                 1,389 nets in every floorplan, and the
                                                              supply falls.
 V3     The track estimates left out the two 10 um  Low       Added, about 67 tracks.                     Record layout-07, Section 3     passed
        halos, which carry Metal2 and Metal4.

@@ -575,6 +575,11 @@ Item                                  Figure                                    
                                                                                 the west units. Three floorplans there
                                                                                 (attempts A to C) left 65,321 to 91,478
                                                                                 overflow tracks at global routing.
+``throughput_one_sa_outbound``        32.00 cycles per 64-byte packet on        Each packet of an outbound SA may enter
+                                      one outbound SA against 10 (bench,        egress only after the one before it has
+                                      measured after the release).              left, and that loop takes about 32
+                                                                                cycles. Inbound packets on one SA take
+                                                                                8.0 cycles.
 ``utilization_esp_cluster``           47.62% of the top's rows at the           At 62% the west logic column is 212.5 um
                                       floorplan (run C18) against 62%           wide. Global routing then left 76,308
                                       within one point.                         overflow tracks on its vertical layers

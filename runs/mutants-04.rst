@@ -134,7 +134,11 @@ on the SA has left egress, and that loop through the merge's permit takes
 about 32 cycles. The run prints the figure
 (``one_sa_outbound_cycles_per_packet``) without a verdict, so that the
 mutant check can still run, and the miss stands as an open item with its
-figure. The inbound figure of the same run is 8.00.
+figure under ``throughput_one_sa_outbound``. The throughput target
+(``scripts/targets/throughput.py``, in ``make targets``) reads the three
+rate figures from the sign-off report and fails on any over 10 cycles
+that the pending list does not hold, and fails on its bad input. The
+inbound figure of the same run is 8.00.
 
 The faults were put in by hand into all four engines. Top mutant 104 is
 in engine 3 alone, and the sign-off run above shows the cache run

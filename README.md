@@ -13,7 +13,9 @@ the top is not.** The top's sign-off run ends SIGNOFF OPEN: every one of its
 30 checks passes except the die-area goal, because its die of 6.999 mm2
 exceeds the outline of 6.72 mm2 fixed at RTL freeze, and its rows start
 at 47.62% against the start utilization of 62%. Three floorplans at that
-outline did not route (record [layout-07](runs/layout-07.rst)), and both
+outline did not route (record [layout-07](runs/layout-07.rst)). After the
+release a new bench measurement found that one outbound SA runs at 32
+cycles per 64-byte packet against the specification's 10. All three
 misses stand in the [pending list](signoff/pending).
 
 ![Routed top level](doc/figures/cluster_routed.png)
@@ -37,7 +39,7 @@ figures are the worst over its corners.
 | Clock, setup and hold | 8 ns, slack >= 0 | engine: setup +0.513 ns, hold +0.065 ns; top: setup +0.254 ns, hold +0.059 ns (sign-off, the engines by their views) | signoff-16, signoff-17 | yes |
 | Flat timing across both levels | slack >= 0 | setup +0.426 ns (function, slow), hold +0.070 ns (function and shift, slow); every engine port meets in all four placements, the worst by +0.091 ns of hold | `make flat` on C18 and E10 | yes |
 | Throughput, mixed SAs | <= 10 cycles per 64-byte packet | 6.97 | bench `test=workload` in signoff-17 | yes |
-| Throughput, one SA | <= 10 cycles per packet | inbound 8.0 (signoff-17); outbound 32.0, measured after the release by the bench of commit 79ef0b4's line | bench `test=one_sa` | inbound yes, outbound **no** (pending) |
+| Throughput, one SA | <= 10 cycles per packet | inbound 8.0 (signoff-17); outbound 32.0, measured after the release (record [mutants-04](runs/mutants-04.rst)) | bench `test=one_sa` | inbound yes, outbound **no** (pending) |
 | Sequence request to grant | <= 8 cycles | 5 at every engine | bench `test=latency` in signoff-17 | yes |
 | SA cache fill | <= 8 cycles | 4 measured, 7 worst by construction | bench `test=latency` in signoff-17 | yes |
 | Engine outline | <= 1,092,000 um2 | 1,091,664 um2 (1900.00 x 574.56 um) | E10 | yes |
@@ -90,6 +92,11 @@ Open, with their figures in the [pending list](signoff/pending):
   47.62% instead of 62%. At the outline the west logic column is 202 to
   227 um wide, and its middle cut needs about 1,300 vertical tracks
   against 855 to 945 (record [layout-07](runs/layout-07.rst)).
+- On one outbound SA the cluster sends one 64-byte packet every 32
+  cycles, against 10: each packet may leave only after the one before it
+  on the SA has left egress, and that loop through the merge's permit takes
+  about 32 cycles. The bench measured it after the release (record
+  [mutants-04](runs/mutants-04.rst)); the design is unchanged.
 - `HDR_WIDTH` moves the engine by only 3%, against the third of the cluster
   that the specification expects.
 
@@ -97,8 +104,12 @@ Weaknesses: global routing of the top leaves 14,144 overflow tracks,
 which the detailed router closes in its first round; two nets, one of
 them along a channel, which has no rows, are still split by the routed
 ECO stage;
-seven mutants survive in the engine's draw and six in the top's, within
-the limits, and wait for better tests.
+after the release the bench gained tests that catch four more mutants,
+and three in the top's draw and four in the engine's still survive
+(record mutants-04), each argued to change nothing that the specification
+defines, or only an outbound delay that the missed rate above hides. The
+bench of release 1.0 is that of commit 763353b; the later tests have run
+through the bench, coverage and mutant checks, not the gate-level runs.
 
 ## Test command
 
