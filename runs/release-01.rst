@@ -3,9 +3,9 @@
    release-01.rst    Release 1.0 run from a clean checkout
    ---------------------------------------------------------------------
 
-==============================================
+===============================================
 Release 1.0: Runs C18, signoff-16 to signoff-19
-==============================================
+===============================================
 
 Release 1.0 was built at commit 763353b from a clean clone with an empty
 ``build/`` folder, on 8 threads. ``make signoff`` rebuilt both levels from
