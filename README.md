@@ -51,7 +51,7 @@ figures are the worst over its corners.
 | Static IR drop | 1.5% per level | engine 0.03%, top 0.12% (sign-off, supplies ideal at the TopMetal1 and TopMetal2 pins) | signoff-16, signoff-17 | yes |
 | Skew at flip-flops | <= 0.7 ns | 0.369 ns slow, 0.155 ns fast over the top's flip-flops and the engines' (own check on the sign-off extraction); engine alone 0.170 ns | `make targets` on signoff-16, signoff-17 | yes |
 | DC electromigration | technology limits | worst wire at 23.8% of its limit (top, VSS on Metal1), 14.8% in the engine; worst via 5.6% (own check on the sign-off currents) | `make targets` on signoff-16, signoff-17 | yes |
-| Mutants (sign-off) | 85% of 30, 70% of 20 | engine 90% of all, 80% of control; top 86.7% of all, 90% of control | signoff-16, signoff-17 | yes |
+| Mutants (sign-off) | 26 of 30, 14 of 20 | engine 27 of 30 and 16 of 20, top 26 of 30 and 18 of 20 in the release; 28, 18, 26 and 19 with the bench of record [mutants-04](runs/mutants-04.rst) | signoff-16, signoff-17, mutants-04 | yes |
 | Coverage (sign-off) | 90% lines and branches | top 99.7% lines, 98.3% branches | signoff-17 | yes |
 | DRC and LVS | kit decks clean | engine and top clean (the top's with the engines as signed-off black boxes) | signoff-16, signoff-17 | yes |
 | Antennas, layer by layer | ratio < 200 | worst 199.87 on the whole GDS, engines and SRAMs in it (own check, diodes counted only from the layer that joins them) | `make targets` on C18 | yes |
