@@ -128,9 +128,9 @@ corners; the sign-off command's early run on each placed DEF; and the
 equivalence proof of each routed netlist against the RTL. Each own check
 also runs on its bad inputs in `tests/cases/` and must fail there. The run
 ends with a line `ci: N passed, N failed`. A clean clone with an empty
-HOME passed all 11 steps in 34 minutes on 15 cores at commit c6ec11b,
-part of it beside a sign-off run, and laid out both levels bit for bit as
-the release run did.
+HOME passed all 11 steps in 29 minutes on 15 cores at commit 277d613,
+after the later bench tests, and laid out both levels bit for bit as the
+release run did (a trial at c6ec11b beside a sign-off run took 34).
 
 `make signoff` rebuilds both levels to GDS, runs the sign-off command whole
 on both levels, and then the project's own checks: the targets, flat
