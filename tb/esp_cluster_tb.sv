@@ -141,6 +141,9 @@ module esp_cluster_tb;
   // Bench state
   // ===================================================================
 
+  typedef esp_packet packet_list_t[$];
+  typedef int engine_counts_t[4];
+
   esp_random    rng;
   logic [127:0] cfg[SA_COUNT];
   int           outer_version[SA_COUNT];
@@ -150,6 +153,14 @@ module esp_cluster_tb;
   bit           in_sweep;
   int           sweep_ends[$];
   bit           verdict_given;
+  longint       idle_cycles;
+  longint       idle_at_last[longint];
+  esp_random    stall_rng;
+  bit           long_stalls;
+  int           stall_left;
+  int           stall_wait;
+  int           stall_count;
+  int           stall_longest;
 
   initial begin
     rng = null;
@@ -157,6 +168,13 @@ module esp_cluster_tb;
     since_release = 0;
     in_sweep = 0;
     verdict_given = 0;
+    idle_cycles = 0;
+    stall_rng = null;
+    long_stalls = 0;
+    stall_left = 0;
+    stall_wait = 0;
+    stall_count = 0;
+    stall_longest = 0;
     for (int s = 0; s < SA_COUNT; s++) begin
       cfg[s] = '0;
       outer_version[s] = 4;
@@ -167,6 +185,39 @@ module esp_cluster_tb;
   always @(negedge clk)
     if (sb != null)
       sb.cycle++;
+
+  // Idle egress cycles, with the running count kept at each last beat
+  always @(posedge clk)
+    if (sb != null && sb.armed && !sb.random_inputs && rst_n) begin
+      if (!egr_tvalid)
+        idle_cycles++;
+      else if (egr_tready && egr_tlast)
+        idle_at_last[sb.cycle] = idle_cycles;
+    end
+
+  // Egress holds of a few cycles to a few hundred, drawn from their own
+  // generator so that they leave the traffic's random stream unchanged
+  always @(posedge clk)
+    if (sb != null && long_stalls) begin
+      if (stall_left > 0) begin
+        stall_left--;
+        if (stall_left == 0)
+          sb.egress_hold = 0;
+      end else if (stall_wait > 0) begin
+        stall_wait--;
+      end else begin
+        case (stall_count % 3)
+          0:       stall_left = stall_rng.range(1, 8);
+          1:       stall_left = stall_rng.range(10, 60);
+          default: stall_left = stall_rng.range(100, 300);
+        endcase
+        stall_wait = stall_rng.range(20, 250);
+        stall_count++;
+        if (stall_left > stall_longest)
+          stall_longest = stall_left;
+        sb.egress_hold = 1;
+      end
+    end
 
   // ===================================================================
   // Reset and sweep rules at the ports
@@ -444,6 +495,173 @@ module esp_cluster_tb;
   endtask
 
   // ===================================================================
+  // Outbound streams
+  // ===================================================================
+
+  function automatic packet_list_t egress_order(esp_packet list[$]);
+    esp_packet by_cycle[longint];
+    packet_list_t sorted;
+    foreach (list[i])
+      if (list[i].done)
+        by_cycle[list[i].egress_cycle] = list[i];
+    foreach (by_cycle[c])
+      sorted.push_back(by_cycle[c]);
+    return sorted;
+  endfunction
+
+  function automatic bit before_assign(int reason);
+    return reason == R_BAD_DESCRIPTOR || reason == R_BAD_HEADER || reason == R_SA_INVALID
+           || reason == R_SA_EXPIRED || reason == R_BAD_PAYLOAD || reason == R_SEQ_OVERFLOW;
+  endfunction
+
+  // Every outbound SA of a case leaves egress in number order with no gap.
+  // A packet with a number leaves forwarded, or dropped as icv_fail in its
+  // place. A packet without one is dropped before or at its assign and may
+  // leave at any time. Numbers start again at an install, and the packets
+  // numbered before it leave first.
+  function automatic void check_order(esp_packet list[$], string label);
+    packet_list_t sorted;
+    logic [63:0] last_number[int];
+    int newest_life[int];
+    int forwards;
+    int numbered_drops;
+    int plain_drops;
+    forwards = 0;
+    numbered_drops = 0;
+    plain_drops = 0;
+    foreach (list[i])
+      if (list[i].kind == KIND_OUTBOUND && !list[i].done)
+        sb.error($sformatf("%s: %s never left egress", label, list[i].name()));
+    sorted = egress_order(list);
+    foreach (sorted[k]) begin
+      esp_packet p;
+      p = sorted[k];
+      if (p.kind != KIND_OUTBOUND)
+        continue;
+      if (!p.job_seen) begin
+        if (p.status != STATUS_DROP || !before_assign(p.reason))
+          sb.error($sformatf("%s: %s left as status %0d %s without a sequence number", label, p.name(),
+                             p.status, reason_name(p.reason)));
+        plain_drops++;
+        continue;
+      end
+      if (newest_life.exists(p.sa) && p.st.number < newest_life[p.sa])
+        sb.error($sformatf("%s: %s with number %0h left egress after a packet of a later install of its SA",
+                           label, p.name(), p.job_seq));
+      else
+        newest_life[p.sa] = p.st.number;
+      if (last_number.exists(p.st.number) && p.job_seq != last_number[p.st.number] + 1)
+        sb.error($sformatf("%s: %s with number %0h left egress after number %0h of its SA", label, p.name(),
+                           p.job_seq, last_number[p.st.number]));
+      last_number[p.st.number] = p.job_seq;
+      if (p.forwarded())
+        forwards++;
+      else if (p.status == STATUS_DROP && p.reason == R_ICV_FAIL)
+        numbered_drops++;
+      else
+        sb.error($sformatf("%s: %s holds number %0h but left as status %0d %s", label, p.name(), p.job_seq,
+                           p.status, reason_name(p.reason)));
+    end
+    sb.info($sformatf("%s: order checked over %0d outbound forwards, %0d drops with a number, %0d without",
+                      label, forwards, numbered_drops, plain_drops));
+  endfunction
+
+  // Cycles per packet at egress, without the first and last skip packets
+  function automatic real egress_rate(esp_packet list[$], int skip);
+    packet_list_t sorted;
+    longint times[$];
+    sorted = egress_order(list);
+    foreach (sorted[k])
+      times.push_back(sorted[k].egress_cycle);
+    return rate(times, skip, times.size() - 1 - skip);
+  endfunction
+
+  function automatic real ingress_rate(esp_packet list[$], int skip);
+    longint times[$];
+    foreach (list[i])
+      if (list[i].accept_cycle >= 0)
+        times.push_back(list[i].accept_cycle);
+    return rate(times, skip, times.size() - 1 - skip);
+  endfunction
+
+  // Idle egress cycles between consecutive packets of each SA, over the
+  // same steady part as the rate
+  function automatic void report_gaps(esp_packet list[$], int skip, string label);
+    packet_list_t sorted;
+    longint first;
+    longint last;
+    longint previous[int];
+    longint total[int];
+    longint worst[int];
+    int pairs[int];
+    sorted = egress_order(list);
+    if (sorted.size() < 2 * skip + 2) begin
+      sb.error($sformatf("%s: %0d packets out, too few for a steady part", label, sorted.size()));
+      return;
+    end
+    first = sorted[skip].egress_cycle;
+    last = sorted[sorted.size() - 1 - skip].egress_cycle;
+    foreach (sorted[k]) begin
+      esp_packet p;
+      longint gap;
+      p = sorted[k];
+      if (p.egress_cycle < first || p.egress_cycle > last)
+        continue;
+      if (!idle_at_last.exists(p.egress_cycle)) begin
+        sb.error($sformatf("%s: no idle count at the last egress beat of %s", label, p.name()));
+        continue;
+      end
+      if (previous.exists(p.sa)) begin
+        gap = idle_at_last[p.egress_cycle] - idle_at_last[previous[p.sa]];
+        if (!pairs.exists(p.sa)) begin
+          pairs[p.sa] = 0;
+          total[p.sa] = 0;
+          worst[p.sa] = 0;
+        end
+        pairs[p.sa]++;
+        total[p.sa] += gap;
+        if (gap > worst[p.sa])
+          worst[p.sa] = gap;
+      end
+      previous[p.sa] = p.egress_cycle;
+    end
+    foreach (pairs[s])
+      sb.info($sformatf("%s: sa %0d, idle egress cycles between consecutive packets: mean %.2f, worst %0d (%0d pairs)",
+                        label, s, real'(total[s]) / real'(pairs[s]), worst[s], pairs[s]));
+  endfunction
+
+  function automatic engine_counts_t engine_jobs_of(esp_packet list[$], int sa);
+    engine_counts_t engines;
+    foreach (engines[e])
+      engines[e] = 0;
+    foreach (list[i])
+      if (list[i].sa == sa && list[i].job_seen)
+        engines[list[i].job_engine]++;
+    return engines;
+  endfunction
+
+  function automatic string spread_text(engine_counts_t engines);
+    return $sformatf("%0d %0d %0d %0d", engines[0], engines[1], engines[2], engines[3]);
+  endfunction
+
+  // Order check, egress rate and gaps of one case
+  function automatic real report_case(esp_packet list[$], int skip, string label);
+    real out_rate;
+    check_order(list, label);
+    out_rate = egress_rate(list, skip);
+    sb.info($sformatf("%s: %.2f cycles per packet at egress over the steady part", label, out_rate));
+    report_gaps(list, skip, label);
+    return out_rate;
+  endfunction
+
+  task automatic stop_long_stalls();
+    long_stalls = 0;
+    stall_left = 0;
+    stall_wait = 0;
+    sb.egress_hold = 0;
+  endtask
+
+  // ===================================================================
   // Runs
   // ===================================================================
 
@@ -455,6 +673,7 @@ module esp_cluster_tb;
     real in_rate;
     real out_rate;
     real figure;
+    real outbound_figure;
     sb.latency_min = 16;
     sb.latency_max = 48;
     reset_cluster(8);
@@ -487,36 +706,114 @@ module esp_cluster_tb;
     out_rate = rate(sb.egress_cycles, first_egress + 50, first_egress + count - 50);
     figure = in_rate > out_rate ? in_rate : out_rate;
     sb.info($sformatf("steady part: %.2f cycles per packet at ingress, %.2f at egress", in_rate, out_rate));
-    if (one_sa)
-      $display("FIGURE one_sa_cycles_per_packet %.2f", figure);
-    else
+    if (!one_sa) begin
       $display("FIGURE cycles_per_packet %.2f", figure);
-    if (figure > 10.0)
-      sb.error($sformatf("throughput %.2f cycles per packet, limit 10", figure));
-    if (!one_sa)
+      if (figure > 10.0)
+        sb.error($sformatf("throughput %.2f cycles per packet, limit 10", figure));
       require_engines();
-
-    // One outbound SA, homed on engine 0. Its rate is printed without a
-    // verdict, because the design misses the limit of 10 there and the miss
-    // stands as an open item.
-    if (one_sa) begin
-      outer_version[8] = 4;
-      install(8, new_sa(1, 0, 0, 1, 1, 1), 0, 0, 0, 4);
-      sas.push_back(8);
-      drain();
-      first_accept = sb.accept_cycles.size();
-      first_egress = sb.egress_cycles.size();
-      for (int i = 0; i < count; i++)
-        send(outbound(8, 64));
-      drain();
-      in_rate = rate(sb.accept_cycles, first_accept + 50, first_accept + count - 50);
-      out_rate = rate(sb.egress_cycles, first_egress + 50, first_egress + count - 50);
-      figure = in_rate > out_rate ? in_rate : out_rate;
-      sb.info($sformatf("outbound steady part: %.2f cycles per packet at ingress, %.2f at egress", in_rate,
-                        out_rate));
-      $display("FIGURE one_sa_outbound_cycles_per_packet %.2f", figure);
+    end else begin
+      sb.info($sformatf("one inbound SA: %.2f cycles per packet", figure));
+      if (figure > 10.0)
+        sb.error($sformatf("one inbound SA: %.2f cycles per packet, limit 10", figure));
+      one_sa_outbound(sas, outbound_figure);
+      sb.info($sformatf("one outbound SA: %.2f cycles per packet, worst of the templates", outbound_figure));
+      if (outbound_figure > 10.0)
+        sb.error($sformatf("one outbound SA: %.2f cycles per packet, limit 10", outbound_figure));
+      if (outbound_figure > figure)
+        figure = outbound_figure;
+      $display("FIGURE one_sa_cycles_per_packet %.2f", figure);
+      shared_home(sas);
     end
     finish_run(sas);
+  endtask
+
+  // One outbound and one inbound SA at home in engine 0, three outbound
+  // packets to one inbound. Inbound threads then become ready while an
+  // outbound header waits for its turn in every engine.
+  task automatic shared_home(ref int sas[$]);
+    esp_packet stream[$];
+    esp_packet p;
+    real in_rate;
+    real out_rate;
+    real figure;
+    string label;
+    outer_version[28] = 4;
+    install(28, new_sa(1, 0, 0, 1, 1, 1), 0, 0, 0, 4);
+    outer_version[32] = 4;
+    install(32, inbound_sa_64(32), 0, 0, 0, 4);
+    sas.push_back(28);
+    sas.push_back(32);
+    drain();
+    for (int i = 0; i < 800; i++) begin
+      p = i % 4 == 3 ? inbound(32, plain_64(32), 64) : outbound(28, 64);
+      stream.push_back(p);
+      send(p);
+    end
+    drain();
+
+    label = "outbound sa 28 and inbound sa 32 at home in engine 0";
+    out_rate = report_case(stream, 50, label);
+    in_rate = ingress_rate(stream, 50);
+    figure = in_rate > out_rate ? in_rate : out_rate;
+    sb.info($sformatf("%s: %.2f cycles per packet at ingress, outbound jobs per engine %s, inbound %s", label,
+                      in_rate, spread_text(engine_jobs_of(stream, 28)), spread_text(engine_jobs_of(stream, 32))));
+    if (figure > 10.0)
+      sb.error($sformatf("%s: %.2f cycles per packet, limit 10", label, figure));
+  endtask
+
+  // One outbound SA at a time for each template, with 64-byte packets. The
+  // home engine takes one assign per frame, so a stream at the full rate
+  // fills it and spreads over all four engines.
+  task automatic one_sa_outbound(ref int sas[$], output real worst);
+    int sa_list[4];
+    int versions[4];
+    string names[4];
+    esp_packet stream[$];
+    esp_packet p;
+    int sa;
+    int count;
+    int skip;
+    engine_counts_t engines;
+    real in_rate;
+    real out_rate;
+    string label;
+    sa_list = '{8, 13, 18, 23};
+    versions = '{4, 6, 4, 6};
+    names = '{"IPv4", "IPv6", "IPv4 and UDP", "IPv6 and UDP"};
+    worst = 0.0;
+    for (int t = 0; t < 4; t++) begin
+      sa = sa_list[t];
+      outer_version[sa] = versions[t];
+      if (t == 0)
+        install(sa, new_sa(1, 0, 0, 1, 1, 1), 0, 0, 0, versions[t]);
+      else
+        install(sa, new_sa(1, t % 2, t >= 2, rng.below(3), rng.below(3), rng.below(3)), 0, 0, 0, versions[t]);
+      sas.push_back(sa);
+      drain();
+      count = t == 0 ? 300 : 150;
+      skip = t == 0 ? 50 : 25;
+      stream.delete();
+      for (int i = 0; i < count; i++) begin
+        p = outbound(sa, 64);
+        stream.push_back(p);
+        send(p);
+      end
+      drain();
+
+      label = $sformatf("one outbound sa %0d, %s template", sa, names[t]);
+      out_rate = report_case(stream, skip, label);
+      in_rate = ingress_rate(stream, skip);
+      engines = engine_jobs_of(stream, sa);
+      sb.info($sformatf("%s: %.2f cycles per packet at ingress, jobs per engine %s", label, in_rate,
+                        spread_text(engines)));
+      foreach (engines[e])
+        if (engines[e] == 0)
+          sb.error($sformatf("%s: engine %0d carried none of the stream", label, e));
+      if (in_rate > worst)
+        worst = in_rate;
+      if (out_rate > worst)
+        worst = out_rate;
+    end
   endtask
 
   task automatic run_latency();
@@ -1047,7 +1344,251 @@ module esp_cluster_tb;
     sb.completion_order = 1;
     for (int i = 0; i < 80; i++)
       send(traffic(i % 3 == 0 ? 2 : (i % 3 == 1 ? 7 : 11)));
-    finish_run('{7, 11});
+    drain();
+
+    order_lanes();
+    order_drops();
+    order_stream_ends();
+    order_backpressure();
+    finish_run('{7, 11, 15, 19, 26, 27, 29, 33, 35, 37});
+  endtask
+
+  // One outbound SA whose completions return late, in reverse and on both
+  // lanes. It uses extended numbers, and the low half wraps in the stream.
+  task automatic order_lanes();
+    esp_packet stream[$];
+    esp_packet p;
+    esp_packet by_number[longint];
+    int lanes[2];
+    int crossed;
+    int crossed_lanes;
+    string label;
+    label = "one outbound sa, completions out of order";
+    sb.job_stall_percent = 20;
+    sb.lane0_stall_percent = 50;
+    sb.egress_stall_percent = 0;
+    sb.latency_min = 12;
+    sb.latency_max = 200;
+    sb.completion_order = 2;
+    install(15, new_sa(1, 1, 0, 2, 2, 2), 64'h0000_0003_FFFF_FFC0, 0, 0, 6);
+    drain();
+    for (int i = 0; i < 160; i++) begin
+      p = outbound(15, 64);
+      stream.push_back(p);
+      send(p);
+    end
+    drain();
+    void'(report_case(stream, 20, label));
+
+    // Consecutive numbers whose completions came back the other way round
+    lanes[0] = 0;
+    lanes[1] = 0;
+    foreach (stream[i])
+      if (stream[i].cpl_seen) begin
+        by_number[longint'(stream[i].job_seq)] = stream[i];
+        lanes[stream[i].job_lane]++;
+      end
+    crossed = 0;
+    crossed_lanes = 0;
+    foreach (by_number[n])
+      if (by_number.exists(n + 1) && by_number[n + 1].cpl_cycle < by_number[n].cpl_cycle) begin
+        crossed++;
+        if (by_number[n + 1].job_lane != by_number[n].job_lane)
+          crossed_lanes++;
+      end
+    sb.info($sformatf("%s: jobs per lane %0d %0d, jobs per engine %s, %0d completions before their predecessor's, %0d of them across lanes",
+                      label, lanes[0], lanes[1], spread_text(engine_jobs_of(stream, 15)), crossed, crossed_lanes));
+    if (lanes[0] == 0 || lanes[1] == 0 || crossed_lanes == 0)
+      sb.error($sformatf("%s: the completions did not come back out of order on both lanes", label));
+  endtask
+
+  // One outbound SA with a drop of every kind that can hit a packet of a
+  // live SA in mid-stream. Only icv_fail comes after the assign and takes
+  // a number, and the others leave without one.
+  task automatic order_drops();
+    esp_packet stream[$];
+    esp_packet faulty[$];
+    int intended[$];
+    esp_packet p;
+    int fault;
+    int code;
+    string label;
+    label = "one outbound sa, drops in mid-stream";
+    sb.job_stall_percent = 10;
+    sb.lane0_stall_percent = 40;
+    sb.egress_stall_percent = 10;
+    sb.latency_min = 12;
+    sb.latency_max = 80;
+    sb.completion_order = 1;
+    install(19, new_sa(1, 0, 1, 1, 1, 1), 64'd5000, 0, 0, 4);
+    drain();
+
+    // Faults in turn: ICV, crypto error, IP version, hdr_len without the UDP
+    // header, one beat short, outer length, hdr_len 0, ICV with crypto error
+    for (int i = 0; i < 176; i++) begin
+      fault = i % 4 == 2 ? (i / 4) % 8 : -1;
+      p = outbound(19, fault == 5 ? 65500 : 64);
+      code = fault < 0 ? 0 : R_ICV_FAIL;
+      case (fault)
+        0: p.icv_ok = 0;
+        1: p.crypto_error = 1;
+        2: begin
+          p.bytes[0] = 8'h55;
+          code = R_BAD_HEADER;
+        end
+        3: begin
+          p.hdr_len = 20;
+          p.beats = 2;
+          sb.build.seal(p);
+          code = R_BAD_HEADER;
+        end
+        4: begin
+          p.beats = 1;
+          sb.build.seal(p);
+          code = R_BAD_DESCRIPTOR;
+        end
+        5: code = R_BAD_PAYLOAD;
+        6: begin
+          p.hdr_len = 0;
+          p.beats = 1;
+          sb.build.seal(p);
+          code = R_BAD_DESCRIPTOR;
+        end
+        7: begin
+          p.icv_ok = 0;
+          p.crypto_error = 1;
+        end
+        default: ;
+      endcase
+      if (code != 0 && code != R_ICV_FAIL)
+        intend(p, code);
+      if (code != 0) begin
+        faulty.push_back(p);
+        intended.push_back(code);
+      end
+      stream.push_back(p);
+      send(p);
+    end
+    drain();
+    foreach (faulty[i])
+      if (faulty[i].status != STATUS_DROP || faulty[i].reason != intended[i])
+        sb.error($sformatf("%s: %s came out as status %0d %s, expected a drop as %s", label, faulty[i].name(),
+                           faulty[i].status, reason_name(faulty[i].reason), reason_name(intended[i])));
+    sb.info($sformatf("%s: jobs per engine %s", label, spread_text(engine_jobs_of(stream, 19))));
+    void'(report_case(stream, 20, label));
+  endtask
+
+  // Streams that end while numbered packets of their SA are still in
+  // flight: at the counter's last number, at a hard expiry and at a remove
+  task automatic order_stream_ends();
+    esp_packet stream[$];
+    esp_packet p;
+    int numbered;
+    int overflows;
+    int expired;
+    string label;
+    label = "three outbound sas, streams ended in mid-flight";
+    sb.job_stall_percent = 10;
+    sb.lane0_stall_percent = 30;
+    sb.egress_stall_percent = 10;
+    sb.latency_min = 12;
+    sb.latency_max = 80;
+    sb.completion_order = 1;
+    install(27, new_sa(1, 0, 0, 1, 1, 1), 64'hFFFF_FFE1, 0, 0, 6);
+    install(29, new_sa(1, 0, 1, 1, 1, 1, 0, 1), 0, 0, lifetime_word(LIFE_UNIT - 5 * 64 - 1, 0, 0, 0), 4);
+    install(26, new_sa(1, 1, 0, 1, 1, 1), 64'd900, 0, 0, 4);
+    drain();
+    for (int i = 0; i < 60; i++) begin
+      p = outbound(27, 64);
+      if (i % 9 == 4)
+        p.icv_ok = 0;
+      stream.push_back(p);
+      send(p);
+      p = outbound(29, 64);
+      stream.push_back(p);
+      send(p);
+      p = outbound(26, 64);
+      stream.push_back(p);
+      send(p);
+      if (i == 30)
+        void'(control(OP_REMOVE, 26));
+    end
+    drain();
+
+    // SA 27 had 30 numbers left, and the remove follows packet 31 of SA 26
+    numbered = 0;
+    overflows = 0;
+    expired = 0;
+    foreach (stream[i]) begin
+      p = stream[i];
+      if (p.sa == 27 && p.job_seen)
+        numbered++;
+      if (p.sa == 27 && p.status == STATUS_DROP && p.reason == R_SEQ_OVERFLOW)
+        overflows++;
+      if (p.sa == 29 && p.status == STATUS_DROP && p.reason == R_SA_EXPIRED)
+        expired++;
+      if (p.sa == 26 && i / 3 > 30 && (p.status != STATUS_DROP || p.reason != R_SA_INVALID))
+        sb.error($sformatf("%s: %s after the remove came out as status %0d %s", label, p.name(), p.status,
+                           reason_name(p.reason)));
+    end
+    sb.info($sformatf("%s: sa 27 took %0d numbers and dropped %0d as seq_overflow, sa 29 dropped %0d as sa_expired",
+                      label, numbered, overflows, expired));
+    if (numbered != 30 || overflows != 30)
+      sb.error($sformatf("%s: sa 27 took %0d numbers and had %0d overflows, expected 30 and 30", label, numbered,
+                         overflows));
+    if (expired == 0)
+      sb.error($sformatf("%s: the hard expiry of sa 29 dropped none of its stream", label));
+    void'(report_case(stream, 15, label));
+  endtask
+
+  // Two outbound SAs of one home engine and an inbound SA under egress
+  // back-pressure, with random single-cycle stalls and holds of up to a few
+  // hundred cycles. One outbound SA is installed again in mid-stream.
+  task automatic order_backpressure();
+    esp_packet stream[$];
+    esp_packet p;
+    int reinstalled;
+    string label;
+    label = "outbound and inbound sas under egress back-pressure";
+    sb.job_stall_percent = 10;
+    sb.lane0_stall_percent = -1;
+    sb.egress_stall_percent = 30;
+    sb.latency_min = 12;
+    sb.latency_max = 60;
+    sb.completion_order = 1;
+    install(33, new_sa(1, 0, 1, 1, 1, 1), 64'd70, 0, 0, 6);
+    install(37, new_sa(1, 1, 0, 0, 2, 2), 0, 0, 0, 4);
+    outer_version[35] = 4;
+    install(35, inbound_sa_64(35), 0, 0, 0, 4);
+    drain();
+    stall_rng = new(seed ^ 64'h484F_4C44_0000_0000);
+    stall_count = 0;
+    stall_longest = 0;
+    long_stalls = 1;
+    for (int i = 0; i < 200; i++) begin
+      if (i % 4 == 0)
+        p = inbound(35, plain_64(35), 64);
+      else
+        p = outbound(i % 4 == 2 ? 37 : 33, 64);
+      if (p.kind == KIND_OUTBOUND && i % 23 == 5)
+        p.icv_ok = 0;
+      stream.push_back(p);
+      send(p);
+      if (i == 120) begin
+        reinstalled = stream.size();
+        install(37, new_sa(1, 0, 0, 1, 1, 1), 64'd40000, 0, 0, 6);
+      end
+    end
+    drain();
+    stop_long_stalls();
+    for (int i = reinstalled; i < stream.size(); i++)
+      if (stream[i].sa == 37 && stream[i].icv_ok && !stream[i].crypto_error && !stream[i].forwarded())
+        sb.error($sformatf("%s: %s after the install came out as status %0d %s", label, stream[i].name(),
+                           stream[i].status, reason_name(stream[i].reason)));
+    sb.info($sformatf("%s: %0d egress holds, the longest %0d cycles", label, stall_count, stall_longest));
+    if (stall_longest < 100)
+      sb.error($sformatf("%s: no egress hold of 100 cycles or more", label));
+    void'(report_case(stream, 20, label));
   endtask
 
   task automatic run_rewrite();
@@ -1336,6 +1877,22 @@ module esp_cluster_tb;
       @(posedge clk);
     reset_cluster(4);
     inject_stale(1, 2, 7);
+    for (int s = 0; s < 8; s++)
+      install(s, random_sa(s % 2));
+    for (int i = 0; i < 60; i++)
+      send(traffic(rng.below(8)));
+    drain();
+
+    // Minimum resets a few cycles into outbound traffic, so that some land
+    // just after a sequence request or a fill
+    for (int round = 0; round < 6; round++) begin
+      for (int s = 0; s < 4; s++)
+        install(s, random_sa(1));
+      for (int i = 0; i < 40; i++)
+        send(outbound(rng.below(4), 64));
+      cycles(870 + 7 * round);
+      reset_cluster(4);
+    end
     for (int s = 0; s < 8; s++)
       install(s, random_sa(s % 2));
     for (int i = 0; i < 60; i++)
