@@ -242,7 +242,7 @@ Port                       Dir    Width  Function
 ``out_ordered``            out    1      First beat: an outbound packet that holds an order entry
 ``out_thread``             out    4      First beat: the packet's thread
 ``out_credit``             in     1      One-cycle pulse: one beat of merge buffer is free
-``out_permit_valid``       in     1      The engine's oldest order entry may leave
+``out_permit_valid``       in     1      The engine's oldest order entry may be sent
 ``out_permit_thread``      in     4      Thread of that entry
 ``fill_req_valid``         out    1      One-cycle pulse: fill request
 ``fill_req_sa``            out    9
@@ -306,12 +306,15 @@ the engine sends a beat only when it holds a beat credit (8 after reset).
 The merge keeps an order list (Section 4.5). For each engine it drives
 ``out_permit_valid`` and ``out_permit_thread`` from a flip-flop: the
 engine's oldest list entry is thread T, and no older entry of any engine
-has its SA. The engine sends an ordered packet only when it is the head of
-its outbound queue, it is complete, and the permit names its thread with
-``out_permit_valid`` high. Because the permit is at least 4 cycles old when
-it is used, the engine ignores it for 8 cycles after it sends an ordered
-packet. A thread cannot return to the head of the outbound queue within 8
-cycles, because it frees only after its packet has left egress.
+has its SA. The engine sends its ordered packets in grant order, and sends
+the descriptor beat of one only while the permit names its thread with
+``out_permit_valid`` high. A permit never names a thread before that
+thread's packet may be sent, and it moves to the next entry 3 cycles after
+the packet's first beat reaches the merge, 4 at the engine's input
+flip-flop. Until then it names the thread just sent. That thread is no
+longer in the engine's outbound queue and cannot be queued again before it
+frees and takes a new packet, so the leftover permit never matches the
+thread that waits.
 
 Unordered packets (every inbound packet, and outbound packets that hold no
 list entry because they were dropped before or at assign) can be sent at
@@ -443,10 +446,11 @@ their lookup when the SA expires are forwarded.
 ------------------
 
 When an assign succeeds, the replay unit appends {SA, engine, thread} to
-the merge's order list (64 entries). The merge lets an ordered packet leave
-only when no older list entry has its SA, and removes the entry when the
-packet's first beat leaves on egress, whether forwarded or dropped. So for
-every outbound SA, packets leave egress in sequence-number order, and a
+the merge's order list (64 entries). An engine sends an ordered packet only
+when no older list entry has its SA. The merge removes the entry when the
+packet's first beat reaches its buffer, whether the packet is forwarded or
+dropped, and serves ordered packets in the order in which they arrived. So
+for every outbound SA, packets leave egress in sequence-number order, and a
 dropped packet never blocks its SA. Inbound packets, control responses and
 notices leave in any order.
 

@@ -330,20 +330,66 @@ is 4 cycles unloaded and 7 cycles behind the other three engines (Section
 ------------------
 
 A successful assign appends {SA, engine, thread} to the order list in the
-egress merge (64 entries). The append path is 3 cycles, and the path from
-grant to egress (job, crypto, completion, header build) is far longer, so
-an entry is always in the list before its packet reaches the merge.
+egress merge. The list has one entry for each tag {engine, thread}, links
+the entries of one SA from oldest to youngest, and marks the oldest of each
+SA as first. For each engine the merge also keeps the engine's entries in
+grant order. The append path is 3 cycles, and the path from grant to egress
+(job, crypto, completion, header build) is far longer, so an entry is
+always in the list before its packet reaches the merge.
 
-Each engine keeps its outbound threads in grant order and offers only the
-oldest, once it is complete. Inbound packets and outbound packets without a
-list entry are offered separately, in any order. The merge gives an engine
-a permit for its oldest entry when no older entry of any engine has the same
-SA, and removes the entry when the packet's first beat leaves on egress,
-whether it is forwarded or dropped. The oldest entry in the list is then
-always at the head of its engine's outbound queue and can leave, so no cycle
-of waits can form when completions return out of order, and a dropped packet
-never blocks its SA. The permit is at least 4 cycles old when it is used, so
-an engine ignores it for 8 cycles after it sends an ordered packet.
+An engine sends its ordered packets in grant order. For each engine the
+merge drives a permit from a flip-flop, which names the engine's oldest
+entry when that entry is first. An entry leaves the list when the first beat
+of its packet reaches the merge's buffer, whether the packet is forwarded or
+dropped, and the next entry of its SA then becomes first. The merge notes
+each ordered packet's engine in an arrival queue as its first beat arrives,
+and serves the ordered packets of all four buffers in that order. Since a
+packet can arrive only with its permit, which needs every older entry of
+its SA to have arrived, each SA's packets arrive, and leave egress, in
+sequence-number order. Inbound packets, outbound packets without an entry,
+responses and notices are served in any order.
+
+The header of the next ordered packet is built before its permit arrives.
+The engine offers the oldest ordered thread to its completion stage once it
+is complete, with the permit or, when no unordered packet is ready, without
+it. The stage fetches the context, reads the SA and sums the IPv4 template
+as for any packet, and then holds the descriptor beat until the permit
+names the thread. When an unordered packet is waiting, a held packet
+without its permit is given back, so that it never stalls the engine's
+other traffic for more than one header build, and it is built again once
+no unordered packet is ready. None of these steps writes any state, so a
+packet given back is simply offered again. The permit loop is then the
+first beat's arrival, the list update, the permit flip-flop, the engine's
+input flip-flop and the engine's output flip-flop, 5 cycles, which lets one
+SA use all four engines (Section 8.5).
+
+No cycle of waits can form. The oldest entry in the list is first, and it
+is the head of its engine's queue, because the engine's older entries have
+already left the list. Its permit is therefore set, and the engine offers
+it once complete, after at most the packet in progress and one unordered
+packet already offered, each of which waits only for beat credits and for
+the lifetime acknowledgement. A head that holds its permit is never given
+back. The engine's buffer holds unordered packets,
+which are served, and ordered packets that arrived before any ordered
+packet of another buffer still waiting, since the arrival queue releases
+them in order. So every buffer drains, the oldest entry arrives, and the
+list shrinks. The order in which completions return only decides when an
+entry becomes complete, so it cannot block this. A packet dropped after its
+assign (a crypto error, reported as ``icv_fail``) still holds its entry, is
+sent as a one-beat drop descriptor and leaves the list on arrival like a
+forwarded packet, so it never blocks its SA. A packet dropped before or at
+its assign holds no entry and is unordered.
+
+An entry leaves the list on its packet's arrival, before the thread frees,
+so a thread's next assign always finds its entry free, however long egress
+is held back. A reset clears the list, the queues and the permits with every
+packet in the cluster (Section 5.1). An install drains the cluster before
+it writes the replay entry (Section 4.3), so by then every packet of the old
+SA has arrived and its entries are gone, and any that wait in the buffers
+are released by the arrival queue ahead of every packet of the new SA. A
+hard expiry keeps the entries of packets that have already been assigned,
+and those packets are forwarded in order. Later packets of the SA are
+dropped before their assign as ``sa_expired`` and hold no entry.
 
 4.7 Lifetime
 ------------
@@ -657,6 +703,16 @@ spreads the SA over the engines with the most credits, and the four engines
 together reach one packet every 4 cycles. The bench figure
 ``one_sa_cycles_per_packet`` measures this case against the limit of 10.
 
+Single-SA outbound traffic spreads over the engines in the same way. Each
+ordered packet takes one engine's completion stage for at least 24 cycles
+(context, SA read, template sum, descriptor and 7 header beats, lifetime
+update), so the four engines together allow one packet every 6 cycles.
+Since the next packet's header is built while the one before it is still
+on its way, the order of the SA adds only the permit loop of 5 cycles
+between two first beats (Section 4.6). The bench figure
+``one_sa_cycles_per_packet`` is the worse of the inbound and the outbound
+rate on one SA.
+
 8.6 Header buffer
 -----------------
 
@@ -680,8 +736,10 @@ entries are about 960 flip-flops.
 --------------
 
 An outbound thread holds at most one order entry, from its assign until its
-packet leaves, so the cluster's 64 threads need at most 64 entries and the
-list cannot overflow. An entry holds 15 bits (SA, engine and thread).
+packet's first beat reaches the merge, so the cluster's 64 threads need at
+most 64 entries and the list cannot overflow. An entry holds 15 bits (SA,
+engine and thread). An engine buffer of 8 beats holds at most 8 packets,
+since a drop is one beat, so the arrival queue needs 32 entries of 2 bits.
 
 8.9 Die size
 ------------
@@ -854,3 +912,20 @@ fixed at the freeze are an engine of at most 1,092,000 um2, which its
 keeps the die of 2957.76 x 2366.28 um (6.999 mm2), with the top's rows at
 47.62%, because no floorplan at the fixed outline routed (Sundress-ESP
 Floorplan, Section 2.2). Both misses are open items.
+
+Release 1.1 changes the outbound order rule (Section 4.6) in the egress
+merge and in the engine's thread control and completion stage. Its reason
+is the bench's measurement of one outbound SA at 32.00 cycles per 64-byte
+packet against the limit of 10 (record mutants-04). In release 1.0 a packet
+was offered only once the one before it on its SA had left egress, and the
+engine then built its header, so the loop took about 32 cycles. A change in
+the top alone would let an engine start a packet before the one ahead of it
+on the SA had reached the merge, so packets would reach the buffers out of
+order, and the merge would have to keep their order after the engine has
+freed and reused their threads. That needs order records outside the list
+of 64 thread entries, in the west column that limits the outline. The
+engine therefore builds the header ahead and holds only the first beat for
+the permit. The same change removes the list entry on arrival instead of at
+egress, which also mends a deadlock of release 1.0 under a long egress
+stall (Sundress-ESP Design Review, Section 5). Nothing else in the RTL
+changed.
