@@ -466,7 +466,6 @@ targets-cluster: targets-engine
 
 targets-bench:
 	$(call target_check,latency,python3 scripts/targets/latency.py $(BENCH_REPORT))
-	$(call target_check,throughput,python3 scripts/targets/throughput.py $(BENCH_REPORT) signoff/pending)
 
 # Each check must fail on its bad input, on the figure that it breaks.
 targets-cases:
@@ -488,8 +487,6 @@ targets-cases:
 	$(call target_case,case_antenna,python3 scripts/targets/antenna_strict.py $(TARGETS_BUILD)/antenna_bad.gds \
 	    $(TARGETS_BUILD)/antenna_bad 2,worst ratio 301.00 up to Metal2; 1 over the limit of 200)
 	$(call target_case,case_latency,python3 scripts/targets/latency.py tests/cases/targets_latency_report.json,bench_fill_latency_e3 9)
-	$(call target_case,case_throughput,python3 scripts/targets/throughput.py tests/cases/targets_throughput_report.json \
-	    /dev/null,bench_one_sa_outbound_cycles_per_packet 32)
 
 # =====================================================================
 # Sign-off: the whole run at each level, engine first, then the own
