@@ -163,8 +163,15 @@ $(CLUSTER_LAYOUT)/eco.odb: $(CLUSTER_LAYOUT)/route.odb flow/cluster/eco.tcl flow
                            flow/common/gate.tcl flow/common/timing_report.tcl
 	$(call run_layout_stage,cluster,eco,esp_cluster,,CORNERS="$(ENGINE_REPAIR_CORNERS)")
 
-$(CLUSTER_LAYOUT)/final.odb: $(CLUSTER_LAYOUT)/eco.odb $(ENGINE_LAYOUT)/final.gds flow/cluster/finish.tcl flow/common/finish.tcl \
-                             flow/common/gds_merge.py $(CLUSTER_FLOW_FILES) flow/common/gate.tcl
+# The router's antenna check missed a pin that OpenROAD's finds, so the
+# routed top is judged by OpenROAD as well and its pins get diodes.
+$(CLUSTER_LAYOUT)/antenna.odb: $(CLUSTER_LAYOUT)/eco.odb flow/cluster/antenna.tcl flow/common/antenna_repair.tcl \
+                               flow/common/antenna_check.tcl $(CLUSTER_FLOW_FILES) flow/common/gate.tcl \
+                               flow/common/timing_report.tcl
+	$(call run_layout_stage,cluster,antenna,esp_cluster)
+
+$(CLUSTER_LAYOUT)/final.odb: $(CLUSTER_LAYOUT)/antenna.odb $(ENGINE_LAYOUT)/final.gds flow/cluster/finish.tcl \
+                             flow/common/finish.tcl flow/common/gds_merge.py $(CLUSTER_FLOW_FILES) flow/common/gate.tcl
 	$(call run_layout_stage,cluster,finish,esp_cluster)
 $(CLUSTER_LAYOUT)/final.def $(CLUSTER_LAYOUT)/final.gds $(CLUSTER_LAYOUT)/final.v: $(CLUSTER_LAYOUT)/final.odb
 	@test -f $@

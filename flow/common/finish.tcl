@@ -6,7 +6,10 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] gate.tcl]
 
 set ::clock_tree_built 1
-load_stage eco
+if {![info exists finish_from]} {
+    set finish_from eco
+}
+load_stage $finish_from
 set_propagated_clock [all_clocks]
 
 check_placement
