@@ -11,9 +11,10 @@ SA coherence, the replay check and commit, and outbound order are main
 jobs of the cluster, so they are model-checked in Murphi ahead of the RTL.
 Two models are kept in ``model/``. ``esp_coherence.m`` is a message model
 of the SA table, the engine caches, the configuration unit, the lifetime
-unit and the egress order list. ``esp_replay_pipe.m`` is a cycle model of
-the replay bank pipeline and its slot schedule. Both are checked with
-rumur, and its C output is compiled with ``-O2 -mcx16``.
+unit, the order list, the completion stages and the egress merge.
+``esp_replay_pipe.m`` is a cycle model of the replay bank pipeline and its
+slot schedule. Both are checked with rumur, and its C output is compiled
+with ``-O2 -mcx16``.
 
 1. Running the Models
 =====================
@@ -27,16 +28,18 @@ commands below.
 .. code-block:: sh
 
    make model
-   make model-fault MODEL=esp_coherence FAULT=2
+   make model-fault MODEL=esp_coherence FAULT=8
    model/run.sh -o build/model -t 4 -c 0-3 model/esp_coherence.m
 
 The following table gives the runs of the designed models on 4 threads.
+The message model spends about 45 s of its run on the search and the rest on
+the liveness property, which rumur checks in one thread.
 
 ====================  ============  ==========  ==================================
 Model                 States        Time (s)    Result
 ====================  ============  ==========  ==================================
-``esp_coherence``     1,293,868     56          No error, liveness holds
-``esp_replay_pipe``   3,186,177     88          No error
+``esp_coherence``     3,528,647     207         No error, liveness holds
+``esp_replay_pipe``   3,186,177     65          No error
 ====================  ============  ==========  ==================================
 
 2. Message Model
@@ -49,28 +52,68 @@ The model contains the SA table as the only owner of parameters, each
 engine's SA cache with a hold count per entry, one outstanding fill per
 engine, the broadcast fill-response channel, the configuration unit with
 ``install`` and ``remove``, the dispatcher and its hold, the replay unit's
-check, commit and assign, the lifetime unit with hard expiry, and the
-egress order list. The sizes are those at which requests first collide.
+check, commit and assign, the lifetime unit with hard expiry, the order
+list with its permits, each engine's completion stage, and the egress
+merge with its engine buffers and arrival queue. The sizes are those at
+which requests first collide, and they are given in the following table.
 
-===============================  =======  ==========================================
+===============================  =======  ==============================================
 Parameter                        Value    Reason
-===============================  =======  ==========================================
+===============================  =======  ==============================================
 Engines                          2        Fills, invalidations and order across engines
 Threads per engine               2        Two packets of one SA in one engine
 Cache entries per engine         2        One entry held while another is refilled
 SAs                              2        SA 0 inbound, SA 1 outbound
-Sequence numbers                 1 to 2   Two threads with one number, assign overflow
+Inbound numbers                  1 to 2   Two threads with one number
+Outbound numbers                 1 to 3   Numbers 1 and 3 in one engine and 2 in the
+                                          other, so that a permit can be stale
+ESN written by an install        2        Assign overflow after an install of SA 1
 Replay window                    2 bits
 Hard limit                       1        Every generation can expire
 Control packets per run          1        One ``install`` or ``remove`` of either SA
 Data packets per run             3
-===============================  =======  ==========================================
+===============================  =======  ==============================================
 
 Parameters other than the valid and expired bits are represented by a
 generation number, which the install increments. Replay and lifetime
 entries carry the generation that wrote them.
 
-2.2 Properties
+2.2 Outbound order
+------------------
+
+The order part follows the rule of the Sundress-ESP Design Specification,
+Section 4.6. A successful assign appends {SA, engine, thread} to the order
+list. The merge gives an engine the permit for its oldest entry when no
+older entry has the same SA. Each engine keeps a copy of the permit, which stands for the
+permit flip-flop and the engine's input flip-flop, and the completion
+stage acts only on that copy.
+
+An engine offers its oldest ordered thread to its completion stage once
+the thread is complete, with or without the permit. The stage holds the
+thread before its first beat until the copy names it. While it holds a
+thread without the permit and an unordered packet of the engine is
+complete, the stage may give the thread back, and the thread is then
+offered again only with the permit. The stage stays busy with a packet
+until the lifetime unit accepts its update, or until the packet is sent
+when it has no update.
+
+When the first beat reaches the merge, the entry leaves the list and the
+engine is added to the arrival queue. The packet then waits in its
+engine's buffer, and the head of a buffer leaves egress only when its
+engine is at the head of the arrival queue. Egress is where order is
+checked.
+
+The copy is updated by a rule of its own, so it can lag the merge across
+any number of other steps, but it is brought up to date before the next
+change of the order list. It is therefore at most one list change old,
+and a stale copy names a thread whose packet has already arrived. That is
+the case that a permit without a thread name gets wrong (fault 10). A copy
+that lagged further would still name the same thread, unless that thread
+had taken a new packet and reached its assign within the permit loop, a
+path several times longer than the loop. A new permit is set in the step
+that makes it valid, because a late permit can only delay its packet.
+
+2.3 Properties
 --------------
 
 Any message that the receiving state does not expect stops the run with an
@@ -87,7 +130,10 @@ Data         A lookup-able cache entry equals the table entry, unless an
              invalidation for its SA is still on the channel
 Data         A packet dispatched after a control packet sees the new generation
 Replay       No number is committed twice in one generation
-Order        Ordered packets of an outbound SA leave egress in sequence order
+Order        Each ordered packet of SA 1 leaves egress with the number after
+             the one before it in its generation, so none is passed or lost
+Order        No packet of a replaced generation of SA 1 leaves egress after a
+             packet of the new one
 Deadlock     No state without a successor, other than the end of a run
 Liveness     From every state, a state with every packet gone and every unit
              idle can be reached
@@ -98,7 +144,7 @@ form "from every reachable state, the quiescent state is reachable", which
 rumur checks exactly. Under fair scheduling of the rules this gives that
 every packet leaves, because the state space is finite.
 
-2.3 Abstractions
+2.4 Abstractions
 ----------------
 
 The fill-response channel is an ordered queue with any delay, which covers
@@ -108,17 +154,36 @@ diversion. The replay unit executes each operation whole, and its pipeline
 is left to the cycle model. The table serves waiting fills before any write
 and picks them in any order, which covers round robin.
 
-2.4 Left out
+A packet is sent whole when its first beat reaches the merge. Unordered
+packets (inbound packets and outbound packets dropped before or at their
+assign) leave egress at that point and never enter a buffer. The merge
+serves them in any order, so in a buffer they would only delay the
+ordered packets behind them. The stage may send an unordered packet or
+offer its ordered head in either order. Arrivals of two engines in one
+cycle are taken one after the other in either order, which covers the
+merge's fixed order for them.
+
+2.5 Left out
 ------------
 
 The model leaves out the header contents, the parser, the cipher and the
-padding checks, reset, ``read`` and ``read_status``, soft notices, and the
-egress beat credits. Outbound completions always succeed, so an outbound
-packet that is dropped after assign is not exercised, although it takes
-the same egress path as a forwarded one. Because of the five-minute limit a
-run holds 3 data packets and 1 control packet. Runs without a packet budget
-(sequence numbers to 3, 2 control packets, hard limit 2) did not finish in
-five minutes.
+padding checks, reset, ``read`` and ``read_status``, soft notices, the
+egress beat credits and the configuration unit's responses on egress.
+
+Outbound completions always succeed, so an outbound packet that is dropped
+after its assign (a crypto error) is not exercised in the standard run. It
+takes the same permit, arrival and egress path as a forwarded packet and
+differs only in sending no lifetime update. A run with such drops passed
+with 4,845,583 states in 290 s, which is too close to the five-minute
+limit to be kept.
+
+Because of the five-minute limit a run holds 3 data packets and 1 control
+packet, and SA 1 starts at number 0, so the assign overflow is reached
+only after an install. Earlier runs without a packet budget (sequence
+numbers to 3 in both directions, 2 control packets, hard limit 2) did not
+finish in five minutes. With outbound drops, runs that also kept
+unordered packets in the buffers or also started SA 1 after number 1 did
+not finish in five minutes either.
 
 3. Pipeline Model
 =================
@@ -193,8 +258,9 @@ non-ESN SAs, the phase-error counter and the latency monitors.
 4. Deliberately Wrong Designs
 =============================
 
-Each fault was run once, and the model found it. The following table lists
-the faults and the first counterexample of each.
+Each fault was run once, and the model found it. Faults 8 to 11 stop with
+the order error "outbound packets leave egress out of sequence order". The
+following table lists the faults and the first counterexample of each.
 
 ====================  =====  ========================================  =========================================================
 Model                 Fault  Wrong design                              Counterexample
@@ -206,13 +272,23 @@ Model                 Fault  Wrong design                              Counterex
                              may still wait at the SA entry write
 ``esp_coherence``     3      Ingress released before the invalidation  A packet dispatched after an install hits the invalid
                              reaches the engines                       entry cached during it and sees generation 0
-``esp_coherence``     4      Engines offer outbound threads in         Engine 0 holds sequence numbers 1 and 2 of SA 1 and
-                             completion order                          offers 2, which waits for 1 forever (deadlock)
+``esp_coherence``     4      Engines offer ordered threads in          Engine 0 holds numbers 1 and 2 of SA 1 and offers 2,
+                             completion order                          which its stage holds for a permit that names 1, so 1
+                                                                       is never offered (deadlock)
 ``esp_coherence``     5      Invalidations overtake fill responses     A fill read before the invalid write arrives after its
                                                                        invalidation, and the cache keeps old valid parameters
 ``esp_coherence``     6      A fill may replace a held entry           The parameters of a holding thread are replaced
 ``esp_coherence``     7      Install does not wait for the lifetime    The last packet's update is acknowledged, its credit
                              unit                                      returns, and the update lands in generation 1
+``esp_coherence``     8      The merge serves ordered packets round    Engine 0 sends number 1, engine 1 then sends number 2
+                             robin, without the arrival queue          with its permit, and the merge serves engine 1 first
+``esp_coherence``     9      The stage sends an ordered packet         Engine 0 holds number 1 and engine 1 number 2, and
+                             without its permit                        engine 1 sends 2 while 1 is still in crypto
+``esp_coherence``     10     The permit is one bit and does not name   Engines 0, 1 and 0 hold numbers 1, 2 and 3. Engine 0
+                             the thread                                sends 1, and the copy of the permit, not yet updated,
+                                                                       lets it send 3 ahead of 2
+``esp_coherence``     11     The permit names the engine's oldest      Engine 1 holds number 1 and engine 0 number 2, and
+                             entry whether or not it is first          engine 0 sends 2 with the permit for its oldest entry
 ``esp_replay_pipe``   1      No forwarding                             Engines 2 and 3 assign on SA 2 in slots 4 and 6 and
                                                                        both receive number 1
 ``esp_replay_pipe``   2      Commit infers the high half again         A commit of full number 7 (high 1, low 3) on an empty
@@ -278,3 +354,17 @@ follows them.
 * A configuration write of a replay entry passes the pipeline as an
   operation, so an engine operation behind it on the same SA is forwarded
   the new entry.
+* The permit names the thread as well as the engine. For a few cycles
+  after a packet has arrived the engine still sees the permit for it, and
+  a permit without the thread would release the engine's next thread
+  although that thread's entry is not first (fault 10).
+* A thread whose packet has arrived needs its next header written, parsed
+  and looked up, and an assign slot, before it holds an entry again. That
+  is several times longer than the permit loop, so a stale permit never
+  names a thread with a new entry.
+* Two packets that arrive at the merge in one cycle have different SAs,
+  because each held the first entry of its SA, so the arrival queue may
+  take them in any fixed order.
+* The completion stage stays busy with a sent packet until its lifetime
+  update is accepted, so a held packet and a packet still being finished
+  never share the stage.

@@ -363,6 +363,16 @@ first beat's arrival, the list update, the permit flip-flop, the engine's
 input flip-flop and the engine's output flip-flop, 5 cycles, which lets one
 SA use all four engines (Section 8.5).
 
+The permit that an engine sees names the thread just sent for 4 cycles
+after its first beat, until the list update reaches the engine's input
+flip-flop. That thread can be queued again only after it frees and takes
+a new packet, whose header write and 5-cycle assign alone take at least 9
+cycles, so the leftover permit never matches a waiting thread. The
+merge's assertion that every ordered first beat is first in its SA would
+stop the bench if it did. First beats that arrive in one cycle are queued
+in engine order, which is free, since two entries of one SA are never
+first together.
+
 No cycle of waits can form. The oldest entry in the list is first, and it
 is the head of its engine's queue, because the engine's older entries have
 already left the list. Its permit is therefore set, and the engine offers
@@ -877,8 +887,10 @@ The models are listed in the following table, and ``make model`` runs them.
 ===================  ===========================================  ==========================
 Model                Scope                                        Result
 ===================  ===========================================  ==========================
-Message model        Fill, invalidation, install with its drain,  No error, 1,293,868 states
-                     hard expiry, order list and permits          in about 60 s
+Message model        Fill, invalidation, install with its drain,  No error, 3,528,647 states
+                     hard expiry, order list, permits, header     in about 200 s
+                     build ahead of the permit, merge buffers
+                     and arrival queue
 Pipeline model       One replay bank cycle by cycle with its      No error, 3,186,177 states
                      tables, slot frame and forwarding            in about 100 s
 ===================  ===========================================  ==========================
@@ -892,7 +904,9 @@ therefore examines the expiry request in every cycle of an install and
 never writes the new SA entry while a request for that SA waits (Interface
 Specification, Section 5). Each wrong variant of the models (install
 without the drain, no forwarding, a commit that infers the high half again,
-a late strobe and others) was run once and caught. The sizes, the choices
+a late strobe, a merge that serves ordered packets round robin, an engine
+that sends without its permit, a permit that does not name its thread,
+and others) was run once and caught. The sizes, the choices
 made in writing the models and what they leave out are given in the
 Sundress-ESP Protocol Models document.
 

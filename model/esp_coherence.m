@@ -7,27 +7,35 @@
 -- ------------------------------------------------------------------------
 
 const
-  ENGINES    : 2;
-  THREADS    : 2;     -- per engine
-  ENTRIES    : 2;     -- SA cache entries per engine
-  SAS        : 2;     -- SA 0 inbound, SA 1 outbound
-  MAXSEQ     : 2;     -- sequence numbers 1 to MAXSEQ, assign fails at MAXSEQ
-  WINDOW     : 2;     -- replay window bits
-  HARD       : 1;     -- forwarded packets per generation to the hard limit
-  MAX_CONFIG : 1;     -- control packets in one run
-  PACKETS    : 3;     -- data packets in one run
-  CHANNEL    : 6;     -- fill-response channel depth (assertion bound)
+  ENGINES     : 2;
+  THREADS     : 2;     -- per engine
+  ENTRIES     : 2;     -- SA cache entries per engine
+  SAS         : 2;     -- SA 0 inbound, SA 1 outbound
+  INBOUND_MAX : 2;     -- inbound numbers 1 to INBOUND_MAX
+  MAXSEQ      : 3;     -- outbound numbers 1 to MAXSEQ, assign fails at MAXSEQ
+  INSTALL_ESN : 2;     -- ESN that an install of SA 1 writes
+  WINDOW      : 2;     -- replay window bits
+  HARD        : 1;     -- forwarded packets per generation to the hard limit
+  MAX_CONFIG  : 1;     -- control packets in one run
+  PACKETS     : 3;     -- data packets in one run
+  CHANNEL     : 6;     -- fill-response channel depth (assertion bound)
 
   -- FAULT selects one deliberately wrong design (0 is the design):
   --   1 install does not wait for the thread credits
   --   2 an expiry raised in the install window may still wait when the
   --     new SA entry is written
   --   3 ingress released before the invalidation reaches the engines
-  --   4 engines offer any complete outbound thread, in completion order
+  --   4 engines offer any complete ordered thread, in completion order
   --   5 invalidations overtake fill responses
   --   6 fills may replace an entry that threads still hold
   --   7 install does not wait for the lifetime unit
-  FAULT      : 0;
+  --   8 the merge serves ordered packets round robin, without the arrival
+  --     queue
+  --   9 the completion stage sends an ordered packet without its permit
+  --  10 the permit is one bit and does not name the thread
+  --  11 the permit names the engine's oldest entry whether or not it is
+  --     first
+  FAULT       : 0;
 
 -- ------------------------------------------------------------------------
 -- Types
@@ -45,6 +53,8 @@ type
   count_t   : 0..CHANNEL;
   order_t   : 0..ENGINES*THREADS-1;
   olen_t    : 0..ENGINES*THREADS;
+  place_t   : 0..PACKETS-1;
+  plen_t    : 0..PACKETS;
   bit_t     : 0..WINDOW-1;
 
   params_t : record
@@ -54,7 +64,7 @@ type
   end;
 
   thread_state_t : enum { T_FREE, T_LOOKUP, T_FILL, T_SEQ, T_CRYPTO,
-                          T_COMMIT, T_DONE, T_LIFE };
+                          T_COMMIT, T_DONE, T_HOLD, T_LIFE };
 
   thread_rec_t : record
     state    : thread_state_t;
@@ -75,6 +85,11 @@ type
     hold  : hold_t;
   end;
 
+  packet_rec_t : record
+    seq     : seq_t;
+    gen     : gen_t;
+  end;
+
   engine_rec_t : record
     cache       : array [entry_t] of cache_rec_t;
     thread      : array [thread_t] of thread_rec_t;
@@ -82,7 +97,10 @@ type
     fill_served : boolean;
     fill_sa     : sa_t;
     fill_thread : thread_t;
-    offer       : thread_t;     -- FAULT 4 only
+    permit      : thread_t;     -- engine's copy, undefined when none
+    given_back  : boolean;      -- head given back, offered again only with the permit
+    buffer      : array [place_t] of packet_rec_t;   -- ordered packets in the merge
+    buffer_len  : plen_t;
   end;
 
   message_t : record
@@ -130,6 +148,8 @@ var
 
   order_list   : array [order_t] of order_rec_t;
   order_len    : olen_t;
+  arrival      : array [place_t] of engine_t;   -- engines of ordered arrivals
+  arrival_len  : plen_t;
 
   held         : boolean;       -- dispatcher held behind a control packet
   configs_left : 0..MAX_CONFIG;
@@ -147,6 +167,7 @@ var
 
   accepted     : array [seq_t] of boolean;      -- SA 0 numbers committed
   last_out     : seq_t;                         -- SA 1 last number on egress
+  last_gen     : gen_t;                         -- and its generation
 
 -- ------------------------------------------------------------------------
 -- Helpers
@@ -187,7 +208,11 @@ end;
 function quiescent() : boolean;
 begin
   return all_free() & config_state = C_IDLE & channel_len = 0 & early_len = 0
-         & !life_busy & !expiry_valid;
+         & !life_busy & !expiry_valid & arrival_len = 0
+         & forall e : engine_t do
+             engine[e].buffer_len = 0 & isundefined(engine[e].permit)
+             & !engine[e].given_back
+           end;
 end;
 
 function install_window(s : sa_t) : boolean;
@@ -310,7 +335,9 @@ begin
   alias th : engine[e].thread[t]; c : engine[e].cache[i] do
     assert c.data.gen >= th.dispatch
       "lookup returned parameters older than a completed write";
+    undefine th.dispatch;
     if !c.data.valid | c.data.expired then
+      undefine th.seq;
       th.holds := false;
       th.forward := false;
       th.ordered := false;
@@ -365,23 +392,139 @@ begin
   order_len := order_len - 1;
 end;
 
--- Oldest order entry of engine e is thread t, and no older entry has its SA.
-function may_leave(e : engine_t; t : thread_t) : boolean;
+-- Merge's view of the permit, which names thread t when it holds the
+-- oldest entry of engine e and no older entry has its SA.
+function merge_permits(e : engine_t; t : thread_t) : boolean;
+var s : sa_t;
 begin
+  if !(exists k : order_t do
+         k < order_len & order_list[k].engine = e & order_list[k].thread = t
+       end) then
+    return false;
+  end;
+  s := engine[e].thread[t].sa;
   for k : order_t do
     if k < order_len then
       if order_list[k].engine = e & order_list[k].thread = t then
         return true;
       end;
-      if order_list[k].sa = engine[e].thread[t].sa then
-        return false;
-      end;
-      if FAULT != 4 & order_list[k].engine = e then
+      if order_list[k].engine = e | (order_list[k].sa = s & FAULT != 11) then
         return false;
       end;
     end;
   end;
   return false;
+end;
+
+function engine_head(e : engine_t; t : thread_t) : boolean;
+begin
+  for k : order_t do
+    if k < order_len then
+      if order_list[k].engine = e then
+        return order_list[k].thread = t;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function permit_stale(e : engine_t) : boolean;
+begin
+  if isundefined(engine[e].permit) then
+    return exists t : thread_t do merge_permits(e, t) end;
+  end;
+  return !merge_permits(e, engine[e].permit);
+end;
+
+-- The engine's copy of the permit lags the merge by at most one change of
+-- the list. Before a change, a copy that names a thread whose packet has
+-- already arrived is cleared. An older copy would name the same thread,
+-- because a thread takes far longer than the permit loop to reach its
+-- next assign.
+procedure permits_follow();
+begin
+  for e : engine_t do
+    if !isundefined(engine[e].permit) then
+      if !merge_permits(e, engine[e].permit) then
+        undefine engine[e].permit;
+      end;
+    end;
+  end;
+end;
+
+-- A new permit is set in the step that makes it valid, because a late
+-- permit can only delay its packet.
+procedure permits_set();
+begin
+  for e : engine_t do
+    if isundefined(engine[e].permit) then
+      for t : thread_t do
+        if merge_permits(e, t) then
+          engine[e].permit := t;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure order_append(e : engine_t; t : thread_t);
+begin
+  permits_follow();
+  order_list[order_len].sa := engine[e].thread[t].sa;
+  order_list[order_len].engine := e;
+  order_list[order_len].thread := t;
+  order_len := order_len + 1;
+  permits_set();
+end;
+
+procedure order_leave(e : engine_t; t : thread_t);
+begin
+  permits_follow();
+  order_remove(e, t);
+  permits_set();
+end;
+
+function permit_names(e : engine_t; t : thread_t) : boolean;
+begin
+  return !isundefined(engine[e].permit) & (engine[e].permit = t | FAULT = 10);
+end;
+
+-- The stage holds one packet from its offer until the lifetime unit
+-- acknowledges it, or until its last beat when it sends no update.
+function stage_idle(e : engine_t) : boolean;
+begin
+  return forall t : thread_t do
+    engine[e].thread[t].state != T_HOLD & engine[e].thread[t].state != T_LIFE
+  end;
+end;
+
+function unordered_waiting(e : engine_t) : boolean;
+begin
+  return exists t : thread_t do
+    engine[e].thread[t].state = T_DONE & !engine[e].thread[t].ordered
+  end;
+end;
+
+-- First beat has reached the merge buffer. The rest of the packet follows
+-- without a further wait, because beat credits are left out. Unordered
+-- packets leave egress at once, since the merge may serve them in any
+-- order and they only delay the packets behind them.
+procedure packet_sent(e : engine_t; t : thread_t);
+begin
+  if engine[e].thread[t].ordered then
+    alias b : engine[e].buffer[engine[e].buffer_len] do
+      b.seq := engine[e].thread[t].seq;
+      b.gen := engine[e].thread[t].gen;
+    end;
+    engine[e].buffer_len := engine[e].buffer_len + 1;
+  end;
+  if engine[e].thread[t].forward then
+    undefine engine[e].thread[t].seq;
+    undefine engine[e].thread[t].ordered;
+    engine[e].thread[t].state := T_LIFE;
+  else
+    free_thread(e, t);
+  end;
 end;
 
 -- ------------------------------------------------------------------------
@@ -418,7 +561,10 @@ begin
     engine[e].fill_served := false;
     undefine engine[e].fill_sa;
     undefine engine[e].fill_thread;
-    undefine engine[e].offer;
+    undefine engine[e].permit;
+    engine[e].given_back := false;
+    undefine engine[e].buffer;
+    engine[e].buffer_len := 0;
   end;
   undefine channel;
   channel_len := 0;
@@ -426,6 +572,8 @@ begin
   early_len := 0;
   undefine order_list;
   order_len := 0;
+  undefine arrival;
+  arrival_len := 0;
   held := false;
   configs_left := MAX_CONFIG;
   packets_left := PACKETS;
@@ -442,6 +590,7 @@ begin
     accepted[n] := false;
   end;
   last_out := 0;
+  last_gen := 0;
 end;
 
 -- ------------------------------------------------------------------------
@@ -455,6 +604,7 @@ ruleset e : engine_t; t : thread_t; s : sa_t; n : seq_t do
     !held & packets_left > 0
     & (n > 0 | !is_inbound(s))
     & (n = 0 | is_inbound(s))
+    & n <= INBOUND_MAX
     & engine[e].thread[t].state = T_FREE
   ==>
   begin
@@ -462,7 +612,9 @@ ruleset e : engine_t; t : thread_t; s : sa_t; n : seq_t do
     alias th : engine[e].thread[t] do
       th.state := T_LOOKUP;
       th.sa := s;
-      th.seq := n;
+      if is_inbound(s) then
+        th.seq := n;
+      end;
       th.dispatch := table[s].gen;
     end;
   end;
@@ -510,7 +662,11 @@ rule "config drained, write replay and lifetime entries"
 ==>
 begin
   replay[config_sa].gen := table[config_sa].gen + 1;
-  replay[config_sa].top := 0;
+  if is_inbound(config_sa) then
+    replay[config_sa].top := 0;
+  else
+    replay[config_sa].top := INSTALL_ESN;
+  end;
   for b : bit_t do
     replay[config_sa].bits[b] := false;
   end;
@@ -518,8 +674,6 @@ begin
     for n : seq_t do
       accepted[n] := false;
     end;
-  else
-    last_out := 0;
   end;
   life[config_sa].gen := table[config_sa].gen + 1;
   life[config_sa].count := 0;
@@ -707,6 +861,7 @@ ruleset e : engine_t; t : thread_t do
         if replay_ok(th.sa, th.seq) then
           th.state := T_CRYPTO;
         else
+          undefine th.seq;
           th.forward := false;
           th.state := T_DONE;
         end;
@@ -720,10 +875,7 @@ ruleset e : engine_t; t : thread_t do
           th.seq := r.top;
           th.ordered := true;
           th.state := T_CRYPTO;
-          order_list[order_len].sa := th.sa;
-          order_list[order_len].engine := e;
-          order_list[order_len].thread := t;
-          order_len := order_len + 1;
+          order_append(e, t);
         end;
       end;
     end;
@@ -742,6 +894,9 @@ ruleset e : engine_t; t : thread_t do
         if is_inbound(th.sa) & good then
           th.state := T_COMMIT;
         else
+          if is_inbound(th.sa) then
+            undefine th.seq;
+          end;
           th.forward := good;
           th.state := T_DONE;
         end;
@@ -764,41 +919,55 @@ ruleset e : engine_t; t : thread_t do
       else
         th.forward := false;
       end;
+      undefine th.seq;
       th.state := T_DONE;
     end;
   end;
 
-  rule "engine offers outbound thread"
-    FAULT = 4 & isundefined(engine[e].offer)
-    & engine[e].thread[t].state = T_DONE & engine[e].thread[t].ordered
+  -- Offered once complete, with or without the permit, so that the header
+  -- is built while the packet before it is still on its way.
+  rule "offer ordered thread"
+    engine[e].thread[t].state = T_DONE & engine[e].thread[t].ordered
+    & stage_idle(e)
+    & (engine_head(e, t) | FAULT = 4)
+    & (!engine[e].given_back | permit_names(e, t))
   ==>
   begin
-    engine[e].offer := t;
+    check_params(e, t);
+    engine[e].thread[t].state := T_HOLD;
   end;
 
-  rule "egress"
-    engine[e].thread[t].state = T_DONE
-    & (engine[e].thread[t].ordered
-       -> (may_leave(e, t)
-           & (FAULT = 4 -> (!isundefined(engine[e].offer) & engine[e].offer = t))))
+  rule "give back held thread"
+    engine[e].thread[t].state = T_HOLD & !permit_names(e, t)
+    & unordered_waiting(e)
   ==>
   begin
-    alias th : engine[e].thread[t] do
-      check_params(e, t);
-      if th.ordered then
-        assert th.seq > last_out "outbound packets leave out of sequence order";
-        last_out := th.seq;
-        order_remove(e, t);
-        if FAULT = 4 then
-          undefine engine[e].offer;
-        end;
-      end;
-      if th.forward then
-        th.state := T_LIFE;
-      else
-        free_thread(e, t);
-      end;
+    engine[e].thread[t].state := T_DONE;
+    engine[e].given_back := true;
+  end;
+
+  rule "send ordered packet"
+    engine[e].thread[t].state = T_HOLD
+    & (permit_names(e, t) | FAULT = 9)
+  ==>
+  begin
+    check_params(e, t);
+    order_leave(e, t);
+    if FAULT != 8 then
+      arrival[arrival_len] := e;
+      arrival_len := arrival_len + 1;
     end;
+    engine[e].given_back := false;
+    packet_sent(e, t);
+  end;
+
+  rule "send unordered packet"
+    engine[e].thread[t].state = T_DONE & !engine[e].thread[t].ordered
+    & stage_idle(e)
+  ==>
+  begin
+    check_params(e, t);
+    packet_sent(e, t);
   end;
 
   -- The lifetime unit acknowledges when it starts, so the credit returns
@@ -814,6 +983,60 @@ ruleset e : engine_t; t : thread_t do
     free_thread(e, t);
   end;
 
+end;
+
+-- ------------------------------------------------------------------------
+-- Egress merge
+-- ------------------------------------------------------------------------
+
+ruleset e : engine_t do
+  rule "permit flip-flop"
+    permit_stale(e)
+  ==>
+  begin
+    undefine engine[e].permit;
+    for t : thread_t do
+      if merge_permits(e, t) then
+        engine[e].permit := t;
+      end;
+    end;
+  end;
+
+  -- Ordered packets leave in arrival order
+  rule "egress"
+    engine[e].buffer_len > 0
+    & (FAULT = 8 | (arrival_len > 0 & arrival[0] = e))
+  ==>
+  var p : packet_rec_t;
+  begin
+    p := engine[e].buffer[0];
+    for k : place_t do
+      if k + 1 < engine[e].buffer_len then
+        engine[e].buffer[k] := engine[e].buffer[k + 1];
+      end;
+    end;
+    undefine engine[e].buffer[engine[e].buffer_len - 1];
+    engine[e].buffer_len := engine[e].buffer_len - 1;
+
+    if FAULT != 8 then
+      for k : place_t do
+        if k + 1 < arrival_len then
+          arrival[k] := arrival[k + 1];
+        end;
+      end;
+      undefine arrival[arrival_len - 1];
+      arrival_len := arrival_len - 1;
+    end;
+
+    -- sequence order on egress
+    if p.gen != last_gen then
+      assert p.gen > last_gen "outbound packet of a replaced SA leaves after the new SA";
+      last_gen := p.gen;
+      last_out := INSTALL_ESN;
+    end;
+    assert p.seq = last_out + 1 "outbound packets leave egress out of sequence order";
+    last_out := p.seq;
+  end;
 end;
 
 -- ------------------------------------------------------------------------

@@ -53,6 +53,10 @@ for model in "$@"; do
     fi
     source=$out/$name.m
     log=$out/$name.log
+    if [ "$(readlink -f "$source")" = "$(readlink -f "$model")" ]; then
+        echo "run.sh: the output folder holds $model itself" >&2
+        exit 2
+    fi
 
     # fault switch
     if ! grep -q '^  FAULT *: 0;' "$model"; then
@@ -88,7 +92,7 @@ for model in "$@"; do
     if [ $code -eq 124 ]; then
         echo "$name: FAIL (not finished in $limit s)"
         status=1
-    elif [ $code -eq 0 ] && grep -q 'No error found' "$log"; then
+    elif [ $code -eq 0 ] && grep -q 'No error found' "$log" && [ "${states:-0}" -gt 0 ]; then
         echo "$name: PASS ($states states, $seconds s)"
     else
         reason=$(grep -m1 -A2 'error trace for the error' "$log" | sed -n '3s/^[[:space:]]*//p')
