@@ -11,7 +11,7 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all model bench function synth layout early equivalence check-floorplan check-gate ci picture \
+.PHONY: all model model-fault bench function synth layout early equivalence check-floorplan check-gate ci picture \
         ci signoff handoff clean
 
 all: synth layout
@@ -20,8 +20,15 @@ all: synth layout
 # Protocol models (outside CI)
 # =====================================================================
 
+MODEL_BUILD ?= build/model
+
 model:
-	$(MAKE) -f model/model.mk model MODEL_BUILD=build/model
+	$(MAKE) -f model/model.mk model MODEL_BUILD=$(MODEL_BUILD)
+
+# One deliberately wrong variant, expected to fail, for example
+#   make model-fault MODEL=esp_coherence FAULT=8
+model-fault:
+	$(MAKE) -f model/model.mk model-fault MODEL=$(MODEL) FAULT=$(FAULT) MODEL_BUILD=$(MODEL_BUILD)
 
 # =====================================================================
 # Function: lock, design, bench and mutants by the sign-off command
@@ -237,7 +244,7 @@ define write_file_list
 	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(2) > $(1)
 endef
 
-.PHONY: check-scan check-reset
+.PHONY: check-scan check-reset check-proofs
 
 # The netlists of the last layout stage come with its database. The chain reports must add up
 # to the netlists' scan flops, and a report one flop short must fail. A
@@ -263,6 +270,26 @@ check-scan: $(ENGINE_LAYOUT)/$(SCAN_STAGE).odb $(CLUSTER_LAYOUT)/$(SCAN_STAGE).o
 	$(call run_simulation_expecting_failure,$(SIM_BUILD)/scan/bad/flush.f $(SIM_BUILD)/scan/chain_lengths.f,scan_flush_tb,$(SIM_BUILD)/scan/bad/flush.log)
 	grep -q 'scan_flush: [0-9]* of 20 chains FAIL' $(SIM_BUILD)/scan/bad/flush.log
 	! grep -q -E 'chain +[0-3] .*FAIL' $(SIM_BUILD)/scan/bad/flush.log
+
+# =====================================================================
+# Proof of the mutant that the sign-off command leaves undecided: the
+# header reader's finish with bit 1 of its step compare stuck, which
+# differs only at step 15, after the reader has stopped at step 13. The
+# bad case ignores bit 0 instead and must fail.
+# =====================================================================
+
+FORMAL_BUILD := build/formal
+
+check-proofs: rtl/esp_hdr_reader.sv tests/formal/reader_finish.sv tests/formal/reader_finish.sby
+	rm -rf $(FORMAL_BUILD)/reader_finish
+	mkdir -p $(FORMAL_BUILD)/reader_finish
+	cp rtl/esp_hdr_reader.sv tests/formal/reader_finish.sv $(FORMAL_BUILD)/reader_finish/
+	sed 's|^../../rtl/esp_hdr_reader.sv|esp_hdr_reader.sv|' tests/formal/reader_finish.sby \
+	    > $(FORMAL_BUILD)/reader_finish/reader_finish.sby
+	cd $(FORMAL_BUILD)/reader_finish && timeout 600 sby -f reader_finish.sby design > design.log 2>&1
+	grep -q 'DONE (PASS' $(FORMAL_BUILD)/reader_finish/design.log
+	cd $(FORMAL_BUILD)/reader_finish && ! timeout 600 sby -f reader_finish.sby wrong > wrong.log 2>&1
+	grep -q 'DONE (FAIL' $(FORMAL_BUILD)/reader_finish/wrong.log
 
 # =====================================================================
 # Four-state reset of both levels' RTL, and their bad cases
@@ -364,7 +391,7 @@ check-flat: $(FLAT_REPORTS)
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-CI_STEPS := function check-reset synth layout check-floorplan check-gate check-scan check-flat targets-cases early \
+CI_STEPS := function check-reset check-proofs synth layout check-floorplan check-gate check-scan check-flat targets-cases early \
             equivalence
 
 ci:
@@ -507,6 +534,7 @@ signoff: layout
 	$(MAKE) check-flat
 	$(MAKE) check-scan SCAN_STAGE=final
 	$(MAKE) check-reset
+	$(MAKE) check-proofs
 
 clean:
 	rm -rf build/*
