@@ -188,11 +188,11 @@ O4     The constraints source the sign-off         Medium    ``make handoff`` wr
        alone at chip level.
 O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold,    Run signoff-17                  passed
        signoff-15).                                          and sign-off reads +0.059 ns.
-O6     On one outbound SA a packet may enter       High      None yet. The merge would have to keep the  Bench ``test=one_sa`` (32.00    open
-       egress only after the one before it has               SA order itself, so that the next permit    cycles), throughput target,
-       left, and that loop takes about 32 cycles,            can go out before the packet ahead has      pending list
-       against 10 for a 64-byte packet (found                left, which changes the egress merge's RTL
-       after the release, record mutants-04).                and its protocol model.
+O6     On one outbound SA a packet may enter       High      The outbound order rule of release 1.1      Bench ``test=one_sa``, record   passed
+       egress only after the one before it has               (Section 5 below).                          layout-08
+       left, and that loop takes about 32 cycles,
+       against 10 for a 64-byte packet (found
+       after the release, record mutants-04).
 V1     Attempt A counted the channels' slivers as  High      Attempt C is sized from the rows (62.01%),  Attempt C, ``make targets-      passed
        placeable, so its rows were at 63.48%,                and the utilization target now divides by   cases``
        outside the band, and the utilization                 the rows as the floorplan check does.
@@ -210,3 +210,79 @@ V5     The floorplan said that the inner replay    Low       Corrected to 60 um,
        column stands one halo from the engine                band of rows between the halos.             Section 4.1
        column, where it stands 60 um from it.
 =====  ==========================================  ========  ==========================================  ==============================  ========
+
+5. Findings on the Outbound Order Rule
+======================================
+
+The outbound order rule of release 1.1 (Sundress-ESP Design
+Specification, Section 4.6) was reviewed by working concrete cases
+through it cycle by cycle and in the bench, with the four engines at
+their distances, one SA diverted over all four, completions out of order
+on both lanes, drops after and before the assign, egress held for
+hundreds of cycles, install, remove and hard expiry in mid-stream, reset
+in mid-stream, give-back of a held packet, several arrivals in one cycle
+and the age of the permit. P1 was found by the bench's new long egress
+holds on release 1.0, P2 to P6 by the review, and P7 to P9 while the
+message model was brought to the new rule. The findings are listed in the
+following table.
+
+=====  ==========================================  ========  ==========================================  ==============================  ========
+ID     Failing case                                Severity  Fix                                         Covered by                      State
+=====  ==========================================  ========  ==========================================  ==============================  ========
+P1     Release 1.0 stops under an egress hold of   High      An entry leaves the list when its packet's  Bench ``test=order`` (holds of  passed
+       60 cycles. A thread frees once its last               first beat reaches the merge, before the    100 to 300 cycles)
+       beat has left the engine, but its order               thread frees.
+       entry left only when the first beat left
+       egress, so the reused thread appended onto
+       its own entry, the engine's queue overflowed
+       and the merge waited forever.
+P2     With one outbound and one inbound SA at     Medium    A head given back is built again once no    Bench ``test=one_sa``, shared   passed
+       home in engine 0, three outbound packets              unordered packet is ready (9.05 cycles in   home engine case (8.46
+       to one inbound, inbound threads became                the review's case).                         cycles)
+       ready while outbound headers waited for
+       their permit. Each header given back was
+       offered again only with its permit and
+       then built, so 10.77 cycles per packet.
+P3     The Interface Specification still gave the  Low       Sections 3.2 and 4.5 rewritten for the new  This review                     passed
+       old rule (permit ignored for 8 cycles,                rule.
+       entry removed at egress).
+P4     The permit loop was given as about 6        Low       Stated as 5 cycles.                         This review                     passed
+       cycles, and a monitor of first beats at
+       the merge measured 5.
+P5     The oldest entry was said to go ahead of    Low       Stated as after at most the packet in       This review                     passed
+       any unordered packet, but it waits for one            progress and one already offered.
+       unordered packet already offered.
+P6     The engine's sequence and fill latency      Low       A window that holds a reset is skipped.     Bench ``test=reset_min`` (six   passed
+       assertions looked back across a reset, so             The logic is unchanged.                     minimum resets in outbound
+       a minimum reset 1 to 3 cycles after a                                                             traffic)
+       request stopped the simulation although
+       the bench passed.
+P7     With a permit copy that may lag without     Low       The rule's reliance on it is stated: the    Message model (copy at most     passed
+       bound, the model let engine 1 send number             leftover permit lasts 4 cycles, and a       one list change old), the
+       3 on thread 1 ahead of number 2: thread 1             thread needs at least 9 to be queued        merge's assertion on every
+       freed, took a new packet and was complete             again. The merge asserts that every         ordered first beat
+       while the permit still named it.                      ordered first beat is first in its SA.
+P8     The model runner passed a model that had    Low       A run passes only with states explored.     ``make model``                  passed
+       no start state, with 0 states explored.
+P9     The document's ``make model-fault`` had no  Low       The target forwards to the models' own      ``make model-fault``, fault 8   passed
+       rule in the Makefile, and ``make model``              make file, and both take MODEL_BUILD.
+       ignored MODEL_BUILD.
+=====  ==========================================  ========  ==========================================  ==============================  ========
+
+The review found the following sound: the permit loop is the same for
+every engine, since each crossing is one flip-flop to another; one SA
+spreads over all four engines at 6.6 to 7.6 cycles per packet; no
+completion order, drop, install, remove, expiry or reset broke the order
+of an SA; a permit is acted on by thread and checked again before the
+first beat, and a leftover permit names only the thread just sent; a
+permitted head is never given back, and a head is given back at most once
+for each unordered packet, so none starves; the arrival queue reached 31
+of its 32 entries with every buffer full of one-beat drops; arrivals in
+one cycle are of different SAs. The rule assumes that the crypto
+subsystem returns one completion for each job in bounded time. An ordered
+packet whose completion never returns blocks its SA and its engine's
+later ordered packets. The message model at the new rule found no error
+in 3,528,647 states, and each of its faults 8 to 11 (a round-robin merge,
+a send without the permit, a permit without its thread, a permit for an
+entry that is not first) fails on its order check.
+
