@@ -172,22 +172,27 @@ O1     The top starts at 47.62% of its rows        High      Three floorplans at
        against the 62% of the specification, and             A to C) left 65,321 to 91,478 overflow      check (utilization and die
        its die of 6.999 mm2 exceeds the outline              tracks on the west column's vertical        area reported open), pending
        of 6.72 mm2.                                          layers. Run C17's floorplan stays, and      list
-                                                             both misses are listed.
-O2     Global routing of runs C16 and C17 left     High      Design repair buffers every wire over 1 mm  Run C18                         open
+                                                             both misses are listed. Release 1.1
+                                                             starts at 48.04%.
+O2     Global routing of runs C16 and C17 left     High      Design repair buffers every wire over 1 mm  Runs C18 and C22                open
        14,125 overflow tracks, and detailed                  (run C18), and detailed routing closes in
        routing closed only in its third round.               its first round. The overflow (14,144) in
                                                              the bank logic and the middle channel
-                                                             remains at this outline.
+                                                             remains at this outline. Run C22 of
+                                                             release 1.1 leaves 9,159 tracks, closed
+                                                             in the third round.
 O3     Two-pin nets of 4.2 mm from the replay      Medium    Design repair after placement buffers       Run C18 (2 nets split by the    passed
-       unit to the west column read 2.99 ns of               every wire over 1 mm. One net along a       ECO stage, counted in its log)
-       slew at sign-off until the routed ECO                 channel, which has no rows, and one short
-       split them.                                           net in the west column are still split.
+       unit to the west column read 2.99 ns of               every wire over 1 mm. One net along a       ECO stage, in its log) and
+       slew at sign-off until the routed ECO                 channel, which has no rows, and one short   run C22 (none split)
+       split them.                                           net in the west column were still split in
+                                                             run C18, and none is in run C22.
 O4     The constraints source the sign-off         Medium    ``make handoff`` writes stand-alone         Timing comparison of both       passed
        command's helper file for the mean clock              constraints with every figure written out,  constraints on the routed
        arrival, so the hand-off SDC cannot stand             and times the routed top with both.         levels, ``make check-handoff``
        alone at chip level.
-O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold,    Run signoff-17                  passed
-       signoff-15).                                          and sign-off reads +0.059 ns.
+O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold,    Runs signoff-17 and signoff-24  passed
+       signoff-15).                                          and sign-off reads +0.059 ns. In release
+                                                             1.1 sign-off reads +0.048 ns.
 O6     On one outbound SA a packet may enter       High      The outbound order rule of release 1.1      Bench ``test=one_sa``, record   passed
        egress only after the one before it has               (Section 5 below).                          layout-08
        left, and that loop takes about 32 cycles,
@@ -234,8 +239,8 @@ P1     Release 1.0 stops under an egress hold of   High      An entry leaves the
        beat has left the engine, but its order               thread frees.
        entry left only when the first beat left
        egress, so the reused thread appended onto
-       its own entry, the engine's queue overflowed
-       and the merge waited forever.
+       its own entry, the engine's queue
+       overflowed and the merge waited forever.
 P2     With one outbound and one inbound SA at     Medium    A head given back is built again once no    Bench ``test=one_sa``, shared   passed
        home in engine 0, three outbound packets              unordered packet is ready (9.05 cycles in   home engine case (8.46
        to one inbound, inbound threads became                the review's case).                         cycles)

@@ -126,7 +126,8 @@ every engine bus. The 62% of the specification is a start figure for the
 top's placeable area, and the die area that the 7.0 mm2 ceiling left went
 to the west column rather than to wider channels. The east strip is set
 by the keep-out and holds its cells at 36% of its rows, so the top as a
-whole starts at 47.62% of its rows.
+whole started at 47.62% of its rows in release 1.0, and at 48.04% in
+release 1.1, where the new egress merge adds 806 cells.
 
 The outline fixed at RTL freeze allows 6.72 mm2, and the start
 utilization is 62% of the rows within one point. Both are missed. At the

@@ -874,8 +874,9 @@ engine's east and west edges. These outputs get a minimum output delay of
 pins. Every other port keeps the first budget, whose late side leaves at
 least 0.9 ns of flat setup slack at every port. On the revised runs C17
 and E10 the worst flat hold at an engine port was +0.127 ns at the fast
-corner (``job_data[90]``, placement 2), and on runs C18 and E10 of
-release 1.0 it is +0.091 ns (``seq_req_seq[7]``, placement 1).
+corner (``job_data[90]``, placement 2). On runs C18 and E10 of release
+1.0 it was +0.091 ns (``seq_req_seq[7]``, placement 1), and on runs C22
+and E12 of release 1.1 it is +0.056 ns (``job_data[85]``, placement 3).
 
 9. Protocol Models
 ==================
@@ -924,7 +925,8 @@ fixed at the freeze are an engine of at most 1,092,000 um2, which its
 1900.00 x 574.56 um at 62% start utilization meets, and a die of at most
 6.72 mm2, at which the top's cells start at 62% of its rows. The layout
 keeps the die of 2957.76 x 2366.28 um (6.999 mm2), with the top's rows at
-47.62%, because no floorplan at the fixed outline routed (Sundress-ESP
+47.62% in release 1.0 and 48.04% in release 1.1, because no floorplan at
+the fixed outline routed (Sundress-ESP
 Floorplan, Section 2.2). Both misses are open items.
 
 Release 1.1 changes the outbound order rule (Section 4.6) in the egress
@@ -941,5 +943,8 @@ of 64 thread entries, in the west column that limits the outline. The
 engine therefore builds the header ahead and holds only the first beat for
 the permit. The same change removes the list entry on arrival instead of at
 egress, which also mends a deadlock of release 1.0 under a long egress
-stall (Sundress-ESP Design Review, Section 5). Nothing else in the RTL
-changed.
+stall (Sundress-ESP Design Review, Section 5). The merge also loads a
+copy of the granted engine's read pointer at the grant, because the read
+from the grant itself missed setup at the route stage (record
+layout-08), and the thread control gained an assertion of the rule's
+priority, which synthesis ignores. Nothing else in the RTL changed.

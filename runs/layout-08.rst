@@ -3,9 +3,9 @@
    layout-08.rst    Outbound order change, both levels laid out again
    ---------------------------------------------------------------------
 
-=====================================================
-Outbound Order Change: Runs E11 to C21, signoff-20/21
-=====================================================
+=========================================================
+Outbound Order Change: Runs E11 to C22, signoff-20 to 22
+=========================================================
 
 Release 1.1 changes the outbound order rule (Design Specification,
 Section 4.6). The bench's one outbound SA ran at 33.00 cycles per 64-byte
@@ -120,7 +120,75 @@ the output stage, 806 cells more in all. The middle cut and the overflow
 are both lower than in run C18. No net needed a split in the ECO stage,
 where run C19 split one (``_03330_``, in the west column).
 
-4. What Failed or Went Unchecked
+4. Antennas, Run C22
+====================
+
+Run signoff-21 on run C21 failed its antenna check on one net,
+``net15950`` (``A_ADDR[2]`` of the SA table's second SRAM), with a
+ratio of 217 on Metal4 against 200, while the flow's own check had passed
+the routed database. OpenROAD's antenna check finds the same net, so the
+top gained a stage after the ECO that runs OpenROAD's check on the ECO's
+DEF, puts a diode beside each pin that it names, routes those nets again
+and checks once more. In run C22 it added one diode
+(``antenna_diode_0``) and routed one net again, and OpenROAD's check then
+found no violation. Run C22's ECO DEF is the same file as run C21's (by
+its MD5 sum), and the stage left setup at +0.407 ns on this flow's
+extraction.
+
+5. Sign-off and Flat Timing
+===========================
+
+Run signoff-22 ran the sign-off command whole on run C22 with
+``--record``. Every check passed but two. The mutant check stays open on
+its pending row (25 of 30 caught against 26, record mutants-05), and LVS
+stopped on the engine macro, because this build held no engine sign-off
+report for the same GDS, which ``make signoff`` runs first. The release
+run repeats both levels in that order (record release-02). Setup and
+hold are compared with release 1.0 in the following table.
+
+=====================================  ============  ============
+Figure                                 signoff-17    signoff-22
+=====================================  ============  ============
+Setup slack (slow)                     +0.254 ns     +0.195 ns
+Hold slack (fast)                      +0.059 ns     +0.048 ns
+Power                                  143.89 mW     145.57 mW
+=====================================  ============  ============
+
+The worst setup path is the merge's buffer read, as in release 1.0,
+where it ran from ``u_egress.grant[1]`` to ``egr_tdata[98]``. It now runs
+from the head-slot copy ``u_egress.head_slot[0]`` through the slot decode
+to ``u_egress.egr_tdata[76]``. On the sign-off extraction one
+``sg13g2_nor2_1`` of the read mux drives 135 fF in 1.446 ns, which is most
+of the 59 ps lost. The flow's extraction reads the same path with more
+slack, so its ECO stage left the gate at its size. The worst hold path is
+``u_lifetime.write_word[9]`` into the lifetime SRAM, a unit that did not
+change, and it moved with the placement.
+
+Flat timing (``make check-flat``) read both levels at the slow and fast
+corners in both modes, on runs C22 and E12. Its figures are compared with
+release 1.0 in the following table.
+
+=====================================  ============  ============
+Figure                                 C18 and E10   C22 and E12
+=====================================  ============  ============
+Setup, function (slow)                 +0.426 ns     +0.409 ns
+Hold, function, worst corner           +0.070 ns     +0.045 ns
+Worst hold at an engine port           +0.091 ns     +0.056 ns
+Setup, shift (slow)                    +22.496 ns    +21.891 ns
+=====================================  ============  ============
+
+The worst flat setup path runs inside the top, from
+``u_lifetime.request_valid[2]`` to the lifetime SRAM's ``A_ADDR[5]``,
+through two hold delay cells on the SRAM's address. The worst flat hold
+is at the fast corner, from the port ``scan_in[1]`` to the first
+flip-flop of its chain (``u_sa_table.expire_data[47]``), which the
+stitching by location chose anew for the changed netlist. The worst hold
+at an engine port is ``job_data[85]`` in placement 3 at the fast corner,
+one of the outputs with the revised budget, and the engine's placement
+around it changed with run E12.
+Each of these is positive, and none lies on the changed outbound path.
+
+6. What Failed or Went Unchecked
 ================================
 
 Run C20 failed its route gate and was not carried further. Runs E11 and

@@ -53,13 +53,20 @@ permit still names the thread just sent. The completion stage still checks
 the thread before the first beat, so order holds, and the head is only
 built ahead of an unordered packet sooner. Made by hand, this mutant passed
 every run, and the shared-home case of the one_sa run went from 8.46 to
-8.97 cycles per packet, within the limit of 10. Its answer is an
+8.97 cycles per packet, within the limit of 10. It was answered by an
 assertion in the thread control: an outbound head goes ahead of a ready
 unordered packet only with the permit for its own thread, which is the
-priority rule of Section 4.6. Made by hand again, the mutant now fails the
+priority rule of Section 4.6. Made by hand again, the mutant fails the
 one_sa run on that assertion in the simulator and in Verilator, at 81.94 us
 into the run (the shared-home case). Synthesis ignores the assertion, and
 the engine netlist is the same file as before (checked by its MD5 sum).
+The sign-off command's mutant check, however, simulates the RTL as Yosys
+writes it, without assertions, so survivor 105 still survives its draw in
+the release run (signoff-23). No port of the engine or of the cluster
+tells the mutant apart within the specification's limits. The order of
+first beats from one engine can differ only between an ordered and an
+unordered packet, which the specification leaves free, and the rate stays
+under 10 cycles per packet. It stays listed as a weakness of the bench.
 
 The two survivors of record mutants-04 that only moved how soon an engine
 offers its outbound head no longer exist as such. Engine mutant 16 changed
@@ -71,7 +78,7 @@ workload run with an outbound packet forwarded before any job.
 3. What Went Unchecked
 ======================
 
-The four top survivors of record mutants-04 have no test, for the reasons
+Engine survivor 105 and the four top survivors of record mutants-04 have
+no bench test that the sign-off command's draw can see, for the reasons
 above. The hand-made mutants were run in the simulator on three runs
-each, not through the sign-off command. The engine's draw with the new
-assertion is counted in the release run (record release-02).
+each, not through the sign-off command.

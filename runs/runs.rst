@@ -68,6 +68,15 @@ signoff-16  engine  sign-off        +0.513      0         +0.065  n/a           
 signoff-17  top     sign-off        +0.254      0         +0.059  n/a                 0    636,662          release-01.rst
 signoff-18  engine  release         +0.513      0         +0.065  n/a                 0    459,661          release-01.rst
 signoff-19  top     release         +0.254      0         +0.059  n/a                 0    636,662          release-01.rst
+E11         engine  ECO             n/a         n/a       n/a     n/a                 n/a  n/a              layout-08.rst
+C19         top     ECO             +0.381      0         +0.057  10,343              0    n/a              layout-08.rst
+E12         engine  ECO             +0.564      0         +0.076  n/a                 0    461,237          layout-08.rst
+signoff-20  engine  sign-off        +0.458      0         +0.062  n/a                 0    461,237          layout-08.rst
+C20         top     detailed route  -0.007      n/a       n/a     12,441              n/a  n/a              layout-08.rst
+C21         top     ECO             +0.407      0         +0.056  9,159               0    642,598          layout-08.rst
+signoff-21  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          layout-08.rst
+C22         top     antenna         +0.407      0         +0.056  9,159               0    642,598          layout-08.rst
+signoff-22  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          layout-08.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -88,6 +97,11 @@ A to C are floorplans at the outline fixed at RTL freeze, judged at
 global routing (record layout-07); their slack is that of global
 routing. Runs C18 to signoff-19 are the release run from a clean
 checkout (record release-01), and runs signoff-18 and signoff-19 are the
-sign-off command's release runs on the same layouts. The mutant and coverage runs of the bench are recorded in
-mutants-01.rst to mutants-04.rst, and the flat timing runs in the records
+sign-off command's release runs on the same layouts. Runs E11 to signoff-22 carry the outbound order rule of
+release 1.1 (record layout-08). Run E11's figures are not given, because
+its RTL changed again before any sign-off and its reports were not
+kept, and the cell area of runs C19 and C20 is not given for the same
+reason. Run C20 stopped at the route stage's gate, whose slack it gives.
+Run C22 is run C21 with the antenna stage after the ECO. The mutant and coverage runs of the bench are recorded in
+mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
