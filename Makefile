@@ -244,7 +244,7 @@ define write_file_list
 	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS) $(SRAM_MODELS) $(2) > $(1)
 endef
 
-.PHONY: check-scan check-reset check-proofs
+.PHONY: check-scan check-reset check-reset-final check-proofs
 
 # The netlists of the last layout stage come with its database. The chain reports must add up
 # to the netlists' scan flops, and a report one flop short must fail. A
@@ -319,6 +319,26 @@ check-reset: $(RESET_CLUSTER_FILES) $(RESET_ENGINE_FILES) tests/reset/cluster_re
 	$(call reset_check,cluster,$(RESET_CLUSTER_FILES),cluster_reset_tb,reset_egress_valid,egr_tvalid is x)
 	$(call reset_check,engine,$(RESET_ENGINE_FILES),engine_reset_tb,reset_completion_life,life_valid is x)
 
+# The same benches on the final netlists of both levels, with the kit's
+# cell models. The bad case ties off the resets of the reset
+# synchronizer's stages in a copy of the top's netlist.
+RESET_FINAL := $(SIM_BUILD)/reset_final
+
+check-reset-final: $(ENGINE_LAYOUT)/final.v $(CLUSTER_LAYOUT)/final.v tests/reset/cluster_reset_tb.sv \
+                   tests/reset/engine_reset_tb.sv tests/cases/reset_netlist_flop.tcl
+	$(call write_file_list,$(RESET_FINAL)/engine.f,+define+RESET_NETLIST $(ENGINE_LAYOUT)/final.v tests/reset/engine_reset_tb.sv)
+	$(call run_simulation,$(RESET_FINAL)/engine.f,engine_reset_tb,$(RESET_FINAL)/engine.log)
+	grep -q 'reset_known: PASS' $(RESET_FINAL)/engine.log
+	$(call write_file_list,$(RESET_FINAL)/cluster.f,+define+RESET_NETLIST $(ENGINE_LAYOUT)/final.v \
+	    $(CLUSTER_LAYOUT)/final.v tests/reset/cluster_reset_tb.sv)
+	$(call run_simulation,$(RESET_FINAL)/cluster.f,cluster_reset_tb,$(RESET_FINAL)/cluster.log)
+	grep -q 'reset_known: PASS' $(RESET_FINAL)/cluster.log
+	tclsh tests/cases/reset_netlist_flop.tcl $(CLUSTER_LAYOUT)/final.v u_reset_sync. $(RESET_FINAL)/bad/esp_cluster.v
+	$(call write_file_list,$(RESET_FINAL)/bad/cluster.f,+define+RESET_NETLIST $(ENGINE_LAYOUT)/final.v \
+	    $(RESET_FINAL)/bad/esp_cluster.v tests/reset/cluster_reset_tb.sv)
+	$(call run_simulation_expecting_failure,$(RESET_FINAL)/bad/cluster.f,cluster_reset_tb,$(RESET_FINAL)/bad/cluster.log)
+	grep -q 'egr_tvalid is x' $(RESET_FINAL)/bad/cluster.log
+
 # =====================================================================
 # README picture: the placed top without supply nets, made at full
 # resolution (cells vanish below it) and scaled down
@@ -391,7 +411,7 @@ check-flat: $(FLAT_REPORTS)
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-CI_STEPS := function check-reset check-proofs synth layout check-floorplan check-gate check-scan check-flat targets-cases early \
+CI_STEPS := function check-reset check-proofs synth layout check-floorplan check-gate check-scan check-reset-final check-flat targets-cases early \
             equivalence
 
 ci:
@@ -534,6 +554,7 @@ signoff: layout
 	$(MAKE) check-flat
 	$(MAKE) check-scan SCAN_STAGE=final
 	$(MAKE) check-reset
+	$(MAKE) check-reset-final
 	$(MAKE) check-proofs
 
 clean:

@@ -153,7 +153,11 @@ module cluster_reset_tb;
       check("job1_valid", job1_valid);
       check("cpl0_ready", cpl0_ready);
       check("cpl1_ready", cpl1_ready);
+      // A netlist's scan outputs are the last flip-flops of their chains,
+      // which hold data and have no reset, so only the RTL ties them
+`ifndef RESET_NETLIST
       check("scan_out",   scan_out);
+`endif
     end
   end
 

@@ -170,7 +170,11 @@ module engine_reset_tb;
       check("life_valid",     life_valid);
       check("seq_req_valid",  seq_req_valid);
       check("job_valid",      job_valid);
+      // A netlist's scan outputs are the last flip-flops of their chains,
+      // which hold data and have no reset, so only the RTL ties them
+`ifndef RESET_NETLIST
       check("scan_out",       scan_out);
+`endif
     end
   end
 
