@@ -606,25 +606,31 @@ Design repair after placement buffers every wire longer than 1 mm, so
 that no long top net reaches routing without a repeater except where it
 runs along a channel, which has no rows. Run C18, against the views of run
 E10 with the revised early budget of the Design Specification, Section
-8.12, is the top of release 1.0. Its figures are given in the following
-table, the timing on this flow's extraction and the clock on the
-sign-off extraction of run signoff-17.
+8.12, is the top of release 1.0, and run C22, against the views of run
+E12, is the top of release 1.1 on the same floorplan. Their figures are
+given in the following table, the timing on this flow's extraction and
+the clock on the sign-off extraction of runs signoff-17 and signoff-24.
 
-=================================  ====================  ==================================
-Figure                             Value                 Note
-=================================  ====================  ==================================
-Mean insertion at the flip-flops   2.450 ns slow,        Engine pins earlier by the
-                                   1.084 ns fast         engine's own 1.495 ns slow
-Skew at flip-flops                 0.369 ns slow,        Top and engine flip-flops
-                                   0.155 ns fast
-Setup WNS                          +0.425 ns slow
-Hold WNS                           +0.074 ns fast
-Row utilization                    72.45%                At the end, of the rows left by
-                                                         macros, halos and the keep-out
-Global-route overflow              14,144 tracks         Before detailed routing
-Router and antenna violations      0 and 0               Closed in the first round
-Nets split by the ECO stage        2                     One along a channel
-=================================  ====================  ==================================
+=================================  ==============  ==============  ==================================
+Figure                             C18             C22             Note
+=================================  ==============  ==============  ==================================
+Mean insertion at the flip-flops   2.450 ns slow,  2.677 ns slow,  Engine pins earlier by the
+                                   1.084 ns fast   1.162 ns fast   engine's own insertion
+Skew at flip-flops                 0.369 ns slow,  0.261 ns slow,  Top and engine flip-flops
+                                   0.155 ns fast   0.156 ns fast
+Setup WNS                          +0.425 ns slow  +0.407 ns slow
+Hold WNS                           +0.074 ns fast  +0.056 ns fast
+Row utilization                    72.45%          72.17%          At the end, of the rows left by
+                                                                   macros, halos and the keep-out
+Global-route overflow              14,144 tracks   9,159 tracks    Before detailed routing
+Router and antenna violations      0 and 0         0 and 0         Closed in the first round (C18)
+                                                                   and in the third (C22)
+Nets split by the ECO stage        2               0               One along a channel (C18)
+=================================  ==============  ==============  ==================================
+
+After the ECO stage of run C22, OpenROAD's antenna check found one net
+over its ratio that the router's check had passed, and a diode was placed
+beside its SRAM pin (record layout-08).
 
 11. Checks
 ==========

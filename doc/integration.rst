@@ -8,7 +8,7 @@ Sundress-ESP Integration Notes
 ==============================
 
 Sundress-ESP (``esp_cluster``) is delivered to the gateway chip as one hard
-block of 2957.76 x 2366.28 um (6.999 mm2, run C18), which holds four
+block of 2957.76 x 2366.28 um (6.999 mm2, run C22), which holds four
 placements of one hardened partition (``esp_engine``) and 23 SRAMs. The
 block is larger than the outline of 6.72 mm2 fixed at RTL freeze (Section
 9). It connects to the packet buffer on its west edge and to the crypto
@@ -90,7 +90,7 @@ from the edge.
 --------
 
 The pins stand on the west, east and south edges as in the following
-table, as they are placed in run C18. Each band runs from the centre of
+table, as they are placed in run C22. Each band runs from the centre of
 its first pin to the centre of its last, in um from the south-west die
 corner. Every pin reaches the die edge, neighbouring pins on one layer
 stand at least two routing tracks apart, and no pin stands within 5 um of
@@ -104,7 +104,7 @@ East   ``job0_*``, ``job1_*``, ``cpl0_*``,         y 1599.78 to 1960.98      Met
        ``cpl1_*``
 South  ``clk``, ``rst_n``, ``scan_en``,            x 202.56 to 552.00        Metal2, Metal4  41
        ``test_mode``, other ``scan_*``
-South  ``scan_out[2]``, ``scan_in[3]``,            x 2646.72 to 2781.12      Metal2          3
+South  ``scan_in[3]``, ``scan_out[2]``,            x 2646.72 to 2769.60      Metal2          3
        ``scan_out[3]``
 =====  ==========================================  ========================  ==============  =====
 
@@ -189,37 +189,48 @@ Every other port keeps the first budget.
 
 The revised budget of the functional mode is given in the following
 table, with the worst flat slack of each group over the four placements
-and the slow and fast corners (flat timing on runs C18 and E10).
+and the slow and fast corners (flat timing on runs C22 and E12).
 
-====  ====  ========================================  ======  =======  =========================  ============================
-Edge  Dir   Ports                                     Max     Min      Worst setup (placement)    Worst hold (placement)
-====  ====  ========================================  ======  =======  =========================  ============================
-West  In    ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,  4.5 ns  0 ns     +1.746 ns,                 +0.306 ns,
-            ``pkt_data*``, ``pkt_desc*``,                              ``fill_rsp_data[96]`` (0)  ``out_permit_thread[0]`` (0)
+====  ====  ========================================  ======  =======  ==========================  ============================
+Edge  Dir   Ports                                     Max     Min      Worst setup (placement)     Worst hold (placement)
+====  ====  ========================================  ======  =======  ==========================  ============================
+West  In    ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,  4.5 ns  0 ns     +1.814 ns,                  +0.320 ns,
+            ``pkt_data*``, ``pkt_desc*``,                              ``fill_rsp_data[127]`` (0)  ``out_permit_thread[3]`` (0)
             ``out_credit``, ``out_permit_*``,
             ``fill_rsp_*``, ``life_ack``
-West  Out   ``pkt_credit``, ``fill_req_*``,           4.5 ns  0 ns     +3.450 ns,                 +0.187 ns,
-            ``life_valid``, ``life_sa*``,                              ``fill_req_valid`` (1)     ``life_bytes[5]`` (3)
+West  Out   ``pkt_credit``, ``fill_req_*``,           4.5 ns  0 ns     +4.490 ns,                  +0.140 ns,
+            ``life_valid``, ``life_sa*``,                              ``fill_req_valid`` (3)      ``fill_req_sa[7]`` (0)
             ``life_bytes*``, ``life_soft*``,
             ``life_hard*``
-West  Out   ``out_valid``, ``out_data*``,             4.5 ns  -0.1 ns  +2.863 ns,                 +0.115 ns,
-            ``out_last``, ``out_ordered``,                             ``out_valid`` (0)          ``out_data[30]`` (2)
+West  Out   ``out_valid``, ``out_data*``,             4.5 ns  -0.1 ns  +1.483 ns,                  +0.279 ns,
+            ``out_last``, ``out_ordered``,                             ``out_data[43]`` (0)        ``out_ordered`` (1)
             ``out_thread*``
-West  In    ``rst_n``                                 4.5 ns  0 ns     +1.129 ns (3)              +1.184 ns (1)
-West  Both  ``scan_in*``, ``scan_out*``               4.5 ns  0 ns     +2.490 ns,                 +0.180 ns,
-                                                                       ``scan_in[1]`` (3)         ``scan_out[1]`` (1)
-East  In    ``seq_slot``, ``seq_rsp_*``,              4.5 ns  0 ns     +3.023 ns,                 +0.370 ns,
-            ``job_credit``, ``cpl_valid``,                             ``seq_rsp_seq[49]`` (2)    ``seq_rsp_thread[0]`` (0)
+West  In    ``rst_n``                                 4.5 ns  0 ns     +1.102 ns (0)               +1.044 ns (1)
+West  Both  ``scan_in*``, ``scan_out*``               4.5 ns  0 ns     +2.354 ns,                  +0.167 ns,
+                                                                       ``scan_in[2]`` (3)          ``scan_in[0]`` (0)
+East  In    ``seq_slot``, ``seq_rsp_*``,              4.5 ns  0 ns     +2.871 ns,                  +0.319 ns,
+            ``job_credit``, ``cpl_valid``,                             ``seq_rsp_thread[2]`` (2)   ``job_credit`` (3)
             ``cpl_data*``
-East  Out   ``seq_req_*``, ``job_data*``              4.5 ns  -0.1 ns  +3.880 ns,                 +0.091 ns,
-                                                                       ``job_data[82]`` (0)       ``seq_req_seq[7]`` (1)
-East  Out   ``job_valid``                             4.5 ns  0 ns     +4.955 ns (0)              +0.195 ns (3)
-====  ====  ========================================  ======  =======  =========================  ============================
+East  Out   ``seq_req_*``, ``job_data*``              4.5 ns  -0.1 ns  +3.938 ns,                  +0.056 ns,
+                                                                       ``job_data[50]`` (0)        ``job_data[85]`` (2)
+East  Out   ``job_valid``                             4.5 ns  0 ns     +5.313 ns (1)               +0.093 ns (2)
+====  ====  ========================================  ======  =======  ==========================  ============================
+
+Three figures moved notably from release 1.0 (runs C18 and E10). The
+setup of the egress outputs fell from +2.863 to +1.483 ns, because in the
+top two minimum-size inverters (sg13g2_inv_1) drive the wire from
+``out_data[43]`` of placement 0 to its slot in the egress merge, with
+184 fF and 119 fF of load. The worst hold at an engine port fell from
++0.091 to +0.056 ns (``job_data[85]``), and that of ``job_valid`` from
++0.195 to +0.093 ns. Both are in placement 2, where the output reaches its
+flip-flop in the lane arbiter through at most one cell of the top, and
+that flip-flop's clock arrives 0.22 to 0.24 ns after the engine's launch
+clock at the fast corner.
 
 In shift every engine port has 20 ns, half the 40 ns period, with the
-same minimums. There the worst flat slack at an engine port is +22.748 ns
-of setup (``rst_n``, placement 3) and +0.091 ns of hold (``seq_req_seq[7]``,
-placement 1), on the same runs. The budget files and the flat timing of
+same minimums. There the worst flat slack at an engine port is +22.612 ns
+of setup (``rst_n``, placement 0) and +0.056 ns of hold (``job_data[85]``,
+placement 2), on the same runs. The budget files and the flat timing of
 every port in every placement are part of the hand-off (Section 8.1).
 
 3. Clock
@@ -235,19 +246,23 @@ top and the engines. There is no other clock, and scan shift uses the same
 pin at 25 MHz.
 
 The clock figures of both levels are given in the following table, as
-the release run measured them on the engine of run E10 and the top of run
-C18.
+the release run measured them on the sign-off extraction of the engine of
+run E12 and the top of run C22 (record release-02).
 
 =========================================================  ==============================  ======================
 Figure                                                     Value                           Run
 =========================================================  ==============================  ======================
-Engine's insertion delay, clock pin to its flip-flops      1.495 ns slow, 0.659 ns fast    E10
-Top's mean insertion delay at its flip-flops               2.450 ns slow, 1.084 ns fast    C18
-Spread over the top's flip-flops                           0.332 ns slow, 0.118 ns fast    C18
-Skew at flip-flops across both levels                      0.369 ns slow, 0.155 ns fast    C18 and E10
-Clock tree path of the cluster's Liberty view (estimate)   1.958 to 2.480 ns slow,         C18
-                                                           0.972 to 1.198 ns fast
+Engine's insertion delay, clock pin to its flip-flops      1.700 ns slow, 0.724 ns fast    E12
+Top's mean insertion delay at its flip-flops               2.677 ns slow, 1.162 ns fast    C22
+Spread over the top's flip-flops                           0.249 ns slow, 0.156 ns fast    signoff-24
+Skew at flip-flops across both levels                      0.261 ns slow, 0.156 ns fast    signoff-23, signoff-24
+Clock tree path of the cluster's Liberty view (estimate)   1.964 to 2.422 ns slow,         C22
+                                                           0.984 to 1.264 ns fast
 =========================================================  ==============================  ======================
+
+Both insertion delays are about 0.2 ns longer at the slow corner than in
+release 1.0 (1.495 ns in the engine and 2.450 ns in the top), and the
+skew across both levels fell from 0.369 to 0.261 ns there.
 
 The top's tree reaches the engine pins earlier than its own flip-flops by
 about the engine's insertion delay. The chip's tree must balance the
@@ -263,7 +278,7 @@ the cluster's flip-flops.
 ------------
 
 A 500 x 400 um keep-out at the north-east corner of the cluster (x
-2457.76 to 2957.76 um, y 1966.28 to 2366.28 um, run C18) is left for the
+2457.76 to 2957.76 um, y 1966.28 to 2366.28 um, run C22) is left for the
 crypto subsystem's key fuse bank and its programming supply. The cluster
 places no cells, pins or signal wires there. The keep-out has a placement
 blockage and a routing blockage on every signal layer from Metal1 to
@@ -287,7 +302,7 @@ so the chip routes no signals over the cluster.
 
 The cluster's supply pins are its TopMetal2 straps, which run east to west
 over the whole die, the keep-out included, from x 0.96 to 2956.80 um.
-They are given in the following table (run C18). The gap between a VSS
+They are given in the following table (run C22). The gap between a VSS
 strap and the VDD strap above it is 25 um (Sundress-ESP Floorplan,
 Section 4.4).
 
@@ -310,9 +325,9 @@ from its TopMetal2 straps to the engine pins and its own cells, and 1.5%
 in each engine, from its TopMetal1 pins to its cells (Sundress-ESP Design
 Specification, Section 8.10). The drop in the chip's grid up to the
 cluster's straps comes on top of these shares. With ideal supplies at
-those pins the sign-off drop is 0.10% on VDD and 0.12% on VSS in the top
-(run signoff-17), and 0.03% on VDD and 0.02% on VSS in the engine (run
-signoff-16).
+those pins the sign-off drop is 0.13% on VDD and 0.13% on VSS in the top
+(run signoff-24), and 0.02% on VDD and 0.02% on VSS in the engine (run
+signoff-23).
 
 5. Scan
 =======
@@ -401,7 +416,7 @@ SDC          Constraints of the cluster                           ``func``, ``sh
 ------------
 
 ``make handoff`` writes the views below ``build/handoff`` from the routed
-databases of run E10 (engine) and run C18 (top) and from the flat timing on
+databases of run E12 (engine) and run C22 (top) and from the flat timing on
 both. It copies the files that the layout already writes, writes the others
 in layout sessions of their own, and compares the timing of the stand-alone
 constraints with that of the project's constraints. It ends with a check
@@ -410,10 +425,11 @@ that every file is present, is not empty and names its design and macros.
 ``MACRO`` line and on constraints that still source a file, and that the
 comparison fails when the ingress budget is moved by 0.1 ns. With the
 layout of both levels in place, ``make handoff`` took 35 s on 8 threads
-in the release run, and its check passed all 124 items.
+in the release run (record release-02), and its check passed all 124
+items.
 
 The engine's files stand in ``esp_engine/`` and are listed in the
-following table. Every one comes from run E10.
+following table. Every one comes from run E12.
 
 ==============================  ==================================  ==============================================  =========
 File                            Contents                            Made from                                       Estimates
@@ -436,7 +452,7 @@ File                            Contents                            Made from   
 ==============================  ==================================  ==============================================  =========
 
 The top's files stand in ``esp_cluster/`` and are listed in the following
-table. They come from run C18, with the engine of run E10 in it.
+table. They come from run C22, with the engine of run E12 in it.
 
 ==============================  ==================================  ==============================================  =====================
 File                            Contents                            Made from                                       Estimates
@@ -471,14 +487,14 @@ comparisons in ``checks/``. They are listed in the following table.
 File                                Contents                            Made from                                   Estimates
 ==================================  ==================================  ==========================================  ======================
 ``esp_engine.func.sdc``,            Partition budget with its one       Copies of the engine's stand-alone          None
-``esp_engine.shift.sdc``            revision (Design Specification,     constraints, run E10
+``esp_engine.shift.sdc``            revision (Design Specification,     constraints, run E12
                                     Section 8.12)
 ``flat_func_slow.rpt``,             Flat timing of both levels, with    ``build/flat``, ``make flat`` on runs       None
-``flat_func_fast.rpt``,             each engine port's budget and its   C18 and E10
+``flat_func_fast.rpt``,             each engine port's budget and its   C22 and E12
 ``flat_shift_slow.rpt``,            worst slack in each of the four
 ``flat_shift_fast.rpt``             placements
 ``compare_esp_engine_func.rpt``,    Timing of each routed level under   ``scripts/handoff/compare_sdc.tcl``, runs   The top's figures
-``compare_esp_engine_shift.rpt``,   the project's and the stand-alone   E10 and C18
+``compare_esp_engine_shift.rpt``,   the project's and the stand-alone   E12 and C22
 ``compare_esp_cluster_func.rpt``,   constraints
 ``compare_esp_cluster_shift.rpt``
 ==================================  ==================================  ==========================================  ======================
@@ -492,7 +508,7 @@ both netlists with their parasitics and is the figure across both levels.
 Every SRAM has a Liberty view at each of the three corners, so no figure
 rests on a typical-only SRAM model.
 
-The clock tree paths of the cluster's Liberty views on run C18 are given
+The clock tree paths of the cluster's Liberty views on run C22 are given
 in the following table, at the sharpest clock slew. The chip's tree
 balances the cluster's ``clk`` pin by them (Section 3). They are
 estimates.
@@ -500,9 +516,9 @@ estimates.
 ==========  ===================  ===================
 Corner      Shortest path (ns)   Longest path (ns)
 ==========  ===================  ===================
-Slow        1.958                2.480
-Typical     1.332                1.656
-Fast        0.972                1.198
+Slow        1.964                2.422
+Typical     1.353                1.663
+Fast        0.984                1.264
 ==========  ===================  ===================
 
 The stand-alone constraints hold every constraint of the project's file,
@@ -516,24 +532,24 @@ generated. The driving cells name no library, so the files read at any
 corner. The comparison reads
 both files in turn in one session of the routed level at both corners and
 fails where WNS, TNS or the worst slack of a port group differs by more
-than 1 ps. It gave the figures in the following table on run C18, where
+than 1 ps. It gave the figures in the following table on run C22, where
 both files agree to within 0.1 ps. They are estimates, because the
 engines are timed by their views.
 
 =========================  ===============  ===============  ===============  ===============
-Figure on run C18 (ns)     Setup, func      Hold, func       Setup, shift     Hold, shift
+Figure on run C22 (ns)     Setup, func      Hold, func       Setup, shift     Hold, shift
 =========================  ===============  ===============  ===============  ===============
-WNS                        0.4254           0.0740           22.3316          0.0740
+WNS                        0.4068           0.0564           21.9401          0.0564
 TNS                        0.0000           0.0000           0.0000           0.0000
-``ing_*``                  2.8320           0.0808           28.0320          0.0808
-``egr_*``                  0.4385           0.1914           25.6385          0.1914
-``job*``                   0.8919           0.1869           26.8919          0.1869
-``cpl*``                   1.2468           0.1606           27.2468          0.1606
+``ing_*``                  2.7975           0.1419           27.9975          0.1419
+``egr_*``                  0.5251           0.2098           25.7251          0.2098
+``job*``                   0.7668           0.1738           26.7668          0.1738
+``cpl*``                   1.1269           0.1911           27.1269          0.1911
 =========================  ===============  ===============  ===============  ===============
 
-The engine's stand-alone budget agrees in the same way on run E10. Its
-setup WNS is 0.5026 ns in function and 17.0765 ns in shift, its hold WNS is
-0.0855 ns in both modes, and the worst slack of each of its port groups
+The engine's stand-alone budget agrees in the same way on run E12. Its
+setup WNS is 0.5638 ns in function and 17.1899 ns in shift, its hold WNS is
+0.0761 ns in both modes, and the worst slack of each of its port groups
 (``pkt_*``, ``out_*``, ``fill_*``, ``life_*``, ``seq_*``, ``job_*`` and
 ``cpl_*``) is the same under both files.
 
@@ -555,11 +571,12 @@ through DRC or LVS on its own.
 9. Known Limits
 ===============
 
-In the release run the engine gave SIGNOFF PASS (run signoff-16). The top
-passed 30 checks and left only the goal on the die area open, so its
-verdict is SIGNOFF OPEN (run signoff-17). The items in the following table
-are still open, so the cluster is not signed off against every target.
-Each is named by its key in the list of open sign-off items.
+In the release run (record release-02) the engine gave SIGNOFF PASS (run
+signoff-23). The top passed 29 checks and left two open, the goal on the
+die area and the mutant draw, so its verdict is SIGNOFF OPEN (run
+signoff-24). The items in the following table are still open, so the
+cluster is not signed off against every target. Each is named by its key
+in the list of open sign-off items.
 
 ====================================  ========================================  ==========================================
 Item                                  Figure                                    Reason
@@ -570,22 +587,28 @@ Item                                  Figure                                    
                                       against the third of the cluster that     are most of the engine, do not.
                                       the specification expects.                ``HDR_WIDTH`` is 32.
 ``esp_cluster:goals:die_area_um2``    6.999 mm2 (2957.76 x 2366.28 um, run      At that outline the west logic column is
-                                      C18) against the outline of 6.72 mm2.     202 to 227 um wide, too narrow for the
+                                      C22) against the outline of 6.72 mm2.     202 to 227 um wide, too narrow for the
                                                                                 vertical wiring of the engine buses and
                                                                                 the west units. Three floorplans there
                                                                                 (attempts A to C) left 65,321 to 91,478
                                                                                 overflow tracks at global routing.
-``throughput_one_sa_outbound``        32.00 cycles per 64-byte packet on        Each packet of an outbound SA may enter
-                                      one outbound SA against 10 (bench,        egress only after the one before it has
-                                      measured after the release).              left, and that loop takes about 32
-                                                                                cycles. Inbound packets on one SA take
-                                                                                8.0 cycles.
-``utilization_esp_cluster``           47.62% of the top's rows at the           At 62% the west logic column is 212.5 um
-                                      floorplan (run C18) against 62%           wide. Global routing then left 76,308
-                                      within one point.                         overflow tracks on its vertical layers
+``utilization_esp_cluster``           48.04% of the top's rows at the           At 62% the west logic column is 212.5 um
+                                      floorplan (runs C21 and C22) against      wide. Global routing then left 76,308
+                                      62% within one point.                     overflow tracks on its vertical layers
                                                                                 (attempt C), where its middle cut needs
                                                                                 about 1,316 tracks and has about 890.
+``esp_cluster:mutants:all``           25 of the top's 30 mutants caught         Survivor 14, a bit of the header reader's
+                                      (83.3%) against at least 85% (run         step compare, differs only at a step that
+                                      signoff-24, record mutants-05).           the reader never reaches. The sign-off
+                                                                                command proved it equivalent in release
+                                                                                1.0 but leaves its proof undecided on the
+                                                                                new RTL, so the project's own proof
+                                                                                (``make check-proofs``) stands in.
 ====================================  ========================================  ==========================================
+
+The rate on one outbound SA, which release 1.0 left open, is met in
+release 1.1. The bench measures 8.00 cycles per 64-byte packet on one SA,
+the worse of the two directions, against 10 (run signoff-24).
 
 The design also has the weaknesses in the following table, which miss no
 target.
@@ -593,24 +616,13 @@ target.
 ====================================  ========================================  ==========================================
 Weakness                              Figure                                    Reason
 ====================================  ========================================  ==========================================
-Small hold margin of the top          +0.059 ns at sign-off (run signoff-17),   The margin is positive in every mode and
-                                      +0.070 ns in flat timing (runs C18 and    at every corner. In flat timing the worst
-                                      E10).                                     hold path lies inside the top, not at an
-                                                                                engine port.
-Long nets split after routing         2 nets of run C18, ``net16270`` (about    The first runs from the replay unit to the
-                                      2.1 mm) and ``_03769_`` (about 0.63 mm).  west column along the channel between
-                                                                                ``u_engine0`` and ``u_engine1``. The
-                                                                                channel has no rows, so no repeater can
-                                                                                stand along the net there. The second
-                                                                                carries a bit of the SA table's write data
-                                                                                within the west column. The routed ECO
-                                                                                stage puts a buffer on each to keep its
-                                                                                slew within the limit. The buffer of
-                                                                                ``net16270`` stands 956 um from the middle
-                                                                                of the net, in the nearest free row at its
-                                                                                west end.
-Global-route overflow                 14,144 tracks at global routing after     The detailed router closes it with no
-                                      placement (run C18).                      violation in its first round.
+Small hold margin of the top          +0.048 ns at sign-off (run signoff-24),   The margin is positive in every mode and
+                                      +0.045 ns in flat timing (runs C22 and    at every corner. In flat timing the worst
+                                      E12).                                     hold path runs from the ``scan_in[1]`` pin
+                                                                                to a flip-flop of the SA table, not
+                                                                                through an engine port.
+Global-route overflow                 9,159 tracks at global routing after      The detailed router closes it with no
+                                      placement (run C22).                      violation in its third round.
 ====================================  ========================================  ==========================================
 
 The views have been checked for presence and names only (Section 8.1).

@@ -876,7 +876,7 @@ least 0.9 ns of flat setup slack at every port. On the revised runs C17
 and E10 the worst flat hold at an engine port was +0.127 ns at the fast
 corner (``job_data[90]``, placement 2). On runs C18 and E10 of release
 1.0 it was +0.091 ns (``seq_req_seq[7]``, placement 1), and on runs C22
-and E12 of release 1.1 it is +0.056 ns (``job_data[85]``, placement 3).
+and E12 of release 1.1 it is +0.056 ns (``job_data[85]``, placement 2).
 
 9. Protocol Models
 ==================

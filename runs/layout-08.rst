@@ -93,10 +93,12 @@ Detailed route rounds                  1             3
 Setup WNS after the ECO (slow)         +0.425 ns     +0.407 ns
 Hold WNS after the ECO (fast)          +0.074 ns     +0.056 ns
 Nets split by the ECO stage            2             0
-Row utilization at the end             72.45%        70.45%
+Row utilization at the end             72.45%        72.17%
 =====================================  ============  ============
 
-The nets across the west column's cuts were counted by
+The utilization at the end is that of the final DEF, as the utilization
+target reads it, and for run C21 it was read on run C22, which adds one
+diode. The nets across the west column's cuts were counted by
 ``scripts/west_cut.tcl`` on each run's placed DEF, and are given in the
 following table. A net counts when all its pins lie west of a line 5 um
 inside the engine column. Run C19 had 10,343 overflow tracks and 1,177
@@ -139,15 +141,20 @@ extraction.
 ===========================
 
 Run signoff-22 ran the sign-off command whole on run C22 with
-``--record``. Every check passed but two. The mutant check stays open on
+``--record``. Every check that finished passed but two. The mutant check stays open on
 its pending row (25 of 30 caught against 26, record mutants-05), and LVS
 stopped on the engine macro, because this build held no engine sign-off
-report for the same GDS, which ``make signoff`` runs first. The release
-run repeats both levels in that order (record release-02). Setup and
-hold are compared with release 1.0 in the following table.
+report for the same GDS, which ``make signoff`` runs first. The run was
+then stopped during its DRC, which with the kit's extra rules had taken
+over 90 minutes beside other runs. The release run repeats both levels in
+that order, DRC included (record release-02). Being stopped, run
+signoff-22 wrote no report and no figures to the record file. Its setup
+and hold were read from its timing reports and equal those of the release
+run's top (signoff-24), whose figures are compared with release 1.0 in
+the following table.
 
 =====================================  ============  ============
-Figure                                 signoff-17    signoff-22
+Figure                                 signoff-17    signoff-24
 =====================================  ============  ============
 Setup slack (slow)                     +0.254 ns     +0.195 ns
 Hold slack (fast)                      +0.059 ns     +0.048 ns
@@ -183,7 +190,7 @@ through two hold delay cells on the SRAM's address. The worst flat hold
 is at the fast corner, from the port ``scan_in[1]`` to the first
 flip-flop of its chain (``u_sa_table.expire_data[47]``), which the
 stitching by location chose anew for the changed netlist. The worst hold
-at an engine port is ``job_data[85]`` in placement 3 at the fast corner,
+at an engine port is ``job_data[85]`` in placement 2 at the fast corner,
 one of the outputs with the revised budget, and the engine's placement
 around it changed with run E12.
 Each of these is positive, and none lies on the changed outbound path.
