@@ -190,7 +190,7 @@ O4     The constraints source the sign-off         Medium    ``make handoff`` wr
        command's helper file for the mean clock              constraints with every figure written out,  constraints on the routed
        arrival, so the hand-off SDC cannot stand             and times the routed top with both.         levels, ``make check-handoff``
        alone at chip level.
-O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold,    Runs signoff-17 and signoff-24  passed
+O5     Top hold is +0.042 ns at sign-off (run      Low       Run C18 ends the flow at +0.074 ns hold,    Runs signoff-17 and signoff-28  passed
        signoff-15).                                          and sign-off reads +0.059 ns. In release
                                                              1.1 sign-off reads +0.048 ns.
 O6     On one outbound SA a packet may enter       High      The outbound order rule of release 1.1      Bench ``test=one_sa``, record   passed

@@ -609,7 +609,7 @@ E10 with the revised early budget of the Design Specification, Section
 8.12, is the top of release 1.0, and run C22, against the views of run
 E12, is the top of release 1.1 on the same floorplan. Their figures are
 given in the following table, the timing on this flow's extraction and
-the clock on the sign-off extraction of runs signoff-17 and signoff-24.
+the clock on the sign-off extraction of runs signoff-17 and signoff-28.
 
 =================================  ==============  ==============  ==================================
 Figure                             C18             C22             Note

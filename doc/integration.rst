@@ -254,8 +254,8 @@ Figure                                                     Value                
 =========================================================  ==============================  ======================
 Engine's insertion delay, clock pin to its flip-flops      1.700 ns slow, 0.724 ns fast    E12
 Top's mean insertion delay at its flip-flops               2.677 ns slow, 1.162 ns fast    C22
-Spread over the top's flip-flops                           0.249 ns slow, 0.156 ns fast    signoff-24
-Skew at flip-flops across both levels                      0.261 ns slow, 0.156 ns fast    signoff-23, signoff-24
+Spread over the top's flip-flops                           0.249 ns slow, 0.156 ns fast    signoff-28
+Skew at flip-flops across both levels                      0.261 ns slow, 0.156 ns fast    signoff-27, signoff-28
 Clock tree path of the cluster's Liberty view (estimate)   1.964 to 2.422 ns slow,         C22
                                                            0.984 to 1.264 ns fast
 =========================================================  ==============================  ======================
@@ -326,8 +326,8 @@ in each engine, from its TopMetal1 pins to its cells (Sundress-ESP Design
 Specification, Section 8.10). The drop in the chip's grid up to the
 cluster's straps comes on top of these shares. With ideal supplies at
 those pins the sign-off drop is 0.13% on VDD and 0.13% on VSS in the top
-(run signoff-24), and 0.02% on VDD and 0.02% on VSS in the engine (run
-signoff-23).
+(run signoff-28), and 0.02% on VDD and 0.02% on VSS in the engine (run
+signoff-27).
 
 5. Scan
 =======
@@ -572,9 +572,9 @@ through DRC or LVS on its own.
 ===============
 
 In the release run (record release-02) the engine gave SIGNOFF PASS (run
-signoff-23). The top passed 29 checks and left two open, the goal on the
+signoff-27). The top passed 29 checks and left two open, the goal on the
 die area and the mutant draw, so its verdict is SIGNOFF OPEN (run
-signoff-24). The items in the following table are still open, so the
+signoff-28). The items in the following table are still open, so the
 cluster is not signed off against every target. Each is named by its key
 in the list of open sign-off items.
 
@@ -599,7 +599,7 @@ Item                                  Figure                                    
                                                                                 about 1,316 tracks and has about 890.
 ``esp_cluster:mutants:all``           25 of the top's 30 mutants caught         Survivor 14, a bit of the header reader's
                                       (83.3%) against at least 85% (run         step compare, differs only at a step that
-                                      signoff-24, record mutants-05).           the reader never reaches. The sign-off
+                                      signoff-28, record mutants-05).           the reader never reaches. The sign-off
                                                                                 command proved it equivalent in release
                                                                                 1.0 but leaves its proof undecided on the
                                                                                 new RTL, so the project's own proof
@@ -608,7 +608,7 @@ Item                                  Figure                                    
 
 The rate on one outbound SA, which release 1.0 left open, is met in
 release 1.1. The bench measures 8.00 cycles per 64-byte packet on one SA,
-the worse of the two directions, against 10 (run signoff-24).
+the worse of the two directions, against 10 (run signoff-28).
 
 The design also has the weaknesses in the following table, which miss no
 target.
@@ -616,7 +616,7 @@ target.
 ====================================  ========================================  ==========================================
 Weakness                              Figure                                    Reason
 ====================================  ========================================  ==========================================
-Small hold margin of the top          +0.048 ns at sign-off (run signoff-24),   The margin is positive in every mode and
+Small hold margin of the top          +0.048 ns at sign-off (run signoff-28),   The margin is positive in every mode and
                                       +0.045 ns in flat timing (runs C22 and    at every corner. In flat timing the worst
                                       E12).                                     hold path runs from the ``scan_in[1]`` pin
                                                                                 to a flip-flop of the SA table, not

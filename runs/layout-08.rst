@@ -150,11 +150,11 @@ over 90 minutes beside other runs. The release run repeats both levels in
 that order, DRC included (record release-02). Being stopped, run
 signoff-22 wrote no report and no figures to the record file. Its setup
 and hold were read from its timing reports and equal those of the release
-run's top (signoff-24), whose figures are compared with release 1.0 in
+run's top (signoff-28), whose figures are compared with release 1.0 in
 the following table.
 
 =====================================  ============  ============
-Figure                                 signoff-17    signoff-24
+Figure                                 signoff-17    signoff-28
 =====================================  ============  ============
 Setup slack (slow)                     +0.254 ns     +0.195 ns
 Hold slack (fast)                      +0.059 ns     +0.048 ns

@@ -34,7 +34,11 @@ nothing. The command proved this in release 1.0 and replaced the mutant.
 On the new RTL its proof did not finish within its budget, in both runs,
 so the mutant counts as a survivor and the draw stands at 25 of 30. The
 item is listed in the pending list with a reason that starts with
-``tool:``, and ``make check-proofs`` stands in: a PDR proof of the reader
+``tool:``. It was tried again in the release run (signoff-28) and in a
+run of the mutant check alone with ``patience = 10`` in place of 3, in a
+copy of the top's configuration; survivor 14 stayed undecided in both,
+since the patience setting does not lengthen the proof's budget. In its
+place ``make check-proofs`` stands in: a PDR proof of the reader
 that its finish equals the mutated compare in every reachable state,
 which passes, and the same proof with bit 0 instead, which fails at step
 17. Survivors 16, 17, 25 and 30 are those argued in record mutants-04,
@@ -62,7 +66,7 @@ into the run (the shared-home case). Synthesis ignores the assertion, and
 the engine netlist is the same file as before (checked by its MD5 sum).
 The sign-off command's mutant check, however, simulates the RTL as Yosys
 writes it, without assertions, so survivor 105 still survives its draw in
-the release run (signoff-23). No port of the engine or of the cluster
+the release run (signoff-27). No port of the engine or of the cluster
 tells the mutant apart within the specification's limits. The order of
 first beats from one engine can differ only between an ordered and an
 unordered packet, which the specification leaves free, and the rate stays

@@ -76,7 +76,15 @@ C20         top     detailed route  -0.007      n/a       n/a     12,441        
 C21         top     ECO             +0.407      0         +0.056  9,159               0    642,598          layout-08.rst
 signoff-21  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          layout-08.rst
 C22         top     antenna         +0.407      0         +0.056  9,159               0    642,598          layout-08.rst
-signoff-22  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          layout-08.rst
+signoff-22  top     sign-off        +0.195      0         +0.048  n/a                 n/a  642,598          layout-08.rst
+signoff-23  engine  sign-off        +0.458      0         +0.062  n/a                 0    461,237          release-02.rst
+signoff-24  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          release-02.rst
+signoff-25  engine  release         +0.458      0         +0.062  n/a                 0    461,237          release-02.rst
+signoff-26  top     release         n/a         n/a       n/a     n/a                 n/a  n/a              release-02.rst
+signoff-27  engine  sign-off        +0.458      0         +0.062  n/a                 0    461,237          release-02.rst
+signoff-28  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          release-02.rst
+signoff-29  engine  release         +0.458      0         +0.062  n/a                 0    461,237          release-02.rst
+signoff-30  top     release         +0.195      0         +0.048  n/a                 0    642,598          release-02.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -102,6 +110,13 @@ release 1.1 (record layout-08). Run E11's figures are not given, because
 its RTL changed again before any sign-off and its reports were not
 kept, and the cell area of runs C19 and C20 is not given for the same
 reason. Run C20 stopped at the route stage's gate, whose slack it gives.
-Run C22 is run C21 with the antenna stage after the ECO. The mutant and coverage runs of the bench are recorded in
+Run C22 is run C21 with the antenna stage after the ECO, and run
+signoff-22 was stopped in its DRC after its LVS had failed for want of an
+engine report in that build. Runs signoff-23 to signoff-26 are a first
+release 1.1 run from a clean checkout at commit 09ccd66, on the same
+layouts as E12 and C22; run signoff-26 was cut off when the machine was
+shut down, and gave no figures. Runs signoff-27 to signoff-30 are the
+release run at commit db66c4b, on the same layouts again (record
+release-02). The mutant and coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
