@@ -254,3 +254,19 @@ build/eco/layout/esp_engine/differences.json: build/layout/esp_engine/final.v $(
 equiv-engine-eco:
 	$(call run_eqcheck,esp_engine,build/eco/layout/esp_engine/final.v,$(ECO_SYNTH_DIR)/esp_engine/stages,\
 	    $(ECO_ENGINE_FILES),$(EQCHECK_DIR)/esp_engine_eco)
+
+# The netlists with spare cells against the patched RTL: the engine's,
+# and the top's with the engine as a box of its views with spares
+equiv-engine-spare:
+	$(call run_eqcheck,esp_engine,build/spare/layout/esp_engine/final.v,$(ECO_SYNTH_DIR)/esp_engine/stages,\
+	    $(ECO_ENGINE_FILES),$(EQCHECK_DIR)/esp_engine_spare)
+
+equiv-cluster-spare:
+	$(call run_eqcheck,esp_cluster,build/spare/layout/esp_cluster/final.v,$(CLUSTER_STAGES),$(CLUSTER_FILES),\
+	    $(EQCHECK_DIR)/esp_cluster_spare,esp_engine,build/spare/layout/esp_engine/esp_engine_slow.lib,$(CLUSTER_JOB))
+
+# =====================================================================
+# Trial patches for the spare cells
+# =====================================================================
+
+include tools/trial.mk
