@@ -598,4 +598,6 @@ clean:
 	rm -rf build/*
 
 include eco/eco.mk
+include eco/trial/trial.mk
+include spare/spare.mk
 include handoff.mk

@@ -60,8 +60,13 @@ proc stage_gate {stage} {
     # lists the inputs that drive nothing (reserved descriptor and
     # completion bits) as unconstrained, although they end no path.
     # OpenSTA lists none of them, so they are dropped here and counted.
+    # Spare flops have their clock pins tied, so they are listed as
+    # unclocked. They are dropped and counted, and the count line goes
+    # when it counts nothing else.
     set setup_lines {}
     set unused_inputs 0
+    set spare_clocks 0
+    set unclocked 0
     foreach line [split $setup_text "\n"] {
         set name [string trim $line]
         if {$name eq ""} continue
@@ -69,7 +74,18 @@ proc stage_gate {stage} {
             incr unused_inputs
             continue
         }
+        if {[string match spare_*/CLK $name]} {
+            incr spare_clocks
+            continue
+        }
+        regexp {There are (\d+) unclocked register/latch pins} $line match unclocked
         lappend setup_lines $line
+    }
+    if {$spare_clocks > 0} {
+        puts $report "spare flop clock pins, tied: $spare_clocks"
+        if {$unclocked == $spare_clocks} {
+            set setup_lines [lsearch -all -inline -not -regexp $setup_lines {unclocked register/latch pins}]
+        }
     }
     if {$unused_inputs > 0} {
         puts $report "inputs that drive nothing: $unused_inputs"

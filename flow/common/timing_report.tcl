@@ -11,7 +11,13 @@ proc flop_clock_spread {} {
     foreach pin [all_registers -clock_pins -edge_triggered] {
         set cell [get_property [get_property $pin instance] liberty_cell]
         if {[get_property $cell is_macro] || [string match *lgcp* [get_name $cell]]} continue
-        set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+        # A spare flop's clock pin is tied, so no clock arrives there
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+            continue
+        }
+        set arrival [expr {($late + $early) / 2.0}]
         set earliest [expr {min($earliest, $arrival)}]
         set latest [expr {max($latest, $arrival)}]
     }

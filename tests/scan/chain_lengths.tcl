@@ -44,13 +44,19 @@ proc count_scan_flops {netlist} {
     }
     set handle [open $netlist]
     set count 0
+    set spares 0
     while {[gets $handle line] >= 0} {
-        if {[regexp {^\s*sg13g2_sdf\w+\s} $line]} {
-            incr count
+        if {[regexp {^\s*sg13g2_sdf\w+\s+\\?(\S+)} $line -> name]} {
+            # Spare flops stay off the chains, with every input tied
+            if {[string match spare_* $name]} {
+                incr spares
+            } else {
+                incr count
+            }
         }
     }
     close $handle
-    return $count
+    return [list $count $spares]
 }
 
 lassign $argv engine_report cluster_report engine_netlist cluster_netlist out_file
@@ -64,11 +70,11 @@ set cluster [read_chains $cluster_report]
 # Every scan flop in exactly one chain
 foreach {level lengths netlist} [list esp_engine $engine $engine_netlist esp_cluster $cluster $cluster_netlist] {
     set sum [tcl::mathop::+ {*}[dict values $lengths]]
-    set flops [count_scan_flops $netlist]
+    lassign [count_scan_flops $netlist] flops spares
     if {$sum != $flops} {
         fail "$level chains hold $sum flops, netlist has $flops scan flops"
     }
-    puts "chain_lengths: $level [dict values $lengths] = $flops scan flops"
+    puts "chain_lengths: $level [dict values $lengths] = $flops scan flops, $spares spare flops off the chains"
 }
 
 # One plusarg a chain of the top
