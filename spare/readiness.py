@@ -4,7 +4,6 @@
 # ---------------------------------------------------------------------
 
 import argparse
-import math
 import re
 import sys
 from collections import defaultdict
@@ -13,7 +12,7 @@ FUNCTIONS = [
     ("inverter", r"inv_"), ("buffer", r"buf_"), ("nand2", r"nand2_"), ("nand3", r"nand3_"),
     ("nor2", r"nor2_"), ("nor3", r"nor3_"), ("and2", r"and2_"), ("or2", r"or2_"),
     ("xor", r"x(n)?or2_"), ("mux", r"mux2_"), ("aoi", r"a21oi_"), ("oai", r"o21ai_"),
-    ("flop", r"sdfrbpq_"),
+    ("flop", r"sdfrbpq_"), ("diode", r"antennanp"),
 ]
 
 
@@ -55,21 +54,33 @@ def main():
             else:
                 sys.exit(f"readiness: unknown line: {line.strip()}")
 
+    # Distance as a route runs, from the spare to the nearest point of the box
+    def in_reach(box, x, y):
+        dx = max(box[0] - x, 0.0, x - box[2])
+        dy = max(box[1] - y, 0.0, y - box[3])
+        return dx + dy <= args.reach
+
+    # Each fix alone, then all of them made together, which need the sum
+    # of their cells from the spares in reach of any of them
+    together = defaultdict(int)
+    for fix_needs in needs.values():
+        for function, count in fix_needs.items():
+            together[function] += count
+    cases = [(fix, [box], needs[fix]) for fix, box in boxes.items()]
+    cases.append(("+".join(boxes), list(boxes.values()), together))
+
     failed = 0
-    print(f"{'fix':<5} {'function':<10} {'needed':>6} {'x' + str(args.times):>6} {'in reach':>8}  verdict")
-    for fix, box in boxes.items():
-        x0, y0, x1, y1 = box
+    print(f"{'fix':<6} {'function':<10} {'needed':>6} {'x' + str(args.times):>6} {'in reach':>8}  verdict")
+    for fix, fix_boxes, fix_needs in cases:
         near = defaultdict(int)
         for function, x, y in spares:
-            dx = max(x0 - x, 0.0, x - x1)
-            dy = max(y0 - y, 0.0, y - y1)
-            if math.hypot(dx, dy) <= args.reach:
+            if any(in_reach(box, x, y) for box in fix_boxes):
                 near[function] += 1
-        for function, count in needs[fix].items():
+        for function, count in fix_needs.items():
             verdict = "PASS" if near[function] >= args.times * count else "FAIL"
             failed += verdict == "FAIL"
-            print(f"{fix:<5} {function:<10} {count:>6} {args.times * count:>6} {near[function]:>8}  {verdict}")
-        print(f"{fix:<5} {'all':<10} {sum(needs[fix].values()):>6} {args.times * sum(needs[fix].values()):>6} "
+            print(f"{fix:<6} {function:<10} {count:>6} {args.times * count:>6} {near[function]:>8}  {verdict}")
+        print(f"{fix:<6} {'all':<10} {sum(fix_needs.values()):>6} {args.times * sum(fix_needs.values()):>6} "
               f"{sum(near.values()):>8}")
     print("FAIL" if failed else "PASS")
     sys.exit(1 if failed else 0)

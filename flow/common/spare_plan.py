@@ -304,7 +304,23 @@ def plan_level(args):
         worst = max(worst, nearest)
         if nearest > args.reach * dbu:
             beyond += 1
-    return design, clusters, sorted(removed), widths, (worst / dbu, beyond, len(logic))
+    # Reach of each function: the Manhattan distance, as a route runs, from
+    # every logic cell to the nearest spare of that master
+    by_master = defaultdict(list)
+    for cluster in clusters:
+        for name, master, x, y, orient in cluster["cells"]:
+            by_master[master].append((x + widths[master] / 2, y + 1890))
+    functions = []
+    for master in sorted(by_master):
+        points = sorted(by_master[master])
+        far = 0.0
+        count = 0
+        for x, y in logic:
+            nearest = min(abs(x - px) + abs(y - py) for px, py in points)
+            far = max(far, nearest)
+            count += nearest > args.reach * dbu
+        functions.append((master, len(points), far / dbu, count))
+    return design, clusters, sorted(removed), widths, (worst / dbu, beyond, len(logic), functions)
 
 
 # =====================================================================
@@ -417,12 +433,17 @@ def write_outputs(args, design, clusters, removed, widths, reach):
         out.write(f"# from {args.def_file}; coordinates in um, lower-left corner of each cell\n")
         out.write(f"# {len(clusters)} clusters, {spares} spares, {ties} tie cells, {len(removed)} fill cells replaced\n")
         out.write(f"# {crossing} nets of the start layout have wires over the planned sites\n")
+        out.write(f"# reach of each master, as a route runs (Manhattan), from the {reach[2]} logic cells:\n")
+        for master, count, far, beyond in reach[3]:
+            out.write(f"#   {master:<18} {count:>4} spares, worst {far:7.1f} um, "
+                      f"{beyond:>6} cells ({100.0 * beyond / reach[2]:4.1f}%) beyond {args.reach:.0f} um\n")
         out.write(f"# reach: worst {reach[0]:.1f} um from a logic cell to a cluster centre, "
                   f"{reach[1]} of {reach[2]} cells beyond {args.reach:.0f} um\n")
         header = f"{'cluster':<8} {'cell':<22} {'master':<18} {'x':>9} {'y':>9} {'orient':<6}"
         for placement in placements:
-            header += f" {placement[0] + ' x':>12} {placement[0] + ' y':>12}"
+            header += f" {placement[0] + ' x':>12} {placement[0] + ' y':>12} {'orient':<6}"
         out.write(header + "\n")
+        flipped = {"N": "FS", "FS": "N", "FN": "S", "S": "FN"}
         for cluster in clusters:
             for name, master, x, y, orient in cluster["cells"] + cluster["ties"]:
                 line = (f"{cluster['number']:<8} {name:<22} {master:<18} {x / dbu:>9.2f} {y / dbu:>9.2f} "
@@ -435,7 +456,8 @@ def write_outputs(args, design, clusters, removed, widths, reach):
                         corner = (corner[0], corner[1] - 3780)
                     if placement[3] in ("FN", "S"):
                         corner = (corner[0] - widths[master], corner[1])
-                    line += f" {corner[0] / dbu:>12.2f} {corner[1] / dbu:>12.2f}"
+                    placed = flipped[orient] if placement[3] in ("FS", "S") else orient
+                    line += f" {corner[0] / dbu:>12.2f} {corner[1] / dbu:>12.2f} {placed:<6}"
                 out.write(line + "\n")
 
     # Distance from each cluster's centre to the nearest spare flip-flop
