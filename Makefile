@@ -11,7 +11,7 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all model model-fault bench function function-eco synth layout early equivalence check-floorplan check-gate ci picture signoff-frozen signoff-eco \
+.PHONY: all model model-fault bench function function-eco function-spare synth layout early equivalence check-floorplan check-gate ci picture signoff-frozen signoff-eco \
         ci signoff handoff clean
 
 all: synth layout
@@ -45,6 +45,11 @@ function:
 function-eco: eco-src
 	signoff run signoff/esp_engine_eco.toml --only lock,design,bench --out build/signoff/function-engine-eco
 	signoff run signoff/esp_cluster_eco.toml --only lock,design,bench --out build/signoff/function-cluster-eco
+
+# The configurations with spares: lock, design and bench on the patched copy
+function-spare: eco-src
+	signoff run signoff/esp_engine_spare.toml --only lock,design,bench --out build/signoff/function-engine-spare
+	signoff run signoff/esp_cluster_spare.toml --only lock,design,bench --out build/signoff/function-cluster-spare
 
 # =====================================================================
 # Synthesis and layout
@@ -417,12 +422,13 @@ check-flat: $(FLAT_REPORTS)
 # =====================================================================
 
 # Three lanes run side by side: the function checks, the frozen design's
-# layout and its checks, and the ECO once both levels are laid out. Each
-# step's output goes to its log, and a failed step shows the log's end.
-CI_FUNCTION_STEPS := function check-reset check-proofs function-eco check-eco-bench
+# layout and its checks, and the ECO and the spare stage once both levels
+# are laid out. Each step's output goes to its log, and a failed step
+# shows the log's end.
+CI_FUNCTION_STEPS := function check-reset check-proofs function-eco check-eco-bench function-spare
 CI_LAYOUT_STEPS   := synth layout
 CI_CHECK_STEPS    := check-floorplan check-gate check-scan check-reset-final check-flat targets-cases early equivalence
-CI_ECO_STEPS      := eco equiv-engine-eco
+CI_ECO_STEPS      := eco equiv-engine-eco spare check-spare-lists spare-readiness equiv-engine-spare equiv-cluster-spare
 CI_BUILD          := build/ci
 CI_JOBS_check-flat := 4
 
@@ -572,8 +578,13 @@ targets-cases:
 
 # The frozen design and the ECO of release 1.2 run side by side once both
 # levels are laid out, since the ECO starts from the frozen databases.
-signoff: layout
-	$(MAKE) -j2 signoff-frozen signoff-eco
+# Release 1.3: every level is rebuilt, releases 1.1 and 1.2 are compared
+# by their GDS sums, and the configurations with spares run whole. The
+# configurations of releases 1.1 and 1.2 stand on their records, and
+# signoff-frozen and signoff-eco run them again.
+signoff: layout eco
+	$(MAKE) check-earlier-releases
+	$(MAKE) signoff-spare
 
 signoff-frozen: layout
 	signoff run signoff/esp_engine.toml --out build/signoff/esp_engine
