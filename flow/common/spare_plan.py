@@ -5,9 +5,13 @@
 
 import argparse
 import math
+import os
 import re
 import sys
 from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from congestion_map import read_macro_sizes  # noqa: E402
 
 SITE_WIDTH = 480
 TIE_FANOUT = 8
@@ -202,6 +206,16 @@ def place_cell(runs, removed, master, width, x, y, radius):
     return (master, left, run["y"], run["orient"])
 
 
+def place_near(runs, removed, master, width, x, y, radius):
+    """A cell near a point; a crowded corner lets it stand up to three
+    times the radius off"""
+    for factor in (1, 2, 3):
+        placed = place_cell(runs, removed, master, width, x, y, factor * radius)
+        if placed is not None:
+            return placed
+    return None
+
+
 def plan_level(args):
     widths, inputs = read_cell_lef(args.lef)
     design = read_def(args.def_file)
@@ -248,11 +262,7 @@ def plan_level(args):
     for cluster in clusters:
         gx, gy = cluster["grid"]
         for master in gates:
-            # A crowded corner lets its gates stand up to three times as far off
-            for factor in (1, 2, 3):
-                placed = place_cell(runs, removed, master, widths[master], gx, gy, factor * radius)
-                if placed is not None:
-                    break
+            placed = place_near(runs, removed, master, widths[master], gx, gy, radius)
             if placed is None:
                 cluster["missing"].append(master)
                 print(f"spare_plan: cluster {cluster['number']} has no room for {master} within "
@@ -284,10 +294,7 @@ def plan_level(args):
                 loads = pins[group:group + TIE_FANOUT]
                 tx = sum(p[2] for p in loads) / len(loads)
                 ty = sum(p[3] + 1890 for p in loads) / len(loads)
-                for factor in (1, 2, 3):
-                    placed = place_cell(runs, removed, tie_master, widths[tie_master], tx, ty, factor * radius)
-                    if placed is not None:
-                        break
+                placed = place_near(runs, removed, tie_master, widths[tie_master], tx, ty, radius)
                 if placed is None:
                     sys.exit(f"spare_plan: no room for a tie cell near ({tx / dbu:.1f}, {ty / dbu:.1f})")
                 # A net and a cell of one name stop some netlist readers
@@ -510,16 +517,8 @@ def main():
     parser.add_argument("--list", required=True)
     parser.add_argument("--clusters", required=True)
     args = parser.parse_args()
-    args.macro_size = {}
-    for lef in args.macro_lef:
-        macro = None
-        with open(lef) as handle:
-            for line in handle:
-                words = line.split()
-                if len(words) >= 2 and words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and len(words) >= 4 and words[0] == "SIZE":
-                    args.macro_size[macro] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
+    args.macro_size = {name: (round(width * 1000), round(height * 1000))
+                       for name, (width, height) in read_macro_sizes(args.macro_lef).items()}
     design, clusters, removed, widths, reach = plan_level(args)
     write_outputs(args, design, clusters, removed, widths, reach)
     if reach[0] > args.reach_limit:
