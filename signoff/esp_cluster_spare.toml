@@ -92,14 +92,15 @@ load_ff   = 10
 # The [frozen] table against run C23 is in the included file, which make
 # spare-frozen-tables writes. It lists the spare flip-flops, which the
 # clock-tree check counts as added. Bounds from the plan, before the
-# layout: 735 spares and 279 tie cells are added, no cell of run C23 is
-# moved, resized or removed, and the 279 tie nets and the 2,407 nets whose
-# wires on Metal1 or Metal2 pass over a planned site may be rerouted, as
-# the engine's first plan showed (record spare-01).
+# layout: 735 spares and 279 tie cells are added, of which the command
+# counts all but the 75 antenna diodes, as the engine's run showed (record
+# spare-01). No cell of run C23 is moved, resized or removed, and the 279
+# tie nets and the 2,407 nets whose wires on Metal1 or Metal2 pass over a
+# planned site may be rerouted, as the engine's first plan showed.
 [[goal]]
 figure = "cells_added"
-min    = 1014
-max    = 1014
+min    = 939
+max    = 939
 
 [[goal]]
 figure = "cells_removed"

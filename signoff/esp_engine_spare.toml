@@ -96,7 +96,10 @@ load_ff   = 50
 # spare-frozen-tables writes. It lists the spare flip-flops, which the
 # clock-tree check counts as added. Bounds on the figures from the plan,
 # before the layout: 771 spares and 254 tie cells are added, and no cell
-# of run E13 is moved, resized or removed. The 254 tie nets are new, and
+# of run E13 is moved, resized or removed. The command counts no antenna
+# diode as a cell, as it counts no fill, so the 46 spare diodes are left
+# out of cells_added (a first bound of 1,025 failed at 979, record
+# spare-01). The 254 tie nets are new, and
 # the router moves existing nets whose wires on Metal1 or Metal2 pass over
 # a planned site, of which the plan finds 1,499. The first bound, two and
 # a half times the tie nets from the ECO of release 1.2, failed at 680
@@ -104,8 +107,8 @@ load_ff   = 50
 # the router moved then had wires over a new cell.
 [[goal]]
 figure = "cells_added"
-min    = 1025
-max    = 1025
+min    = 979
+max    = 979
 
 [[goal]]
 figure = "cells_removed"
