@@ -357,3 +357,94 @@ with a hard limit of 1 expired the SA. Its fault variants 12 (a dummy
 dropped without its commit) and 13 (a committed dummy that sends a
 lifetime update) must fail. The pipeline model cannot tell a dummy's
 commit from another and was not changed.
+
+
+7. Findings on the Spare-Cell Plan
+==================================
+
+The spare-cell plan of release 1.3 (Sundress-ESP Design Specification,
+Section 11, and Sundress-ESP Integration Notes, Section 10) was reviewed
+from the requirements, the plan's sections, its generator and stage and
+the data of a first build of runs E14 and C24, by working these cases
+through them: a fix that needs a flip-flop far from the clock's leaf nets,
+a spare in a mirrored engine and where its cluster lands in top
+coordinates, a spare that drives a net across half the engine, a tie cell
+over its fanout, spares beside the top's congested bands, fill taken from
+a row end or beside an SRAM, the fill density and the kit's extra rules,
+the four-state reset checks and the equivalence proof with unloaded cells,
+and leakage and IR drop with the added cells. Distances are taken along x
+plus y, as a route runs. The findings are listed in the following table.
+
+=====  ==========================================  ========  ==========================================  ==============================  ========
+ID     Failing case                                Severity  Fix                                         Covered by                      State
+=====  ==========================================  ========  ==========================================  ==============================  ========
+R1     A fix takes a spare flip-flop's clock from  Medium    The rule names the nearest leaf of the      The fix's own proof and         open
+       the nearest leaf net. In the first E14 the            ungated tree with fewer than 8 sinks        sign-off
+       nearest leaf of 17 of 35 spare flops is               (Design Specification, Section 11.4). The
+       behind a thread clock gate, 308 of the 405            leaf is not listed for each flop.
+       ungated leaves already drive 8 sinks, and
+       the nearest ungated leaf with room is up
+       to 114 um away (162 um in the top).
+R2     A fix adds a capture stage on read data of  Medium    None in this release. The limit is stated   None                            open
+       the lifetime SRAM or SA-table word 1. No              in the Integration Notes, Section 10.
+       spare flop stands within 100 um of their
+       read-data pins (worst 320 and 572 um), so
+       the 0.83 ns left for the DOUT wire
+       (Section 8.1) cannot be met.
+R3     A top fix drives a net between the west     Medium    One ``sg13g2_buf_4`` in each of the top's   Run C24, lists of spares        fixed
+       column and the east strip (1.9 to 5.2 mm,             clusters.
+       every existing one with a strength-8 or
+       16 driver). A strength-1 spare reaches
+       0.36 pF against its limit of 0.3 pF and
+       about 2.8 ns of slew against 2.507 ns.
+R4     Reach was given in straight lines to a      Medium    The lists of spares give each master's      Run E14 and C24, lists of       fixed
+       cluster's centre. Along x plus y to the               reach along x plus y from every logic       spares
+       nearest spare of one master, 7 to 13% of              cell, and Section 11.2 states them.
+       the engine's cells and 23 to 27% of the
+       top's are beyond 100 um, and 36.5% and
+       40.2% for a flip-flop.
+R5     The west band at y 1100 to 1200 um is kept  Medium    No band is kept free, for the reason given  Run C24                         fixed
+       free, and 843 of its 1,204 logic cells                in Section 11.2.
+       then have no cluster within 100 um, while
+       the more congested middle of the east
+       strip keeps its clusters.
+R6     A metal fix adds a long net to a spare      Medium    One ``sg13g2_antennanp`` in every cluster   Runs E14 and C24                fixed
+       input. It cannot add a diode, and about               of both levels, and an antenna rule in the
+       240 um of Metal2 reaches the kit's ratio              Integration Notes.
+       of 200 at an ``inv_1`` gate.
+R7     A spare reads a far existing net and loads  Low       A rule to time every driver whose load      The fix's own sign-off          fixed
+       its driver: 0.16 pF more gives a                      grows and to buffer at the source.
+       ``nand2_1`` driver 1.72 ns of transition
+       against 0.475 ns of setup slack.
+R8     The kit's density rules have never been     Low       Stated in Section 11.5. No density deck is  None                            open
+       checked at sign-off, and replacing fill               run.
+       changes the base layers' density.
+R9     Figures in Section 11 do not agree with     Low       The figures were corrected: percentages of  Documents                       fixed
+       the data: two percentages on different                synthesized cells, about 110 runs, and the
+       bases, 107 runs of fill long enough for a             clock nets' wires named as moved.
+       flip-flop where the count depends on the
+       length taken, and a clock tree said to be
+       unchanged while the router moved the wires
+       of 33 and 32 clock nets.
+R10    The make include's banner names release     Low       Banner corrected, record spare-01 written.  Documents                       fixed
+       1.2, and record spare-01 is cited but does
+       not exist.
+R11    Nothing reproduces the sizing: 17 of D5's   Low       Both fixes together are checked by ``make   ``make spare-readiness``        open
+       186 changed register inputs are not worked            spare-readiness``, and the top's mix is
+       out, the boxes in ``spare/fixes.txt`` are             stated as general. The 17 inputs and a
+       typed in, and the top's mix has no fix                generator of the boxes are not done.
+       behind it.
+R12    The engine's list gives no orientation in   Low       Each placement column gives the cell's      Lists of spares                 fixed
+       the mirrored placements 1 and 3, where                orientation.
+       every cell's row orientation flips.
+=====  ==========================================  ========  ==========================================  ==============================  ========
+
+The review found the following sound: every top coordinate in the
+engine's list of spares follows from the placements of run C23 and the
+engine's height; an ``inv_4`` drives 950 um of wire with 8 loads at about
+0.55 ns of slew; no tie net has more than 8 loads and no spare input is on
+a rail or open; no spare stands in a macro's halo, the keep-out or a
+channel; the added cells leak about 1.9 uW, which moves no IR drop
+figure; the scan flush, the chain count and the four-state reset checks
+pass on the netlists with spares; and the generator gives the same plans
+and lists again.

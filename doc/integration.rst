@@ -665,3 +665,70 @@ Global-route overflow                 9,159 tracks at global routing after      
 
 The views have been checked for presence and names only (Section 8.1).
 Test patterns are not part of the hand-off.
+
+10. Spare Cells
+===============
+
+Release 1.3 carries spare cells in both levels for a fix made in the
+metal layers alone (Sundress-ESP Design Specification, Section 11). Each
+engine holds 46 clusters of 771 spares and 254 tie cells, and the top
+holds 76 clusters of 735 spares and 279 tie cells. The spares are named
+``spare_CC_NN`` (cluster CC, cell NN) and their tie cells
+``spare_CC_tie_low_K`` and ``spare_CC_tie_high_K``, so a spare of engine 2
+is ``u_engine2/spare_CC_NN`` in the assembled netlist. Every cell of every
+cluster is listed with its site and orientation in the level's
+coordinates and, for the engine, in each of the four placements, in the
+generated files ``spare/esp_engine_spares.txt`` and
+``spare/esp_cluster_spares.txt``, which also give the reach of each
+master.
+
+The engine is placed R0 in positions 0 and 2 and mirrored about its
+horizontal axis (MX) in positions 1 and 3, so a cluster at engine point
+(x, y) lies at (557.76 + x, Y + y) in an R0 placement and at
+(557.76 + x, Y + 574.56 - y) in an MX placement, where Y is the
+placement's lower edge (0, 597.24, 1194.48 and 1791.72 um). A cell in an
+MX placement also takes the other row orientation. The engine's cluster
+centres in top coordinates are given in the following generated list,
+with the count of spares and tie cells, the cluster's spread (the
+farthest spare from its centre), the distance from its centre to the
+nearest spare flip-flop and the cells that the cluster lacks.
+
+.. include:: ../spare/esp_engine_clusters.txt
+   :literal:
+
+The top's clusters lie in its west column and east strip.
+
+.. include:: ../spare/esp_cluster_clusters.txt
+   :literal:
+
+A fix that uses spares must keep to the rules in the following table.
+
+==============================  ===============================================================
+Item                            Rule
+==============================  ===============================================================
+Layers                          Only Metal1 to Metal5 in an engine and up to TopMetal1 in the
+                                top change, with their vias. Base layers stay as in release 1.3.
+Inputs                          An input taken into use is disconnected from its tie net. A tie
+                                net left with no load is removed with its wires, and the tie
+                                cell stays.
+Outputs                         A spare's output drives at most the library's fanout of 8. A
+                                net between the top's west column and east strip (about 2 mm)
+                                needs the cluster's ``buf_4``, or an existing strong driver.
+Existing nets                   A spare that reads an existing net loads its driver, which is
+                                timed again and buffered at its source where needed.
+Antennas                        A new long net takes the cluster's diode at its gate, or
+                                changes layer near the gate.
+Flip-flops                      The clock pin joins the nearest leaf of the ungated clock tree
+                                that drives fewer than 8 sinks, unless the logic belongs behind
+                                a thread clock gate, the reset pin the level's reset net, and
+                                the flop joins a scan chain or is listed beside one. Skew, hold
+                                and the scan flush are checked again.
+Checks                          The equivalence proof, the sign-off of both levels with a
+                                ``[frozen]`` table against release 1.3, and flat timing in all
+                                four placements are run again.
+==============================  ===============================================================
+
+No spare flip-flop stands within 100 um of the read-data pins of the
+lifetime SRAM or of SA-table word 1, so a fix that adds a capture stage on
+their read data cannot meet the capture margin of the Design
+Specification's Section 8.1 with a spare.

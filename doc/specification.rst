@@ -973,3 +973,205 @@ release 1.1. The change is a patch applied to a copy, and the engine's
 layout takes it by an ECO on the routed database of run E12, which adds
 no flip-flop and leaves the outline, pins, clock tree and every unchanged
 cell as they were (record eco-01).
+
+11. Spare Cells
+===============
+
+Release 1.3 is a base-layer revision of the layouts of release 1.2 that
+adds spare cells to both levels, so that a functional fix found after
+tape-out can be made in the metal layers alone. The RTL is that of release
+1.2. The spares take the place of fill cells in the routed layouts of runs
+E13 and C23, and no existing cell moves, changes size or is removed.
+
+11.1 Mix and count
+------------------
+
+Each level has clusters of spare cells on a regular grid over its
+standard-cell rows, and every cluster of a level holds the same mix. The
+engine's mix is sized from two fixes in Section 11.3. The top's is a
+general mix with no fix behind it. The mixes are given in the following
+table.
+
+=====================  ============  ========  ===========================================
+Cell                   Engine        Top       Use
+=====================  ============  ========  ===========================================
+``sg13g2_sdfrbpq_1``   1             1         Scan flip-flop with reset, as in the design
+``sg13g2_inv_1``       2             1         Inversion, polarity of a rewired net
+``sg13g2_inv_4``       1             0         Driver of a long net in the engine
+``sg13g2_buf_1``       1             1         Delay or isolation of a load
+``sg13g2_buf_4``       0             1         Driver of a net between the top's strips
+``sg13g2_nand2_1``     1             1         Two-input gate
+``sg13g2_nand3_1``     1             0         Three-input gate
+``sg13g2_nor2_1``      1             1         Two-input gate
+``sg13g2_nor3_1``      1             0         Three-input gate
+``sg13g2_and2_1``      1             0         Two-input gate
+``sg13g2_or2_1``       2             0         Two-input gate
+``sg13g2_xor2_1``      1             1         Compare or parity
+``sg13g2_mux2_1``      1             1         Select
+``sg13g2_a21oi_1``     1             1         AND-OR-invert
+``sg13g2_o21ai_1``     1             0         OR-AND-invert
+``sg13g2_antennanp``   1             1         Diode for a new long net, which a metal fix
+                                               cannot otherwise add
+Cells a cluster        17            10
+=====================  ============  ========  ===========================================
+
+A flip-flop needs 16.8 um of free row, and the engine's rows are 82.9%
+full, so only about 110 runs of fill in the engine are long enough for
+one. The flip-flop of a cluster may therefore stand up to 100 um from the
+cluster's point, and a cluster whose search finds no such run goes
+without. A gate that finds no room within 50 um may stand up to 150 um
+off, and goes without if none is found there. The counts that result are
+given in the following table (runs E14 and C24), with the share of the
+level's synthesized cells (26,492 and 30,051).
+
+==============================  ============  ============  ====================================
+Figure                          Engine        Top           Note
+==============================  ============  ============  ====================================
+Clusters                        46            76
+Spare cells                     771 (2.9%)    735 (2.4%)
+Of which flip-flops             35            64            11 and 12 clusters without one
+Tie cells                       254           279
+Fill cells replaced             1,455         1,473
+Worst distance to a cluster     139.5 um      180.7 um      Straight line to its centre
+Logic cells beyond 100 um       408 (1.2%)    3,810 (7.5%)  The same
+==============================  ============  ============  ====================================
+
+Three of the top's clusters, next to the SA-table SRAMs in the west
+column, lack some gates (cluster 9 all but four of its cells), because
+their rows are full within 150 um.
+
+11.2 Placement
+--------------
+
+The grid is laid over regions of the standard-cell rows, with a number of
+columns and rows of clusters chosen so that a grid cell's half diagonal
+is about 100 um. Each grid cell with at least 50 logic cells gets one
+cluster, at the point within 10 um (engine) or 20 um (top) of the centre
+of its logic that has the most fill around it. The spares are placed in
+the runs of fill nearest that point, flip-flops first for every cluster,
+then the gates, then the tie cells. The regions are listed in the
+following table.
+
+=====================================================  =========  ===========================
+Region (x0, y0 to x1, y1 um)                           Grid       Contents
+=====================================================  =========  ===========================
+Engine: 4.8, 79.38 to 1895.2, 423.36                   13 x 3     Logic between the SRAM rows
+Engine: 1430.88, 423.36 to 1895.2, 570.78              4 x 1      East of the north SRAMs
+Engine: 1594.08, 3.78 to 1895.2, 79.38                 3 x 1      East of the south SRAMs
+Top: 202.56, 0 to 547.68, 2366.28                      3 x 14     West column
+Top: 2468.16, 0 to 2507.52, 1600                       1 x 9      East strip, inner column
+Top: 2646.72, 0 to 2827.68, 1600                       2 x 9      East strip, between SRAMs
+Top: 2468.16, 1600 to 2956.8, 1966.28                  4 x 2      East strip, below the keep-out
+=====================================================  =========  ===========================
+
+No spare stands in a macro's halo of 10 um, in the channels between the
+engines (which have no rows) or in the keep-out. Run C22's global routing
+overflowed in the middle of the west column, most between y 1100 and
+1200 um, and far more in the middle of the east strip (figure
+``doc/figures/cluster_c22_congestion.png``). Kept free of spares, the
+west band left 843 of its 1,204 logic cells with no cluster within
+100 um, and the east strip's middle would have left most of its units
+without one, so both keep their clusters. A spare adds only its tie net
+to the routing there, and the detailed router of run C22 closed both
+bands with no violation.
+
+The reach of each function is given in the lists of spares
+(``spare/esp_engine_spares.txt`` and ``spare/esp_cluster_spares.txt``) as
+the distance along x plus y from every logic cell to the nearest spare of
+each master. In the engine 7.1% (``inv_1``, ``or2_1``) to 13.4%
+(``nor2_1``) of the logic cells have no spare gate of a given master
+within 100 um, at worst 225 um, and 36.5% have no spare flip-flop within
+100 um, at worst 404 um. In the top the figures are 22.9% to 27.9% for a
+gate, at worst 289 um, and 39.8% for a flip-flop, at worst 566 um. Where
+the rows are full, at the engine's west edge and north-east pin corner and
+in the top's west column next to its SRAMs and at its south edge, a fix
+takes a spare from farther away.
+
+11.3 Sizing
+-----------
+
+The engine's mix is sized from the two open departures that a later
+metal fix would most likely close: a dummy packet with a good ICV and bad
+padding, which should commit and be dropped as ``dummy`` (Sundress-ESP
+Design Review, finding D4), and a dummy's bytes, which should count toward
+its SA's byte lifetime (finding D5). Each fix was written as a trial patch
+on the RTL of release 1.2 (``eco/trial``), synthesized with the release's
+settings, and turned into a patch of run E13 by the ECO flow of release
+1.2 (``make trials``). The trial patches are not applied in this release.
+
+The ECO flow patches at register inputs, so it rebuilds the changed cone
+of every thread. The fixes made at the shared nets of run E13 are much
+smaller. The fix for D4 drives three shared functions again (the old
+``reason`` bits 0 and 2 and the commit condition), and a simulation of
+every endpoint of run E13 with those nets driven again against the trial's
+synthesis showed no difference. The fix for D5 drives the thread's
+lifetime post, done and finish conditions and its ``pay_off`` enable
+again, which was shown the same way for 169 of its 186 changed register
+inputs. The other 17 need a ``forward`` net split at one load, which was
+not worked out, so the count for D5 is an estimate. The counts are given
+in the following table.
+
+==========  ===============  ==============================  ========================================
+Fix         Register inputs  Patch at register inputs        Fix at shared nets (by function)
+==========  ===============  ==============================  ========================================
+D4          64               257 cells (132 AOI/OAI,         6: inverter 1, AND2 2, NOR3 1, OR2 2
+                             36 inverters, 80 NAND/NOR)
+D5          186              895 cells (307 AOI/OAI,         About 13: inverter 2, NAND3 1, NOR2 1,
+                             263 inverters, 279 NAND/NOR)    AND2 2, OR2 5, AOI 2
+==========  ===============  ==============================  ========================================
+
+Neither fix needs a new flip-flop. The boxes that hold the shared nets of
+each fix in run E13 and the counts by function are listed in
+``spare/fixes.txt``. ``make spare-readiness`` counts the spares of each
+function within 100 um (along x plus y) of each box, and of either box
+for both fixes together, and asks for twice the need. Each fix alone and
+both together pass (record spare-01). No spare mix of this size could
+take a patch at register inputs, which needs 514 or 1,790 cells within
+reach, so a later fix must be made at the shared nets.
+
+11.4 Ties and spare flip-flops
+------------------------------
+
+Every input of a spare is tied through a tie cell of the kit, never
+straight to a rail, and no tie cell drives more than 8 inputs, the
+library's fanout limit. Inputs are tied low (``sg13g2_tielo``), and a
+flip-flop's reset is tied high (``sg13g2_tiehi``), so that it is inactive.
+A flip-flop's data, scan enable, scan input and clock are tied low, so the
+clock tree's cells and the four scan chains of each level are those of
+release 1.2. Outputs are left open. A diode's pin is tied low like an
+input, and a fix that uses it moves it to the net to be protected.
+
+The sign-off command does not trace scan chains, and its clock-tree check
+counts a spare flip-flop as a register added to the tree, so the spare
+flip-flops are listed in each level's ``[frozen]`` exceptions with that
+reason. They stay off the chains, and the project's scan flush counts them
+apart. A fix that uses a spare flip-flop connects its clock pin in metal
+to the nearest leaf net of the ungated clock tree (``clknet_leaf_*_clk``)
+that drives fewer than 8 sinks, unless the fixed logic belongs behind a
+thread clock gate, and its reset to the level's reset net. Many ungated
+leaves already drive 8 sinks, so that leaf can lie up to about 115 um
+(engine) or 160 um (top) away. The flop must join a scan chain or be
+listed beside one, and the skew, hold and scan checks are run again,
+because the new load moves the leaf's arrival. A spare that reads an
+existing net adds its wire to that net's driver, which must then be
+timed again and buffered at its source where its slew or capacitance
+grows past the limits.
+
+11.5 Spare stage
+----------------
+
+The spare stage reads a level's routed database, removes the fill cells
+where the plan puts spares and tie cells, places them at the planned
+sites, and connects the tie nets. Only the tie nets are routed, by
+incremental global and detailed routing. The router also moves existing
+wires that pass over the new cells' pins on Metal1 and Metal2, among them
+the wires of some clock nets, whose cells and connections stay as they
+were. Antenna repair runs on what it routed. Fill goes back into the rest
+of each gap, and the level is extracted and written to GDS. The stage
+stops if a cell of the start database has moved, changed master or been
+removed. It runs at 4 threads, at which it repeats exactly.
+
+Replacing fill cells with spares changes the density of the base layers
+a little. The kit's density rules are not checked by the sign-off
+command, whose DRC notes that density was not checked, and they were not
+checked in releases 1.1 and 1.2 either.

@@ -96,6 +96,10 @@ signoff-36  engine  sign-off        +0.458      0         +0.062  n/a           
 signoff-37  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          release-03.rst
 signoff-38  engine  sign-off        +0.449      0         +0.062  n/a                 0    461,015          release-03.rst
 signoff-39  top     sign-off        +0.195      0         +0.048  n/a                 0    642,598          release-03.rst
+E14         engine  spare cells     +0.475      0         +0.076  n/a                 0    461,015          spare-01.rst
+C24         top     spare cells     +0.403      0         +0.056  n/a                 0    642,598          spare-01.rst
+signoff-40  engine  sign-off        +0.444      0         +0.062  n/a                 0    461,015          spare-01.rst
+signoff-41  engine  record          +0.444      0         +0.062  n/a                 n/a  461,015          spare-01.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -140,7 +144,11 @@ a kept layout, and on the levels check, since run 32 had not passed, and
 35 tried the frozen top's mutant draw again. Runs signoff-36 to 39 are the release 1.2 run from a clean checkout at
 commit d979a02, which rebuilt runs E12, C22, E13 and C23 bit for bit
 (record release-03): 36 and 37 on the frozen design, 38 and 39 on the
-ECO. The mutant and
+ECO. Runs E14 and C24 are the layouts of release 1.3 with spare cells in
+the fill of runs E13 and C23 (record spare-01). Run signoff-40 signed off
+the engine of a first plan with fewer spares and failed only on its
+record check, and runs signoff-41 and 42 wrote the rows of both levels
+with spares and ran the logic, frozen and goal checks on the final plan. The mutant and
 coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
