@@ -49,6 +49,30 @@ esp_cluster_eco,setup_slack_ns,0.195272
 esp_cluster_eco,synth_cells,30051
 esp_cluster_eco,timed_endpoints,44891
 esp_cluster_eco,wire_length_um,6.38839e+06
+esp_cluster_spare,bench_cycles_per_packet,6.68
+esp_cluster_spare,bench_fill_latency_e0,4
+esp_cluster_spare,bench_fill_latency_e1,4
+esp_cluster_spare,bench_fill_latency_e2,4
+esp_cluster_spare,bench_fill_latency_e3,4
+esp_cluster_spare,bench_fill_latency_max,4
+esp_cluster_spare,bench_one_sa_cycles_per_packet,8
+esp_cluster_spare,bench_seq_latency_e0,5
+esp_cluster_spare,bench_seq_latency_e1,5
+esp_cluster_spare,bench_seq_latency_e2,5
+esp_cluster_spare,bench_seq_latency_e3,5
+esp_cluster_spare,bench_seq_latency_max,5
+esp_cluster_spare,cell_area_um2,978337
+esp_cluster_spare,core_area_um2,6.49648e+06
+esp_cluster_spare,die_area_um2,6.99889e+06
+esp_cluster_spare,excepted_endpoints,9
+esp_cluster_spare,exceptions,7
+esp_cluster_spare,hold_slack_ns,0.04837
+esp_cluster_spare,max_delays_ns,2
+esp_cluster_spare,period_ns,8
+esp_cluster_spare,power_mw,46.1929
+esp_cluster_spare,setup_slack_ns,0.197107
+esp_cluster_spare,synth_cells,30051
+esp_cluster_spare,wire_length_um,6.39864e+06
 esp_engine,bench_cycles_per_packet,6.68
 esp_engine,bench_fill_latency_e0,4
 esp_engine,bench_fill_latency_e1,4
@@ -97,3 +121,26 @@ esp_engine_eco,setup_slack_ns,0.449118
 esp_engine_eco,synth_cells,26492
 esp_engine_eco,timed_endpoints,34358
 esp_engine_eco,wire_length_um,2.17175e+06
+esp_engine_spare,bench_cycles_per_packet,6.68
+esp_engine_spare,bench_fill_latency_e0,4
+esp_engine_spare,bench_fill_latency_e1,4
+esp_engine_spare,bench_fill_latency_e2,4
+esp_engine_spare,bench_fill_latency_e3,4
+esp_engine_spare,bench_fill_latency_max,4
+esp_engine_spare,bench_one_sa_cycles_per_packet,8
+esp_engine_spare,bench_seq_latency_e0,5
+esp_engine_spare,bench_seq_latency_e1,5
+esp_engine_spare,bench_seq_latency_e2,5
+esp_engine_spare,bench_seq_latency_e3,5
+esp_engine_spare,bench_seq_latency_max,5
+esp_engine_spare,cell_area_um2,625357
+esp_engine_spare,core_area_um2,1.07177e+06
+esp_engine_spare,die_area_um2,1.09166e+06
+esp_engine_spare,excepted_endpoints,0
+esp_engine_spare,exceptions,4
+esp_engine_spare,hold_slack_ns,0.062298
+esp_engine_spare,period_ns,8
+esp_engine_spare,power_mw,24.8599
+esp_engine_spare,setup_slack_ns,0.44387
+esp_engine_spare,synth_cells,26492
+esp_engine_spare,wire_length_um,2.18132e+06
