@@ -100,6 +100,12 @@ E14         engine  spare cells     +0.475      0         +0.076  n/a           
 C24         top     spare cells     +0.403      0         +0.056  n/a                 0    642,598          spare-01.rst
 signoff-40  engine  sign-off        +0.444      0         +0.062  n/a                 0    461,015          spare-01.rst
 signoff-41  engine  record          +0.444      0         +0.062  n/a                 n/a  461,015          spare-01.rst
+signoff-42  top     record          +0.197      0         +0.048  n/a                 n/a  642,598          spare-01.rst
+signoff-43  top     frozen (1.2)    n/a         n/a       n/a     n/a                 n/a  642,598          spare-01.rst
+signoff-44  top     mutants (1.1)   n/a         n/a       n/a     n/a                 n/a  642,598          spare-01.rst
+signoff-45  engine  sign-off        +0.444      0         +0.062  n/a                 0    461,015          spare-01.rst
+signoff-46  engine  sign-off        +0.444      0         +0.062  n/a                 0    461,015          spare-01.rst
+signoff-47  top     record          n/a         n/a       n/a     n/a                 n/a  642,598          spare-01.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -148,7 +154,13 @@ ECO. Runs E14 and C24 are the layouts of release 1.3 with spare cells in
 the fill of runs E13 and C23 (record spare-01). Run signoff-40 signed off
 the engine of a first plan with fewer spares and failed only on its
 record check, and runs signoff-41 and 42 wrote the rows of both levels
-with spares and ran the logic, frozen and goal checks on the final plan. The mutant and
+with spares and ran the logic, frozen and goal checks on the final plan.
+Runs signoff-43 and 44 tried release 1.2's frozen check of the top and
+release 1.1's mutant draw of the top again, with the same results. Run
+signoff-45 signed off the final engine and failed only on one figure that
+its rows lacked, which a record run of the constraint check added, and run
+signoff-46 passed whole. Run signoff-47 wrote the top's power, with the
+engines counted from run signoff-46, and its endpoint count. The mutant and
 coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.

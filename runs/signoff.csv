@@ -69,9 +69,10 @@ esp_cluster_spare,exceptions,7
 esp_cluster_spare,hold_slack_ns,0.04837
 esp_cluster_spare,max_delays_ns,2
 esp_cluster_spare,period_ns,8
-esp_cluster_spare,power_mw,46.1929
+esp_cluster_spare,power_mw,145.633
 esp_cluster_spare,setup_slack_ns,0.197107
 esp_cluster_spare,synth_cells,30051
+esp_cluster_spare,timed_endpoints,44891
 esp_cluster_spare,wire_length_um,6.39864e+06
 esp_engine,bench_cycles_per_packet,6.68
 esp_engine,bench_fill_latency_e0,4
@@ -143,4 +144,5 @@ esp_engine_spare,period_ns,8
 esp_engine_spare,power_mw,24.8599
 esp_engine_spare,setup_slack_ns,0.44387
 esp_engine_spare,synth_cells,26492
+esp_engine_spare,timed_endpoints,34358
 esp_engine_spare,wire_length_um,2.18132e+06

@@ -4,7 +4,7 @@
    ---------------------------------------------------------------------
 
 ==================================================
-Spare Cells: Runs E14 and C24, signoff-40 to 42
+Spare Cells: Runs E14 and C24, signoff-40 to 47
 ==================================================
 
 Release 1.3 adds spare cells to the routed layouts of release 1.2, so
@@ -156,8 +156,13 @@ check but the record, which had no row for the new configuration: setup
 IR drop 0.021% and power 24.86 mW. Its DRC took 1,422 s, most of the
 run. Run signoff-41 recorded the engine's figures of the final plan
 (setup +0.444 ns, hold +0.062 ns, 979 cells added, 868 nets rerouted),
-and run signoff-42 those of the top. The release run signs off both
-levels whole (record release-04).
+and run signoff-42 those of the top (setup +0.197 ns, hold +0.048 ns,
+939 cells added, and every check that it ran passed but the die-area
+goal, which is pending as in release 1.2). The top's power row was
+written again in run signoff-47 (145.63 mW), once the engine of the
+final plan had passed whole in run signoff-46, because the top counts
+each engine's power from that run (46.19 mW without it). The release run
+signs off both levels whole (record release-04).
 
 Not done: the leaf of the ungated clock tree nearest each spare flop is
 not listed (finding R1), no spare flop lies near the read data of the
