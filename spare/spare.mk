@@ -275,10 +275,11 @@ handoff-spare: $(SPARE_FINAL) $(SPARE_VIEWS) $(SPARE_REPORTS) $(SPARE_CLUSTER_FI
 .PHONY: check-earlier-releases signoff-spare signoff-spare-top signoff-spare-engine-release spare-own-checks
 
 check-earlier-releases: $(ENGINE_FINAL) $(CLUSTER_FINAL) $(ECO_FINAL) $(ECO_CLUSTER_FINAL)
-	md5sum -c spare/earlier_releases.md5
+	md5sum -c --strict spare/earlier_releases.md5
 	@mkdir -p build/spare
-	sed '1s/^./x/' spare/earlier_releases.md5 > build/spare/earlier_releases_bad.md5
-	! md5sum -c --status build/spare/earlier_releases_bad.md5
+	awk 'NR == 1 { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2) } { print $$1 "  " $$2 }' \
+	    spare/earlier_releases.md5 > build/spare/earlier_releases_bad.md5
+	! md5sum -c --strict --status build/spare/earlier_releases_bad.md5
 
 # The engine runs first, since the top's run reads its report. Then the
 # top, the release bars of both levels and the own checks run side by
