@@ -56,13 +56,20 @@ if {$root_loads > 32} {
 # Each flop's arrival is taken midway between its early and late arrival,
 # so the 5% derate does not count as skew. SRAMs and clock gates are not
 # flops.
+# Spare flops have their clock pins tied, so they are counted apart.
 set arrivals {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell_name [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
     if {![string match sg13g2_* $cell_name] || [string match *lgcp* $cell_name]} continue
+    if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spare_flops
+        continue
+    }
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {![string is double -strict $late] || ![string is double -strict $early]} {
+    if {![string is double -strict $late] || ![string is double -strict $early]
+        || abs($late) > 1e6 || abs($early) > 1e6} {
         verdict 0 "clock_skew: no clock arrives at [get_full_name $pin]"
     }
     lappend arrivals [list [get_full_name $pin] [expr {($late + $early) / 2.0}]]
@@ -132,4 +139,7 @@ set figure [format "clock_skew %s %s: %.3f ns over %d flops%s, at most %.1f ns; 
     $level $corner $skew $flops [expr {$engines ? " and the flops of $engines engines" : ""}] $skew_limit_ns \
     $mean $earliest $latest $parasitics]
 append figure ", earliest $earliest_pin, latest $latest_pin"
+if {$spare_flops > 0} {
+    append figure ", $spare_flops spare flops with tied clocks left out"
+}
 verdict [expr {$skew <= $skew_limit_ns}] $figure
