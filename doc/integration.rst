@@ -600,12 +600,48 @@ and the top's netlist, LEF, SPEF, constraints and own GDS are the same
 files as in release 1.1. The check passed all 124 items on the release
 1.2 views.
 
+8.3 Views of release 1.3
+------------------------
+
+Release 1.3 adds spare cells to both levels (Section 10). ``make
+handoff-spare`` writes the same views below ``build/spare/handoff`` from
+the engine and the top with spares (runs E14 and C24), runs the same
+check, and lists every file as the same as the release 1.2 view in
+``build/eco/handoff`` or changed from it, in
+``build/spare/handoff_changes.txt``. The views that changed are listed in
+the following table. Every other view is the same file.
+
+==============================================  ==========================================================
+File                                            Why it changed
+==============================================  ==========================================================
+``esp_engine/esp_engine.gds``,                  The spares, their tie cells and tie nets, the rerouted
+``esp_cluster/esp_cluster.gds``,                wires and the new fill in both levels
+``esp_cluster/esp_cluster_top.gds``
+``esp_engine/esp_engine.v``,                    The netlists with spares
+``esp_cluster/esp_cluster.v``,
+``esp_cluster/esp_cluster_flat.v``
+``esp_engine/esp_engine.lef``                   The antenna figures of pin ``scan_in[0]``, whose net the
+                                                router moved; the pins and obstructions are the same
+``esp_engine/esp_engine_*.spef``,               The parasitics of the tie nets and of the rerouted nets
+``esp_cluster/esp_cluster_*.spef``
+``esp_engine/esp_engine_*.lib``,                Arcs moved by a few picoseconds, and the cluster's views
+``esp_cluster/esp_cluster_*.lib``               take the engine's
+``budget/flat_*.rpt``                           Flat timing on the layouts with spares
+==============================================  ==========================================================
+
+The stand-alone constraints of both levels, the partition budget and the
+top's LEF are the same files as in release 1.2. The check passed all 124
+items on the release 1.3 views.
+
 9. Known Limits
 ===============
 
-In the release run of release 1.2 (record release-03) the patched engine
-gave SIGNOFF PASS (run signoff-38), and the frozen engine again (run
-signoff-36). The top with the patched engines passed 29 checks and left
+In the release run of release 1.3 (record release-04) the engine with
+spares gave SIGNOFF PASS, also with the release bars, and the top with
+spares passed every check but the goal on the die area, so its verdict is
+SIGNOFF OPEN. In the release run of release 1.2 (record release-03) the
+patched engine gave SIGNOFF PASS (run signoff-38), and the frozen engine
+again (run signoff-36). The top with the patched engines passed 29 checks and left
 open the goal on the die area and the frozen check, which the sign-off
 command refuses for a layout kept whole, so its verdict is SIGNOFF OPEN
 (run signoff-39). The frozen top left open the die area and its mutant
@@ -696,7 +732,18 @@ nearest spare flip-flop and the cells that the cluster lacks.
 .. include:: ../spare/esp_engine_clusters.txt
    :literal:
 
-The top's clusters lie in its west column and east strip.
+The engine's clusters are drawn in the following figure (run E14), with
+each spare in red, each tie cell in blue and each cluster's centre as a
+cross.
+
+.. image:: figures/engine_spares.png
+   :width: 100%
+
+The top's clusters lie in its west column and east strip, as drawn in the
+following figure (run C24).
+
+.. image:: figures/cluster_spares.png
+   :width: 60%
 
 .. include:: ../spare/esp_cluster_clusters.txt
    :literal:

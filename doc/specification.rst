@@ -974,6 +974,10 @@ layout takes it by an ECO on the routed database of run E12, which adds
 no flip-flop and leaves the outline, pins, clock tree and every unchanged
 cell as they were (record eco-01).
 
+Release 1.3 changes no RTL. It adds spare cells to the routed layouts of
+release 1.2 (Section 11), and make still rebuilds the layouts of releases
+1.1 and 1.2 bit for bit before it.
+
 11. Spare Cells
 ===============
 

@@ -106,6 +106,11 @@ signoff-44  top     mutants (1.1)   n/a         n/a       n/a     n/a           
 signoff-45  engine  sign-off        +0.444      0         +0.062  n/a                 0    461,015          spare-01.rst
 signoff-46  engine  sign-off        +0.444      0         +0.062  n/a                 0    461,015          spare-01.rst
 signoff-47  top     record          n/a         n/a       n/a     n/a                 n/a  642,598          spare-01.rst
+signoff-48  top     sign-off        +0.197      0         +0.048  n/a                 0    642,598          spare-01.rst
+signoff-49  engine  sign-off        +0.444      0         +0.062  n/a                 0    461,015          release-04.rst
+signoff-50  top     sign-off        +0.197      0         +0.048  n/a                 0    642,598          release-04.rst
+signoff-51  engine  release         +0.444      0         +0.062  n/a                 0    461,015          release-04.rst
+signoff-52  top     release         +0.197      0         +0.048  n/a                 0    642,598          release-04.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -160,7 +165,12 @@ release 1.1's mutant draw of the top again, with the same results. Run
 signoff-45 signed off the final engine and failed only on one figure that
 its rows lacked, which a record run of the constraint check added, and run
 signoff-46 passed whole. Run signoff-47 wrote the top's power, with the
-engines counted from run signoff-46, and its endpoint count. The mutant and
+engines counted from run signoff-46, and its endpoint count, and run
+signoff-48 signed off the top with spares, open on its die area alone.
+Runs signoff-49 to 52 are the release 1.3 run from a clean checkout at
+commit d0d4f54, with the targets at 44f3962, which rebuilt runs E12 to
+C24 bit for bit (record release-04): 49 and 50 with the usual bars, 51
+and 52 with the release bars. The mutant and
 coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.

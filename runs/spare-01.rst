@@ -4,7 +4,7 @@
    ---------------------------------------------------------------------
 
 ==================================================
-Spare Cells: Runs E14 and C24, signoff-40 to 47
+Spare Cells: Runs E14 and C24, signoff-40 to 48
 ==================================================
 
 Release 1.3 adds spare cells to the routed layouts of release 1.2, so
@@ -161,8 +161,54 @@ and run signoff-42 those of the top (setup +0.197 ns, hold +0.048 ns,
 goal, which is pending as in release 1.2). The top's power row was
 written again in run signoff-47 (145.63 mW), once the engine of the
 final plan had passed whole in run signoff-46, because the top counts
-each engine's power from that run (46.19 mW without it). The release run
-signs off both levels whole (record release-04).
+each engine's power from that run (46.19 mW without it). On the working
+tree the engine then passed whole (run signoff-46, SIGNOFF PASS, 31
+checks) and the top passed every check but the die-area goal (run
+signoff-48, SIGNOFF OPEN, 31 checks), with its frozen table against run
+C23 (64 spare flops listed, 939 cells added, none removed, resized or
+moved, 1,326 nets rerouted against a bound of 2,686). The release run
+signs off both levels whole again (record release-04).
+
+5. Layout Checks
+================
+
+The layout figures of the levels with spares are given in the following
+table beside those of release 1.2, from the sign-off runs signoff-46 and
+signoff-48 and from ``make targets-spare``.
+
+==========================================  ==========================  ==========================
+Figure                                      Release 1.2 (E13, C23)      Release 1.3 (E14, C24)
+==========================================  ==========================  ==========================
+Static IR drop, engine and top              0.02%, 0.13%                0.02%, 0.13%
+Skew at flip-flops, slow and fast           0.264 ns, 0.156 ns          0.264 ns, 0.156 ns
+Engine skew alone, slow and fast            0.176 ns, 0.071 ns          0.176 ns, 0.071 ns
+Electromigration, engine VDD and VSS        8.0%, 10.7%                 8.5%, 10.7%
+Electromigration, top VDD and VSS           17.2%, 18.6%                17.5%, 18.6%
+Antenna ratio, whole GDS, up to Metal1      54.28                       54.28
+Antenna ratio, up to Metal2 and Metal3      196.91, 196.91              196.91, 196.91
+Antenna ratio, up to Metal4 and above       199.91                      199.91
+==========================================  ==========================  ==========================
+
+The spare flip-flops, whose clocks are tied, are left out of the skew
+figures, and the check still fails on any other flop that no clock
+reaches. The antenna ratios come from the project's strict copy of the
+kit's antenna deck, which counts a diode only from the layer that joins
+it, and which the sign-off command does not run; the command's own
+antenna check passed on both levels. The worst ratio, 199.91 against 200,
+was located on run C23 by a copy of that deck that lists the worst gates
+of each layer. It is the top's own net ``u_dispatch.pkt_data[18]``, in the
+logic column beside the SA-table SRAMs, at input A of ``rebuffer6405``
+(an ``sg13g2_buf_1`` at 264.48, 963.90 um): about 170 um of the router's
+Metal4 reaches the driver only through a short Metal5 hop, so while
+Metal4 is etched no diffusion joins the gate (0.72 on Metal1, 1.73 on
+Metal2, 0.80 on Metal3 and 196.66 on Metal4). OpenROAD's antenna check
+gives the same net 199.19 without the cell's own Metal1 pin. It lies in
+the project's routing, not in a kit macro, and it is the same on release
+1.1's run C22. The engine's worst is 199.74 on net ``net7801`` into
+``pkt_desc_in[30]``, on Metal3, and the highest ratio at a gate inside a
+kit SRAM is 177.78 (SA-table word 1, pin ``A_DIN[37]``, on Metal2). On
+run C24 the figures are the same, and the worst gate was not located
+again.
 
 Not done: the leaf of the ungated clock tree nearest each spare flop is
 not listed (finding R1), no spare flop lies near the read data of the
