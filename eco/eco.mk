@@ -148,6 +148,7 @@ targets-eco: $(ECO_FINAL) $(ECO_CLUSTER_FINAL)
 # Hand-off views of the ECO design, and the list of views that differ
 # from those of the frozen design
 handoff-eco: $(ECO_FINAL) $(ECO_VIEWS) $(ECO_REPORTS) $(ECO_CLUSTER_FINAL) $(ECO_CLUSTER_REPORTS)
+	$(MAKE) flat FLAT_BUILD=build/eco/flat $(ECO_LEVELS)
 	$(MAKE) handoff HANDOFF=build/eco/handoff FLAT_BUILD=build/eco/flat $(ECO_LEVELS) $(addprefix -o ,$(ECO_FLAT))
 	cd build/eco/handoff && find . -type f ! -path './logs/*' ! -path './work/*' ! -path './checks/*' | sort | \
 	    while read -r view; do \

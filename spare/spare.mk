@@ -257,6 +257,7 @@ targets-spare: $(SPARE_FINAL) $(SPARE_CLUSTER_FINAL)
 # Hand-off views of release 1.3, and the list of views that differ from
 # those of release 1.2
 handoff-spare: $(SPARE_FINAL) $(SPARE_VIEWS) $(SPARE_REPORTS) $(SPARE_CLUSTER_FINAL) $(SPARE_CLUSTER_REPORTS)
+	$(MAKE) flat FLAT_BUILD=build/spare/flat $(SPARE_LEVELS)
 	$(MAKE) handoff HANDOFF=build/spare/handoff FLAT_BUILD=build/spare/flat $(SPARE_LEVELS) $(addprefix -o ,$(SPARE_FLAT))
 	cd build/spare/handoff && find . -type f ! -path './logs/*' ! -path './work/*' ! -path './checks/*' | sort | \
 	    while read -r view; do \
