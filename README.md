@@ -9,7 +9,9 @@ with 7 SRAMs. Four copies of one hardened partition, `esp_engine`, each with
 complete the packets. The cluster has 136,019 cells at synthesis.
 
 **Release 1.3 is commit 44f3962. The engine is signed off (SIGNOFF
-PASS), also with the release bars; the top is not.** Release 1.2 is commit
+PASS), also with the release bars; the top is not.** After it only the
+documents and the hand-off rules changed (record
+[release-04](runs/release-04.rst)). Release 1.2 is commit
 d979a02, release 1.1 is commit db66c4b and release 1.0 is commit 763353b.
 Release 1.3 is a base-layer revision of release 1.2's layouts that carries
 spare cells in both levels, so that a functional fix found after tape-out
