@@ -270,3 +270,4 @@ equiv-cluster-spare:
 # =====================================================================
 
 include tools/trial.mk
+include tools/metal.mk
