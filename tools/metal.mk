@@ -14,7 +14,7 @@ METAL_CLUSTER_FILES := $(call design_files,designs/esp_cluster_metal.json)
 
 synth-engine-metal: $(METAL_SYNTH_DIR)/esp_engine/synth.v
 
-$(METAL_SYNTH_DIR)/esp_engine/synth.v: build/metal/src/applied constraints/esp_engine.func.sdc $(SYNTH_SCRIPT)
+$(METAL_SYNTH_DIR)/esp_engine/synth.v: build/metal/rtl.md5 constraints/esp_engine.func.sdc $(SYNTH_SCRIPT)
 	@mkdir -p $(@D)
 	$(call run_synthesis,esp_engine,$(METAL_ENGINE_FILES),constraints/esp_engine.func.sdc,$(@D))
 
