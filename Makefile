@@ -578,13 +578,13 @@ targets-cases:
 
 # The frozen design and the ECO of release 1.2 run side by side once both
 # levels are laid out, since the ECO starts from the frozen databases.
-# Release 1.3: every level is rebuilt, releases 1.1 and 1.2 are compared
-# by their GDS sums, and the configurations with spares run whole. The
-# configurations of releases 1.1 and 1.2 stand on their records, and
-# signoff-frozen and signoff-eco run them again.
-signoff: layout eco
-	$(MAKE) check-earlier-releases
-	$(MAKE) signoff-spare
+# Release 1.4: every level is rebuilt, releases 1.1 to 1.3 are compared
+# by their GDS sums, and the configurations of the metal fix run whole.
+# The configurations of releases 1.1 to 1.3 stand on their records, and
+# signoff-frozen, signoff-eco and signoff-spare run them again.
+signoff: layout eco spare
+	$(MAKE) check-releases-metal
+	$(MAKE) signoff-metal
 
 signoff-frozen: layout
 	signoff run signoff/esp_engine.toml --out build/signoff/esp_engine
@@ -611,4 +611,6 @@ clean:
 include eco/eco.mk
 include eco/trial/trial.mk
 include spare/spare.mk
+include eco/metal/metal.mk
+-include eco/metal/bench.mk
 include handoff.mk

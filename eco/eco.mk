@@ -86,13 +86,14 @@ $(ECO_ENGINE)/final_timing_%.rpt: $(ECO_ENGINE)/final.odb flow/engine/report.tcl
 # Only the engine's views change, so the top's routed database is taken
 # as it is and merged with the patched engine's GDS. Its DEF and netlist
 # must be the same files as those of the frozen top, and the comparison
-# must fail on a copy with one cell moved.
+# must fail on a copy with one cell moved. The frozen top's files are
+# prerequisites, so that a parallel make does not compare before they exist.
 ECO_CLUSTER_FINAL := $(ECO_CLUSTER)/final.odb $(ECO_CLUSTER)/final.def $(ECO_CLUSTER)/final.gds $(ECO_CLUSTER)/final.v
 ECO_CLUSTER_REPORTS := $(foreach corner,slow typ fast,$(ECO_CLUSTER)/final_timing_$(corner).rpt)
 
 eco-cluster: $(ECO_CLUSTER_FINAL) $(ECO_CLUSTER_REPORTS)
 
-$(ECO_CLUSTER)/final.odb: $(CLUSTER_LAYOUT)/antenna.odb $(ECO_ENGINE)/final.gds $(ECO_VIEWS) flow/cluster/finish.tcl \
+$(ECO_CLUSTER)/final.odb: $(CLUSTER_LAYOUT)/antenna.odb $(CLUSTER_LAYOUT)/final.def $(CLUSTER_LAYOUT)/final.v $(ECO_ENGINE)/final.gds $(ECO_VIEWS) flow/cluster/finish.tcl \
                           flow/common/finish.tcl flow/common/gds_merge.py $(CLUSTER_FLOW_FILES) flow/common/gate.tcl
 	@mkdir -p $(@D)
 	cp $(CLUSTER_LAYOUT)/antenna.odb $(CLUSTER_LAYOUT)/scan_chains.rpt $(ECO_CLUSTER)/
