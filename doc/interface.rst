@@ -172,10 +172,12 @@ ciphertext of ``pkt_len`` plus pad plus 2 bytes, and the ICV.
 ----------------
 
 Every drop names exactly one reason. The checks are made in the order of
-their codes, and the first that fails gives the reason. Codes 1 to 13 are
-errors. Code 14 is a discard that is not an error: the packet was good,
-and ESP asks that it be dropped silently. The following table lists the
-codes.
+their codes, and the first that fails gives the reason, with one
+exception. An inbound packet with a good ICV, no crypto error and next
+header 59 is a dummy packet, whose padding and next header checks (codes
+11 and 12) are not made (Section 4.2). Codes 1 to 13 are errors. Code 14
+is a discard that is not an error: the packet was good, and ESP asks that
+it be dropped silently. The following table lists the codes.
 
 =====  =====================  ============================================================
 Code   Name                   Cause
@@ -202,10 +204,12 @@ Code   Name                   Cause
 8      ``replay``             Check failed: too old, already received, or number 0
 9      ``seq_overflow``       Outbound assign would wrap the counter
 10     ``icv_fail``           Completion reports a bad ICV, or a crypto error
-11     ``bad_padding``        Pad-valid flag clear, or pad length plus 2 over the plaintext
+11     ``bad_padding``        Pad-valid flag clear, or pad length plus 2 over the plaintext,
+                              on a packet that is not a dummy packet
 12     ``bad_next_header``    Next header neither 4, 41 nor 59
 13     ``replay_commit``      Commit failed: the number was received since the check
-14     ``dummy``              Inbound dummy packet (next header 59) whose commit succeeded
+14     ``dummy``              Inbound dummy packet (next header 59), with any padding,
+                              whose commit succeeded
 =====  =====================  ============================================================
 
 A bad descriptor found at ingress (``kind`` 3, a bad ``hdr_len`` or a bad
@@ -256,7 +260,7 @@ Port                       Dir    Width  Function
 ``fill_rsp_data``          in     128    SA entry, word 0 in bits 63:0
 ``life_valid``             out    1      Lifetime update, held until acknowledged
 ``life_sa``                out    9
-``life_bytes``             out    16     ``pkt_len`` of the forwarded packet
+``life_bytes``             out    16     ``pkt_len`` of the forwarded or dummy packet
 ``life_soft``              out    24     Soft limit from the SA entry
 ``life_hard``              out    24     Hard limit from the SA entry
 ``life_ack``               in     1      One-cycle pulse: update accepted
@@ -402,41 +406,62 @@ SA valid and inbound, SA not expired, SPI, then the replay check. The
 check infers the high half of the sequence number from the window (RFC
 4303, Appendix A2, window of 64) and returns the full 64-bit number.
 The engine keeps it, uses it in the cipher job and sends it with the
-commit. After a good completion with good padding, the commit compares the
-kept 64-bit number with the current window without inferring the high half
-again. Of two packets with one number only the first commit succeeds. A
-packet whose check fails is dropped with ``replay``, and one whose commit
-fails with ``replay_commit``.
+commit. After a good completion with good padding, or of a dummy packet,
+the commit compares the kept 64-bit number with the current window
+without inferring the high half again. Of two packets with one number only
+the first commit succeeds. A packet whose check fails is dropped with
+``replay``, and one whose commit fails with ``replay_commit``.
 
 A forwarded inbound packet has ``pay_off`` at the first byte of the inner
 packet, which follows the outer header, the UDP header if any, the ESP
 header and the IV. The padding is correct when the pad-valid flag is set
 and pad length plus 2 is at most the plaintext length L, which is the ESP
 payload (``pkt_len`` less the outer header, the UDP header and the 8-byte ESP
-header) less the IV and the ICV. The next header must then be 4, 41 or 59.
+header) less the IV and the ICV. The next header must then be 4 or 41.
+Other values give ``bad_next_header`` and send no commit.
 
-An inbound packet with a good ICV, good padding and next header 59 is a
+An inbound packet with a good ICV, no crypto error and next header 59 is a
 dummy packet (IP Encapsulating Security Payload (ESP), Section 2.6). Its
 ICV is good, so its sequence number is genuine, and it sends its commit
-like a packet that would be forwarded (same document, Section 3.4.3). If
-the commit succeeds, the number enters the SA's window and the packet is
-dropped with ``dummy``. If it fails, the packet is dropped with
-``replay_commit``. A dummy packet sends no lifetime update, so the SA's
-byte and packet counts do not change, and its egress descriptor has
-``hdr_len`` 0, ``pay_off`` 0 and ``pay_len`` 0 like every drop. A packet
-with the dummy's number whose check follows the dummy's commit is dropped
-with ``replay``, and one whose check came before it with ``replay_commit``.
-Next header
-values other than 4, 41 and 59 give ``bad_next_header`` and send no
-commit. Release 1.1 dropped a dummy packet with ``bad_next_header`` and
-sent no commit for it.
+like a packet that would be forwarded (same document, Section 3.4.3). Its
+padding is not checked, so a dummy packet with the pad-valid flag clear,
+or with pad length plus 2 over L, is treated as one with good padding. If
+the commit succeeds, the number enters the SA's window, the packet is
+dropped with ``dummy`` and it counts toward the SA's lifetime like a
+forwarded packet (Section 4.4). If the commit fails, the packet is dropped
+with ``replay_commit``, the window does not change and no lifetime update
+is sent. Its egress descriptor has ``hdr_len`` 0, ``pay_off`` 0 and
+``pay_len`` 0 like every drop.
 
-Two departures from IP Encapsulating Security Payload (ESP), Section 2.6,
-are known. A dummy packet must also pass the padding check, so one whose
-padding is not well formed is dropped with ``bad_padding``, an error, and
-its number does not enter the window. The byte lifetime counts only
-forwarded packets, so dummy packets that a peer sends as cover traffic use
-the key without moving the SA toward its soft or hard limit (Section 4.4).
+The following table gives the outcome of a dummy packet where it meets
+another check, a second packet with its number or a change of its SA.
+
+=============================================  =================================================
+Case                                           Outcome
+=============================================  =================================================
+Its check fails (too old, already received,    ``replay``, before any cipher job. No commit
+or number 0)                                   and no lifetime update
+Bad ICV or crypto error                        ``icv_fail``, whatever its padding. No commit
+                                               and no lifetime update
+Another packet with its number, checked after  That packet is dropped with ``replay``
+the dummy's commit succeeded
+Another packet with its number, both checked   The first commit succeeds, and the packet whose
+before either commit                           commit comes second is dropped with
+                                               ``replay_commit``. A dummy dropped so sends no
+                                               lifetime update
+Its bytes reach the soft or hard limit         The dummy is dropped with ``dummy``, and the
+                                               notice follows as for a forwarded packet
+                                               (Section 4.4)
+SA expired or removed before its lookup        ``sa_expired`` or ``sa_invalid``. No commit and
+                                               no lifetime update
+SA expired or removed after its lookup         It completes with the parameters that it holds,
+                                               like a forwarded packet (Section 4.4)
+=============================================  =================================================
+
+Release 1.1 dropped a dummy packet with ``bad_next_header`` and sent no
+commit for it. Releases 1.2 and 1.3 checked a dummy packet's padding
+first, so one with bad padding was dropped with ``bad_padding`` without
+its commit, and they sent no lifetime update for any dummy packet.
 
 4.3 Outbound processing
 -----------------------
@@ -468,15 +493,33 @@ a new descriptor field.
 4.4 Lifetime
 ------------
 
-Each forwarded packet adds ``pkt_len`` to its SA's byte count and 1 to its
-packet count, both saturating. When the byte count reaches the soft limit
-(a non-zero limit, in units of 65,536 bytes) a soft notice is sent once.
-When it reaches the hard limit a hard notice is sent once, and the SA
-table entry is marked expired with an invalidation. A packet that
+Each forwarded packet, and each dummy packet whose commit succeeded, adds
+``pkt_len`` to its SA's byte count and 1 to its packet count, both
+saturating. The lifetime unit cannot tell a dummy packet from a forwarded
+one. The engine sends the packet's update after its egress descriptor,
+with the soft and hard limits of the SA entry that the packet looked up,
+and the packet's thread frees only once the update has been acknowledged
+(Section 3.1). No other packet changes the counts.
+
+When the byte count reaches the soft limit (a non-zero limit, in units of
+65,536 bytes) a soft notice is sent once. When it reaches the hard limit a
+hard notice is sent once, and the SA table entry is marked expired with an
+invalidation. The packet whose bytes reached the limit keeps its own
+outcome, so a dummy packet is still dropped with ``dummy``. A packet that
 finds its SA expired is dropped with ``sa_expired``. Packets already past
-their lookup when the SA expires complete with the parameters that they
-hold and are not dropped with ``sa_expired``. A dummy packet adds nothing
-to the counts.
+their lookup when the SA expires, dummy packets among them, complete with
+the parameters that they hold and are not dropped with ``sa_expired``. A
+dummy packet among them still sends its commit, and counts when the
+commit succeeds.
+
+A ``remove`` (Section 5) changes neither the replay entry nor the lifetime
+word. A packet past its lookup when its SA is removed therefore completes
+in the same way with the parameters that it holds: its commit is made in
+the SA's window, and its update counts in the SA's lifetime word. This
+holds for a dummy packet as for a forwarded one. If such an update reaches
+the hard limit, the hard notice is sent and the expiry write sets the
+``expired`` bit of the removed entry, which stays invalid. A packet that
+reaches its lookup after the ``remove`` is dropped with ``sa_invalid``.
 
 4.5 Outbound order
 ------------------
@@ -539,7 +582,8 @@ until all 64 thread credits are back at the dispatcher and the replay and
 lifetime pipelines are idle, and then writes the replay entry, the lifetime
 entry and the new SA entry, in that order, the last with its invalidation.
 ``remove`` writes the SA entry to zero with its invalidation, so a later
-``read`` returns an all-zero entry. Ingress is held
+``read`` returns an all-zero entry, unless a packet still in flight then
+reaches the hard limit (Section 4.4). Ingress is held
 behind either operation until its last write and invalidation have reached
 every engine. A hard expiry of the SA is discarded from the time the
 ``install`` is accepted until its new SA entry is written, so it can never

@@ -32,15 +32,20 @@ commands below.
    model/run.sh -o build/model -t 4 -c 0-3 model/esp_coherence.m
 
 The following table gives the runs of the designed models on 4 threads.
-The message model spends about 58 s of its run on the search and the rest on
+The message model spends about 44 s of its run on the search and the rest on
 the liveness property, which rumur checks in one thread.
 
 ====================  ============  ==========  ==================================
 Model                 States        Time (s)    Result
 ====================  ============  ==========  ==================================
-``esp_coherence``     4,257,333     253         No error, liveness holds
-``esp_replay_pipe``   3,186,177     64          No error
+``esp_coherence``     3,528,647     192         No error, liveness holds
+``esp_replay_pipe``   3,186,177     56          No error
 ====================  ============  ==========  ==================================
+
+A counted dummy packet differs from a forwarded one only in its drop code,
+which the message model does not keep, so its state space is again the
+3,528,647 states of the model before dummy packets. With release 1.2's
+dummy, which sent no lifetime update, it had 4,257,333.
 
 2. Message Model
 ================
@@ -55,11 +60,13 @@ engine, the broadcast fill-response channel, the configuration unit with
 check, commit and assign, the lifetime unit with hard expiry, the order
 list with its permits, each engine's completion stage, and the egress
 merge with its engine buffers and arrival queue. An inbound packet with a
-good ICV is either forwarded or a dummy packet (next header 59). A dummy
-packet commits like a forwarded one and is then dropped without a lifetime
-update, so it advances its SA's window and leaves the SA's counts, and with
-them the hard expiry, unchanged. The sizes are those at which requests
-first collide, and they are given in the following table.
+good ICV is forwarded, dropped as a dummy packet (next header 59), or
+dropped for its padding. A dummy packet commits whatever its padding, and
+when its commit succeeds it sends a lifetime update like a forwarded
+packet, so it advances its SA's window and can reach the hard limit. A
+packet that is not a dummy and has bad padding sends no commit. The sizes
+are those at which requests first collide, and they are given in the
+following table.
 
 ===============================  =======  ==============================================
 Parameter                        Value    Reason
@@ -73,7 +80,8 @@ Outbound numbers                 1 to 3   Numbers 1 and 3 in one engine and 2 in
                                           other, so that a permit can be stale
 ESN written by an install        2        Assign overflow after an install of SA 1
 Replay window                    2 bits
-Hard limit                       1        Every generation can expire
+Hard limit                       1        Every generation can expire, by a forwarded
+                                          or a dummy packet
 Control packets per run          1        One ``install`` or ``remove`` of either SA
 Data packets per run             3
 ===============================  =======  ==============================================
@@ -136,9 +144,13 @@ Data         A packet dispatched after a control packet sees the new generation
 Replay       No number is committed twice in one generation
 Replay       When an inbound packet with a good ICV is done with the replay
              unit, a new check of its number fails, so a replay of it is
-             dropped (forwarded and dummy packets alike)
-Lifetime     A dummy packet sends no lifetime update, so only forwarded
-             packets are counted
+             dropped (forwarded and dummy packets alike, and a dummy with
+             bad padding too)
+Lifetime     A lifetime update comes only from a packet whose commit
+             succeeded (a dummy included) or a forwarded outbound packet,
+             and every such packet sends one before its thread frees
+Lifetime     Once every packet has gone, an SA's count is non-zero exactly
+             when such a packet was in its generation
 Order        Each ordered packet of SA 1 leaves egress with the number after
              the one before it in its generation, so none is passed or lost
 Order        No packet of a replaced generation of SA 1 leaves egress after a
@@ -162,8 +174,9 @@ to any engine with a free context, which covers the home rule and every
 diversion. The replay unit executes each operation whole, and its pipeline
 is left to the cycle model. The table serves waiting fills before any write
 and picks them in any order, which covers round robin. Whether an inbound
-packet is a dummy packet is chosen at its commit rather than at its
-completion, because no step between the two depends on it.
+packet is a dummy packet, and whether its padding is good, are chosen at
+its commit rather than at its completion, because no step between the two
+depends on them.
 
 A packet is sent whole when its first beat reaches the merge. Unordered
 packets (inbound packets and outbound packets dropped before or at their
@@ -177,18 +190,19 @@ merge's fixed order for them.
 2.5 Left out
 ------------
 
-The model leaves out the header contents, the parser, the cipher and the
-padding checks, reset, ``read`` and ``read_status``, soft notices, the
-egress beat credits and the configuration unit's responses on egress. A
-packet dropped for bad padding or for a next header other than 4, 41 and
-59 sends no commit and no lifetime update, just as one with a bad ICV,
-so the ICV failure stands for it.
+The model leaves out the header contents, the parser, the cipher, reset,
+``read`` and ``read_status``, soft notices, the byte counts, the egress
+beat credits and the configuration unit's responses on egress. The
+lifetime count is kept in packets, and the hard limit is one packet. A
+packet that is not a dummy and has a next header other than 4 and 41 sends
+no commit and no lifetime update, just as one with bad padding, so the
+padding failure stands for it.
 
 Outbound completions always succeed, so an outbound packet that is dropped
 after its assign (a crypto error) is not exercised in the standard run. It
 takes the same permit, arrival and egress path as a forwarded packet and
 differs only in sending no lifetime update. A run with such drops passed
-with 4,845,583 states in 290 s, which is too close to the five-minute
+with 4,845,583 states in 261 s, which is too close to the five-minute
 limit to be kept.
 
 Because of the five-minute limit a run holds 3 data packets and 1 control
@@ -273,7 +287,10 @@ non-ESN SAs, the phase-error counter and the latency monitors.
 =============================
 
 Each fault was run once, and the model found it. Faults 8 to 11 stop with
-the order error "outbound packets leave egress out of sequence order". The
+the order error "outbound packets leave egress out of sequence order".
+Faults 12 and 14 stop with "number with a good ICV left open to a replay",
+fault 13 with "committed or forwarded packet sends no lifetime update" and
+fault 15 with "lifetime update from a packet that does not count". The
 following table lists the faults and the first counterexample of each.
 
 ====================  =====  ========================================  =========================================================
@@ -306,8 +323,16 @@ Model                 Fault  Wrong design                              Counterex
 ``esp_coherence``     12     A dummy packet is dropped without its     An inbound packet with number 1 passes its check and
                              commit                                    ICV and is a dummy packet. It is done without a commit,
                                                                        and number 1 would still pass a check
-``esp_coherence``     13     A dummy packet whose commit succeeds      A dummy packet commits number 1, is dropped, and its
-                             sends a lifetime update                   thread still sends an update to the lifetime unit
+``esp_coherence``     13     A dummy packet whose commit succeeds      A dummy packet with number 1 passes its check and
+                             sends no lifetime update                  ICV, commits, and is sent as a drop, and its thread
+                                                                       frees without an update, so SA 0 is never counted
+``esp_coherence``     14     The padding check comes ahead of the      A dummy packet with number 1 and bad padding passes its
+                             dummy test                                check and ICV and is dropped without a commit, and
+                                                                       number 1 would still pass a check
+``esp_coherence``     15     A dummy packet whose commit fails still   A data packet and a dummy packet with number 1 pass
+                             sends a lifetime update                   their checks in one engine. The data packet commits,
+                                                                       the dummy's commit fails, and the dummy still sends
+                                                                       an update
 ``esp_replay_pipe``   1      No forwarding                             Engines 2 and 3 assign on SA 2 in slots 4 and 6 and
                                                                        both receive number 1
 ``esp_replay_pipe``   2      Commit infers the high half again         A commit of full number 7 (high 1, low 3) on an empty
@@ -364,9 +389,10 @@ follows them.
   look up again when the fill has arrived.
 * A credit returns when the lifetime unit acknowledges the update, which
   is before the update is done, so the install must wait for the lifetime
-  unit as well as for the credits (fault 7). A packet that sends no update,
-  a dummy packet included, returns its credit once its commit has been
-  answered and its drop descriptor sent.
+  unit as well as for the credits (fault 7). A dummy packet whose commit
+  succeeded waits for its update's acknowledgement like a forwarded packet.
+  A packet that sends no update returns its credit once its commit, if
+  any, has been answered and its drop descriptor sent.
 * No thread frees with a replay request open, so the replay unit is idle
   whenever all credits are back. The install still waits for
   ``replay_idle`` in the RTL.

@@ -72,11 +72,13 @@ An inbound packet passes through the cluster in the following steps.
 4. The cipher-job builder sends a job through the lane arbiter to one of
    the two crypto lanes, and the completion returns to the same thread.
 5. After a good ICV and good padding, the engine sends a commit, which
-   advances the SA's window. A dummy packet (next header 59) commits
-   too, and is then dropped (Section 5.4).
+   advances the SA's window. A dummy packet (next header 59) with a good
+   ICV commits too, whatever its padding, and is then dropped (Section
+   5.4).
 6. The completion stage sends the egress descriptor on the engine's egress
-   port, the lifetime update of a forwarded packet goes to the lifetime
-   unit, and the thread frees and returns its credit to the dispatcher.
+   port, the lifetime update of a forwarded packet or of a dummy packet
+   whose commit succeeded goes to the lifetime unit, and the thread frees
+   and returns its credit to the dispatcher.
 
 An outbound packet follows the same path with an assign in place of the
 check, no commit, and a header build in place of the strip. Its egress is
@@ -266,8 +268,9 @@ cluster, because a packet of the old SA that has been dispatched but has
 not yet looked up its SA holds no cache entry, and waiting only for held
 entries would let it commit into the new SA. A thread returns its credit
 only after its commit has been answered and its lifetime update, if it
-sent one, acknowledged. A dropped packet, a dummy packet among them, sends
-no update and waits for none. So when all credits are back every
+sent one, acknowledged. A dummy packet whose commit succeeded sends an
+update and waits for it like a forwarded packet, and every other dropped
+packet sends none and waits for none. So when all credits are back every
 operation of the old SA has started, and idle pipelines show that each
 has finished. The engines
 need not report which SAs they hold. The drain lasts as long as the
@@ -407,13 +410,16 @@ dropped before their assign as ``sa_expired`` and hold no entry.
 4.7 Lifetime
 ------------
 
-Each forwarded packet sends {SA, bytes, soft limit, hard limit} to the
-lifetime unit, which keeps the byte and packet counts of the SA in one
-512x64 SRAM. The unit starts one update every 4 cycles (RD, RX, EX, WR) and
-never overlaps two, so back-to-back updates of one SA cannot lose a count.
-It acknowledges an update when it starts it, and the engine holds the update
-until then. Limits are carried in the update so that the unit never reads
-the SA table.
+Each forwarded packet, and each dummy packet whose commit succeeded, sends
+{SA, bytes, soft limit, hard limit} to the lifetime unit, which keeps the
+byte and packet counts of the SA in one 512x64 SRAM. The unit starts one
+update every 4 cycles (RD, RX, EX, WR) and never overlaps two, so
+back-to-back updates of one SA cannot lose a count. It acknowledges an
+update when it starts it, and the engine holds the update until then.
+Limits are carried in the update so that the unit never reads the SA
+table. The engine takes them from the SA cache entry that the packet
+holds, so a packet past its lookup is counted against the limits that it
+looked up, even after its SA has expired or been removed.
 
 A count that reaches the soft limit sends one soft notice. A count that
 reaches the hard limit sends one hard notice and queues a write of the SA
@@ -501,17 +507,36 @@ fails is dropped with ``seq_overflow`` and holds no order entry.
 
 An inbound dummy packet (next header 59, IP Encapsulating Security
 Payload (ESP), Section 2.6) is a discard and not an error. The completion
-stage gives it the reason ``dummy`` (14) once the ICV and the padding are
-good, and the thread control treats that reason like a forward when it
-decides on the commit. The commit then either succeeds, and the thread
-keeps ``dummy``, or fails, and the thread takes ``replay_commit`` (13) as
-for any packet. The completion stage forwards only a packet whose reason
-is 0, so a dummy packet sends a drop descriptor, no header beats and no
-lifetime update. The change adds no state, since the reason already has
-four bits. It came after release 1.1 as an ECO on the signed-off engine
+stage gives it the reason ``dummy`` (14) once the ICV is good and no
+crypto error is flagged, ahead of the padding and next header checks, so
+its padding is never checked. The thread control treats that reason like
+a forward when it decides on the commit. The commit then either succeeds,
+and the thread keeps ``dummy``, or fails, and the thread takes
+``replay_commit`` (13) as for any packet. A dummy packet whose check fails
+at lookup takes ``replay`` there and never reaches the cipher.
+
+The completion stage derives two conditions from the reason that it
+fetches with the context. ``forward`` (reason 0) sets the descriptor's
+status, ``pay_off`` and ``pay_len``, so a dummy packet sends a drop
+descriptor with ``hdr_len``, ``pay_off`` and ``pay_len`` 0 and no header
+beats. ``counted`` (reason 0 or 14) decides the lifetime part of the
+egress sequence. A counted packet reads its SA cache entry for the soft
+and hard limits, posts its update with ``pkt_len`` once its descriptor
+has been sent, and reports done with the lifetime flag, so that its
+thread waits for the acknowledgement before it frees. A dummy packet is
+therefore counted exactly when its commit succeeded, and a dummy that took
+``replay_commit`` frees after its descriptor. The lifetime unit cannot
+tell a counted dummy from a forwarded packet, so it adds 1 to the packet
+count as well as the bytes, and a dummy's bytes can reach the soft or hard
+limit. Packets past their lookup then complete with the parameters that
+they hold, a dummy among them (Interface Specification, Section 4.4).
+
+Neither condition adds state, since the reason already has four bits. The
+dummy packet came after release 1.1 as an ECO on the signed-off engine
 (record eco-01), while the RTL of release 1.1 is kept unchanged for its
-rebuild. The cluster never builds an outbound dummy packet, which is a
-limitation of the design.
+rebuild. Releases 1.2 and 1.3 checked the padding ahead of the dummy test
+and counted only forwarded packets. The cluster never builds an outbound
+dummy packet, which is a limitation of the design.
 
 A replay request that arrives out of its owner's phase is discarded and
 counted, and the RTL assertions on slot phase and on latency stop

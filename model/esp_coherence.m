@@ -15,7 +15,7 @@ const
   MAXSEQ      : 3;     -- outbound numbers 1 to MAXSEQ, assign fails at MAXSEQ
   INSTALL_ESN : 2;     -- ESN that an install of SA 1 writes
   WINDOW      : 2;     -- replay window bits
-  HARD        : 1;     -- forwarded packets per generation to the hard limit
+  HARD        : 1;     -- counted packets per generation to the hard limit
   MAX_CONFIG  : 1;     -- control packets in one run
   PACKETS     : 3;     -- data packets in one run
   CHANNEL     : 6;     -- fill-response channel depth (assertion bound)
@@ -36,7 +36,10 @@ const
   --  11 the permit names the engine's oldest entry whether or not it is
   --     first
   --  12 a dummy packet is dropped without its commit
-  --  13 a dummy packet whose commit succeeds sends a lifetime update
+  --  13 a dummy packet whose commit succeeds sends no lifetime update
+  --  14 the padding check comes ahead of the dummy test, so a dummy with
+  --     bad padding is dropped without its commit
+  --  15 a dummy packet whose commit fails still sends a lifetime update
   FAULT       : 0;
 
 -- ------------------------------------------------------------------------
@@ -76,8 +79,8 @@ type
     entry    : entry_t;
     gen      : gen_t;      -- generation of the parameters it looked up
     dispatch : gen_t;      -- table generation when it was dispatched
-    forward  : boolean;
-    dummy    : boolean;    -- inbound, good ICV and next header 59
+    counted  : boolean;    -- sends a lifetime update
+    due      : boolean;    -- reference: committed, or forwarded outbound
     ordered  : boolean;    -- holds an order list entry
   end;
 
@@ -169,6 +172,7 @@ var
   expiry_gen   : gen_t;
 
   accepted     : array [seq_t] of boolean;      -- SA 0 numbers committed
+  owed         : array [sa_t] of boolean;       -- a packet of this generation must count
   last_out     : seq_t;                         -- SA 1 last number on egress
   last_gen     : gen_t;                         -- and its generation
 
@@ -342,7 +346,8 @@ begin
     if !c.data.valid | c.data.expired then
       undefine th.seq;
       th.holds := false;
-      th.forward := false;
+      th.counted := false;
+      th.due := false;
       th.ordered := false;
       th.state := T_DONE;
     else
@@ -510,7 +515,8 @@ end;
 
 -- The thread is done with the replay unit. A number whose packet passed
 -- its ICV check must be in the window by then, so that a replay of it
--- fails the check (RFC 4303, Section 3.4.3).
+-- fails the check (RFC 4303, Section 3.4.3). Only a packet that is not a
+-- dummy and fails its padding or next header check is exempt.
 procedure inbound_done(e : engine_t; t : thread_t);
 begin
   alias th : engine[e].thread[t] do
@@ -533,11 +539,14 @@ begin
     end;
     engine[e].buffer_len := engine[e].buffer_len + 1;
   end;
-  if engine[e].thread[t].forward then
+  if engine[e].thread[t].counted then
     undefine engine[e].thread[t].seq;
     undefine engine[e].thread[t].ordered;
     engine[e].thread[t].state := T_LIFE;
   else
+    if engine[e].thread[t].due then
+      error "committed or forwarded packet sends no lifetime update";
+    end;
     free_thread(e, t);
   end;
 end;
@@ -560,6 +569,7 @@ begin
     life[s].gen := 0;
     life[s].count := 0;
     life[s].hard := false;
+    owed[s] := false;
   end;
   for e : engine_t do
     for i : entry_t do
@@ -693,6 +703,7 @@ begin
   life[config_sa].gen := table[config_sa].gen + 1;
   life[config_sa].count := 0;
   life[config_sa].hard := false;
+  owed[config_sa] := false;
   config_state := C_ENTRY;
 end;
 
@@ -877,12 +888,14 @@ ruleset e : engine_t; t : thread_t do
           th.state := T_CRYPTO;
         else
           undefine th.seq;
-          th.forward := false;
+          th.counted := false;
+          th.due := false;
           th.state := T_DONE;
         end;
       else
         if r.top = MAXSEQ then
-          th.forward := false;
+          th.counted := false;
+          th.due := false;
           th.ordered := false;
           th.state := T_DONE;
         else
@@ -912,38 +925,57 @@ ruleset e : engine_t; t : thread_t do
           if is_inbound(th.sa) then
             undefine th.seq;
           end;
-          th.forward := good;
+          th.counted := good;
+          th.due := good;
+          if good then
+            owed[th.sa] := true;
+          end;
           th.state := T_DONE;
         end;
       end;
     end;
   end;
 
-  -- A dummy packet (next header 59) is chosen here rather than at the
-  -- completion, because nothing between the two depends on it. It commits
-  -- like a forwarded packet and is then dropped without a lifetime update.
-  ruleset dummy : boolean do
+  -- Whether the packet is a dummy (next header 59) and whether its padding
+  -- is good are chosen here rather than at the completion, because nothing
+  -- between the two depends on them. The dummy test comes ahead of the
+  -- padding check, so a dummy commits whatever its padding and is then
+  -- counted like a forwarded packet. For a packet that is not a dummy, bad
+  -- padding also stands for a bad next header.
+  ruleset dummy : boolean; padding : boolean do
     rule "replay commit"
       engine[e].thread[t].state = T_COMMIT
     ==>
+    var commits : boolean;
     begin
       alias th : engine[e].thread[t] do
         check_params(e, t);
         assert replay[th.sa].gen = th.gen "commit lands in a newer generation";
-        if dummy & FAULT = 12 then
-          th.forward := false;
-        elsif replay_ok(th.sa, th.seq) then
+        if FAULT = 12 then
+          commits := !dummy & padding;
+        elsif FAULT = 14 then
+          commits := padding;
+        else
+          commits := dummy | padding;
+        end;
+        th.counted := false;
+        th.due := false;
+        if commits & replay_ok(th.sa, th.seq) then
           assert !accepted[th.seq] "one number committed twice";
           accepted[th.seq] := true;
           replay_advance(th.sa, th.seq);
-          th.forward := !dummy | FAULT = 13;
+          th.counted := !dummy | FAULT != 13;
+          th.due := true;
+          owed[th.sa] := true;
+        elsif commits & dummy & FAULT = 15 then
+          th.counted := true;
+        end;
+        if dummy | padding then
+          inbound_done(e, t);
         else
-          th.forward := false;
+          undefine th.seq;
+          th.state := T_DONE;
         end;
-        if th.forward then
-          th.dummy := dummy;
-        end;
-        inbound_done(e, t);
       end;
     end;
   end;
@@ -1001,10 +1033,8 @@ ruleset e : engine_t; t : thread_t do
   ==>
   begin
     check_params(e, t);
-    if !isundefined(engine[e].thread[t].dummy) then
-      if engine[e].thread[t].dummy then
-        error "dummy packet sends a lifetime update";
-      end;
+    if !engine[e].thread[t].due then
+      error "lifetime update from a packet that does not count";
     end;
     life_busy := true;
     life_sa := engine[e].thread[t].sa;
@@ -1109,6 +1139,12 @@ invariant "hold count matches holding threads"
   forall e : engine_t do forall i : entry_t do
     engine[e].cache[i].hold = holders(e, i)
   end end;
+
+-- Once every packet has gone, an SA has been counted exactly when a packet
+-- of its generation committed or was forwarded outbound.
+invariant "lifetime count follows the committed and forwarded packets"
+  quiescent() ->
+    forall s : sa_t do (life[s].count > 0) = owed[s] end;
 
 -- The run ends when the packet budget is spent. This rule keeps that end
 -- from counting as a deadlock, and only there.
