@@ -11,7 +11,7 @@ THREADS ?= 8
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all model model-fault bench function function-eco function-spare synth layout early equivalence check-floorplan check-gate ci picture signoff-frozen signoff-eco \
+.PHONY: all model model-fault bench function function-eco function-spare function-metal synth layout early equivalence check-floorplan check-gate ci picture signoff-frozen signoff-eco \
         ci signoff handoff clean
 
 all: synth layout
@@ -50,6 +50,11 @@ function-eco: eco-src
 function-spare: eco-src
 	signoff run signoff/esp_engine_spare.toml --only lock,design,bench --out build/signoff/function-engine-spare
 	signoff run signoff/esp_cluster_spare.toml --only lock,design,bench --out build/signoff/function-cluster-spare
+
+# The configurations of the metal fix: lock, design and bench on its copy
+function-metal: metal-src
+	signoff run signoff/esp_engine_metal.toml --only lock,design,bench --out build/signoff/function-engine-metal
+	signoff run signoff/esp_cluster_metal.toml --only lock,design,bench --out build/signoff/function-cluster-metal
 
 # =====================================================================
 # Synthesis and layout
@@ -423,12 +428,16 @@ check-flat: $(FLAT_REPORTS)
 
 # Three lanes run side by side: the function checks, the frozen design's
 # layout and its checks, and the ECO and the spare stage once both levels
-# are laid out. Each step's output goes to its log, and a failed step
-# shows the log's end.
-CI_FUNCTION_STEPS := function check-reset check-proofs function-eco check-eco-bench function-spare
+# are laid out. The spare stage's checks and the metal fix then run side
+# by side. Each step's output goes to its log, and a failed step shows the
+# log's end.
+CI_FUNCTION_STEPS := function check-reset check-proofs function-eco check-eco-bench function-spare function-metal \
+                     check-metal-bench
 CI_LAYOUT_STEPS   := synth layout
 CI_CHECK_STEPS    := check-floorplan check-gate check-scan check-reset-final check-flat targets-cases early equivalence
-CI_ECO_STEPS      := eco equiv-engine-eco spare check-spare-lists spare-readiness equiv-engine-spare equiv-cluster-spare
+CI_ECO_STEPS      := eco equiv-engine-eco spare
+CI_SPARE_STEPS    := check-spare-lists spare-readiness equiv-engine-spare equiv-cluster-spare
+CI_METAL_STEPS    := synth-engine-metal metal equiv-engine-metal check-metal-spare-use
 CI_BUILD          := build/ci
 CI_JOBS_check-flat := 4
 
@@ -449,10 +458,13 @@ ci:
 	declare -A jobs=([check-flat]=$(CI_JOBS_check-flat)); \
 	run_steps $(CI_FUNCTION_STEPS) & \
 	{ run_steps $(CI_LAYOUT_STEPS); \
-	  run_steps $(CI_CHECK_STEPS) & run_steps $(CI_ECO_STEPS) & wait; } & \
+	  run_steps $(CI_CHECK_STEPS) & \
+	  { run_steps $(CI_ECO_STEPS); run_steps $(CI_SPARE_STEPS) & run_steps $(CI_METAL_STEPS) & wait; } & \
+	  wait; } & \
 	wait; \
 	passed=$$(cat $(CI_BUILD)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_BUILD)/failed 2>/dev/null | wc -l); \
-	steps=$$(echo $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS) | wc -w); \
+	steps=$$(echo $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS) $(CI_SPARE_STEPS) \
+	             $(CI_METAL_STEPS) | wc -w); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
 
@@ -612,5 +624,5 @@ include eco/eco.mk
 include eco/trial/trial.mk
 include spare/spare.mk
 include eco/metal/metal.mk
--include eco/metal/bench.mk
+include eco/metal/bench.mk
 include handoff.mk

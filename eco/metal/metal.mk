@@ -179,6 +179,27 @@ $(METAL_ENGINE)/fix_without_d4.log: $(METAL_ENGINE)/metal_edits.txt
 	grep -q 'inputs differ after the fix' $@
 	! grep -q ' 0 inputs differ after the fix' $@
 
+# A fix whose copy gate reads nets that already drive 8 loads must stop
+# on the fanout limit before any layout work.
+$(METAL_ENGINE)/fix_over_fanout.log: $(METAL_ENGINE)/metal_edits.txt tests/cases/metal_fix_fanout.sed
+	sed -f tests/cases/metal_fix_fanout.sed eco/metal/fixes.txt > $(METAL_ENGINE)/fix_over_fanout.txt
+	! python3 flow/common/metal_patch.py --routed $(SPARE_ENGINE)/final.v --def $(SPARE_ENGINE)/final.def \
+	    --spares spare/esp_engine_spares.txt --new $(METAL_SYNTH_DIR)/esp_engine/synth.v --liberty $(METAL_LIBERTY) \
+	    --fix $(METAL_ENGINE)/fix_over_fanout.txt --inserted 'scan_out*' --out $(METAL_ENGINE)/fix_over_fanout.edits \
+	    --report $(METAL_ENGINE)/fix_over_fanout.rpt > $@ 2>&1
+	grep -q 'nets over the fanout limit of 8: .*u_completion.state\[1\] (9)' $@
+
+# On the fixed engine, a gate whose nearest spare the fix already uses
+# must take the next free one and leave the fix as it is.
+$(METAL_ENGINE)/fix_in_use.log: $(METAL_FINAL) tests/cases/metal_fix_in_use.txt flow/common/metal_patch.py
+	python3 flow/common/metal_patch.py --routed $(METAL_ENGINE)/final.v --def $(METAL_ENGINE)/final.def \
+	    --spares spare/esp_engine_spares.txt --new $(METAL_SYNTH_DIR)/esp_engine/synth.v --liberty $(METAL_LIBERTY) \
+	    --fix tests/cases/metal_fix_in_use.txt --inserted 'scan_out*' --out $(METAL_ENGINE)/fix_in_use.edits \
+	    --report $(METAL_ENGINE)/fix_in_use.rpt > $@ 2>&1
+	grep -q ' 14 already in use' $@
+	grep -q '^probe  *probe_and  *spare_' $(METAL_ENGINE)/fix_in_use.rpt
+	! grep -q 'spare_19_06' $(METAL_ENGINE)/fix_in_use.rpt
+
 # =====================================================================
 # Own checks on the fixed layouts
 # =====================================================================
@@ -192,7 +213,15 @@ METAL_FLAT   := $(foreach mode,func shift,$(foreach corner,slow fast,build/metal
 .PHONY: metal-checks check-scan-metal check-reset-final-metal check-flat-metal targets-metal handoff-metal
 
 metal-checks: check-scan-metal check-reset-final-metal check-flat-metal check-metal-spare-use \
-              $(METAL_ENGINE)/fix_without_d4.log metal-masks
+              $(METAL_ENGINE)/fix_without_d4.log $(METAL_ENGINE)/fix_over_fanout.log \
+              $(METAL_ENGINE)/fix_in_use.log metal-masks $(METAL_ENGINE)/antenna_strict.log
+
+# The layer-by-layer antenna check on the fixed engine alone, since the
+# fix's long wires are the engine's; the top's GDS is checked by the
+# targets, with every engine in it.
+$(METAL_ENGINE)/antenna_strict.log: $(METAL_ENGINE)/final.gds scripts/targets/antenna_strict.py
+	python3 scripts/targets/antenna_strict.py $< $(METAL_ENGINE)/antenna_strict 4 > $@ 2>&1 || { tail -3 $@; exit 1; }
+	tail -2 $@
 
 check-scan-metal: $(METAL_FINAL) $(METAL_CLUSTER_FINAL)
 	$(MAKE) check-scan SCAN_STAGE=final SIM_BUILD=build/metal/sim $(METAL_LEVELS)
@@ -210,8 +239,11 @@ targets-metal: $(METAL_FINAL) $(METAL_CLUSTER_FINAL)
 	    ENGINE_FINAL_DEF=$(METAL_ENGINE)/final.def CLUSTER_FINAL_DEF=$(METAL_CLUSTER)/final.def
 
 # Hand-off views of release 1.4, and the list of views that differ from
-# those of release 1.3
-handoff-metal: $(METAL_FINAL) $(METAL_VIEWS) $(METAL_REPORTS) $(METAL_CLUSTER_FINAL) $(METAL_CLUSTER_REPORTS)
+# those of release 1.3, which are written first where they are missing
+handoff-metal: $(METAL_FINAL) $(METAL_VIEWS) $(METAL_REPORTS) $(METAL_CLUSTER_FINAL) $(METAL_CLUSTER_REPORTS) \
+               $(SPARE_FINAL) $(SPARE_VIEWS) $(SPARE_REPORTS) $(SPARE_CLUSTER_FINAL) $(SPARE_CLUSTER_REPORTS)
+	$(MAKE) flat FLAT_BUILD=build/spare/flat $(SPARE_LEVELS)
+	$(MAKE) handoff HANDOFF=build/spare/handoff FLAT_BUILD=build/spare/flat $(SPARE_LEVELS) $(addprefix -o ,$(SPARE_FLAT))
 	$(MAKE) flat FLAT_BUILD=build/metal/flat $(METAL_LEVELS)
 	$(MAKE) handoff HANDOFF=build/metal/handoff FLAT_BUILD=build/metal/flat $(METAL_LEVELS) $(addprefix -o ,$(METAL_FLAT))
 	cd build/metal/handoff && find . -type f ! -path './logs/*' ! -path './work/*' ! -path './checks/*' | sort | \

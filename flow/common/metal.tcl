@@ -101,55 +101,77 @@ foreach net_name [dict keys $touched] {
 # Routing of the touched nets
 # =====================================================================
 
-# A net that breaks an antenna rule takes the diode of the nearest spare
-# cluster, which is connected in metal like the gates, and the router
-# runs again, up to three rounds. No cell is added.
+# A pin that breaks an antenna rule takes the free diode of the spare
+# cluster nearest that pin, connected in metal like the gates, and the
+# router runs again, up to three rounds. No cell is added. The pins come
+# from the open OpenROAD's check of a DEF of the stage, which found a
+# violation that the router's own check passed (run C21). A diode is free
+# only while its pin is on its tie net.
 set diodes {}
 set handle [open [setting METAL_SPARES $build_dir/spares.txt]]
 foreach line [split [read $handle] "\n"] {
     set words [regexp -all -inline {\S+} $line]
     if {[lindex $words 2] eq "sg13g2_antennanp"} {
-        lappend diodes [list [lindex $words 1] [lindex $words 3] [lindex $words 4]]
+        lappend diodes [lindex $words 1]
     }
 }
 close $handle
+
+proc openroad_antenna_pins {tag} {
+    write_def $::build_dir/metal_$tag.def
+    set ::env(ANTENNA_LEFS) [join $::lef_files " "]
+    set ::env(ANTENNA_DEF) $::build_dir/metal_$tag.def
+    set ::env(ANTENNA_REPORT) $::build_dir/metal_antenna_$tag.rpt
+    set ::env(ANTENNA_PINS) $::build_dir/metal_antenna_$tag.txt
+    exec openroad -no_init -exit $::project_root/flow/common/antenna_check.tcl >@ stdout 2>@ stderr
+    set handle [open $::env(ANTENNA_PINS) r]
+    set pins [split [string trim [read $handle]] "\n"]
+    close $handle
+    return [lsearch -all -inline -not -exact $pins ""]
+}
 
 global_route -end_incremental
 set diodes_used {}
 foreach round {0 1 2 3} {
     if {$round > 0} {
-        set violations [check_antennas -report_file $build_dir/metal_antenna_$round.rpt]
-        if {$violations == 0} {
+        set router_count [check_antennas -report_file $build_dir/metal_router_antenna_$round.rpt]
+        set pins [openroad_antenna_pins $round]
+        if {$router_count == 0 && [llength $pins] == 0} {
             break
+        }
+        if {[llength $pins] == 0} {
+            error "metal: the router's check finds $router_count antenna violations that OpenROAD's does not locate"
         }
         if {$round == 3} {
             error "metal: antenna violations remain after two rounds of spare diodes"
         }
         global_route -start_incremental
-        set handle [open $build_dir/metal_antenna_$round.rpt]
-        set report [read $handle]
-        close $handle
-        foreach {match net_name} [regexp -all -inline -line {^\s*Net:?\s+(\S+)} $report] {
+        foreach entry $pins {
+            lassign $entry net_name pin_name
             if {![dict exists $touched $net_name]} {
                 error "metal: antenna violation on $net_name, which the fix did not touch"
             }
             set net [$block findNet $net_name]
-            lassign [[lindex [$net getITerms] 0] getAvgXY] found x y
+            set split_at [string last / $pin_name]
+            set gate_pin [pin_of $block [string range $pin_name 0 [expr {$split_at - 1}]] \
+                              [string range $pin_name [expr {$split_at + 1}] end]]
+            lassign [$gate_pin getAvgXY] found x y
             set best {}
             set best_distance 1e12
-            foreach diode $diodes {
-                lassign $diode name diode_x diode_y
-                if {$name in $diodes_used} {
+            foreach name $diodes {
+                set iterm [pin_of $block $name A]
+                if {$name in $diodes_used || ![string match spare_*_low_* [[$iterm getNet] getName]]} {
                     continue
                 }
-                set distance [expr {abs($diode_x * 1000 - $x) + abs($diode_y * 1000 - $y)}]
+                lassign [$iterm getAvgXY] found diode_x diode_y
+                set distance [expr {abs($diode_x - $x) + abs($diode_y - $y)}]
                 if {$distance < $best_distance} {
                     set best $name
                     set best_distance $distance
                 }
             }
             if {$best eq ""} {
-                error "metal: no spare diode left for $net_name"
+                error "metal: no free spare diode left for $pin_name"
             }
             set iterm [pin_of $block $best A]
             set tie [$iterm getNet]
@@ -162,7 +184,8 @@ foreach round {0 1 2 3} {
                 }
                 dict set touched [$changed getName] 1
             }
-            puts "metal: $net_name takes spare diode $best, [format %.1f [expr {$best_distance / 1000.0}]] um away"
+            set microns [expr {$best_distance / double([$block getDbUnitsPerMicron])}]
+            puts "metal: $pin_name on $net_name takes spare diode $best, [format %.1f $microns] um away"
         }
         global_route -end_incremental
     }

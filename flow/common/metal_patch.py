@@ -13,7 +13,8 @@ The fix file has one statement a line:
     scope PREFIX                  prefix of register names in checks
     batch REG=VALUE ...           extra patterns with registers held
     check NET EXPRESSION          NET must carry the RTL function
-    gate NAME MASTER PIN=NET ...  a spare of MASTER, its output named NAME
+    gate NAME MASTER PIN=NET ...  a spare of MASTER, its output named NAME,
+                                  and near=CELL for the spare nearest CELL
     redrive NET GATE [GATE ...]   loads of NET move to the first gate's
                                   output, but for the pins of the gates
     move CELL/PIN NET             one pin moves to NET or a gate's output
@@ -35,6 +36,9 @@ from metal_sim import Simulation, pack, unpack
 
 WORDS = 64
 WITNESS_WORDS = 4
+MAX_FANOUT = 8
+# The spare plan's reach limit, along x plus y
+MAX_DISTANCE = 200.0
 RANDOM_BATCHES = 4
 
 
@@ -121,7 +125,17 @@ class Editor:
         self.netlist = netlist
         self.library = library
         self.positions = positions
-        self.free = dict(spares)
+        # A spare is free only while every input is on its tie net, so that
+        # a later fix on a fixed layout never takes a spare already in use.
+        self.free = {}
+        self.in_use = []
+        for name, spare in spares.items():
+            master, pins = netlist.cells[name]
+            inputs = [nets[0] for pin, nets in pins.items() if nets and pin not in library.outputs(master)]
+            if all(re.fullmatch(r'spare_\d+_(low|high)_\d+', net) for net in inputs):
+                self.free[name] = spare
+            else:
+                self.in_use.append(name)
         self.gates = {}
         self.edits = []
 
@@ -156,15 +170,19 @@ class Editor:
             self.netlist.loads.setdefault(net, []).append((cell, pin, 0))
         return old
 
-    def gate(self, name, master, connections, destinations, fix):
+    def gate(self, name, master, connections, destinations, fix, near=None):
         if name in self.gates:
             raise SystemExit('metal_patch: gate %s given twice' % name)
         nets = {pin: self.net_of(net) for pin, net in connections.items()}
-        # The nearest free spare to the cells that the gate will connect
-        # A gate that takes over loads stands among them and their old
-        # driver, because it sits in their path. Its other inputs may come
-        # from farther away.
+        # The nearest free spare to the cells that the gate will connect. A
+        # gate that takes over loads stands among them and their old
+        # driver, because it sits in their path, and its other inputs may
+        # come from farther away. A gate may instead stand near a named cell.
         cells = [cell for cell in destinations if cell in self.positions]
+        if near is not None:
+            if near not in self.positions:
+                raise SystemExit('metal_patch: gate %s is to stand near %s, which is not placed' % (name, near))
+            cells = [near]
         if not cells:
             cells = [cell for net in nets.values() for cell in self.net_cells(net) if cell in self.positions]
         if not cells:
@@ -176,6 +194,9 @@ class Editor:
         if not candidates:
             raise SystemExit('metal_patch: no free spare %s for gate %s' % (master, name))
         distance, spare_name = candidates[0]
+        if distance > MAX_DISTANCE:
+            raise SystemExit('metal_patch: the nearest free %s for gate %s is %.1f um from its cells, over %.0f um'
+                             % (master, name, distance, MAX_DISTANCE))
         spare = self.free.pop(spare_name)
         connected = cells + [cell for net in nets.values() for cell in self.net_cells(net) if cell in self.positions]
         reach = max(abs(spare['x'] - x) + abs(spare['y'] - y) for x, y in map(self.place_of, connected))
@@ -325,6 +346,7 @@ def main():
     routed_simulation = Simulation(routed, batches, sizes)
     registers = Registers(routed_simulation)
     editor = Editor(fixed, library, positions, spares)
+    print('metal_patch: %d spares free, %d already in use' % (len(editor.free), len(editor.in_use)))
     fix = None
     scope = ''
     checked = 0
@@ -352,6 +374,7 @@ def main():
         elif keyword == 'gate':
             name, master = words[0], words[1]
             connections = dict(word.split('=') for word in words[2:])
+            near = connections.pop('near', None)
             destinations = []
             for later_number, later_keyword, later_words, _ in statements:
                 if later_number > number and later_keyword == 'redrive' and later_words[1] == name:
@@ -359,7 +382,7 @@ def main():
                     destinations.append(fixed.driver[later_words[0]][0])
                 if later_number > number and later_keyword == 'move' and later_words[1] == name:
                     destinations.append(later_words[0].split('/')[0])
-            editor.gate(name, master, connections, destinations, fix)
+            editor.gate(name, master, connections, destinations, fix, near)
         elif keyword == 'redrive':
             moved[words[0]] = editor.redrive(words[0], words[1:])
         elif keyword == 'move':
@@ -368,6 +391,19 @@ def main():
         else:
             raise SystemExit('metal_patch: line %d: unknown statement %s' % (number, keyword))
     print('metal_patch: %d nets checked against their RTL functions' % checked)
+
+    # A net that the fix loads more must stay within the library's fanout
+    # limit, as the sign-off command judges it. Diodes are no load.
+    def fanout(netlist, net):
+        return sum(1 for cell, _, _ in netlist.loads.get(net, [])
+                   if not netlist.cells[cell][0].startswith('sg13g2_antenna'))
+
+    crowded = []
+    for net in sorted(fixed.loads):
+        if fanout(fixed, net) > max(MAX_FANOUT, fanout(routed, net) if net in routed.loads else 0):
+            crowded.append('%s (%d)' % (net, fanout(fixed, net)))
+    if crowded:
+        raise SystemExit('metal_patch: nets over the fanout limit of %d: %s' % (MAX_FANOUT, ', '.join(crowded)))
 
     remaining = compare(fixed, new, batches, sizes, args.inserted)
     print('metal_patch: %d inputs differ after the fix' % len(remaining))
