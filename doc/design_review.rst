@@ -323,15 +323,16 @@ D3     A thread was said to return its credit      Medium    A thread waits for 
        acknowledgement that never comes, and 16
        dummies stop the engine and every
        install's drain.
-D4     A peer sends a dummy whose padding is not   Medium    None: the change defines a dummy as a       Bench ``test=errors``, dummy    open
-       well formed, which ESP allows for dummy               packet with good padding, and keeps the     cases (bad padding)
-       packets. It is dropped with                           checks in the order of their codes. The
-       ``bad_padding``, an error, and its number             departure is stated in Section 4.2 of the
-       does not enter the window.                            Interface Specification.
-D5     A peer sends dummies as cover traffic.      Low       None: a dummy sends no lifetime update, as  Bench ``test=errors``, dummy    open
-       They use the SA's key but never move it               the change defines. The departure is        cases (counts unchanged)
-       toward its byte limits.                               stated in Sections 4.2 and 4.4 of the
-                                                             Interface Specification.
+D4     A peer sends a dummy whose padding is not   Medium    Release 1.4: a dummy commits whatever its   Bench ``test=errors``, dummy    passed
+       well formed, which ESP allows for dummy               padding (Interface Specification, Section   cases of release 1.4 (bad
+       packets. It is dropped with                           4.2), made in metal on spares (Design       padding of both kinds), which
+       ``bad_padding``, an error, and its number             Specification, Section 12). Releases 1.2    fail on release 1.3 (``make
+       does not enter the window.                            and 1.3 keep the departure.                 check-metal-bench``)
+D5     A peer sends dummies as cover traffic.      Low       Release 1.4: a committed dummy counts       Bench ``test=errors``, dummy    passed
+       They use the SA's key but never move it               toward its SA's lifetime like a forwarded   cases of release 1.4 (counts,
+       toward its byte limits.                               packet (Interface Specification, Section    soft and hard limits), which
+                                                             4.4), made in metal on spares. Releases     fail on release 1.3; message
+                                                             1.2 and 1.3 keep the departure.             model, fault variant 13
 D6     ESP requires a transmitter to be able to    Low       None in this release, because an outbound   None (document only)            open
        send dummy packets, and the limitation did            next header of 59 needs a new descriptor
        not say that it breaks that requirement.              field. Section 4.3 of the Interface
@@ -448,3 +449,70 @@ channel; the added cells leak about 1.9 uW, which moves no IR drop
 figure; the scan flush, the chain count and the four-state reset checks
 pass on the netlists with spares; and the generator gives the same plans
 and lists again.
+
+8. Findings on the Metal Fix
+============================
+
+The dummy-packet change of release 1.4 and its metal fix (Sundress-ESP
+Interface Specification, Sections 2.4, 4.2 and 4.4, and Sundress-ESP
+Design Specification, Sections 5.4 and 12) were reviewed from the
+requirements, the changed sections, both RTL patches, the written fix,
+the report of its mapping onto spares and the layout stage, by working
+these cases through them: a dummy with bad padding of either kind, a dummy
+that meets a replay at its check, a bad ICV or a crypto error, a data
+packet of the same number before and after it, a dummy whose bytes reach
+the soft or the hard limit, also while a data packet of its SA is between
+check and commit, an SA removed while a dummy is in flight, 16 dummies on
+one engine waiting for their acknowledgements, a reset while a dummy
+waits for its acknowledgement, a fix whose nearest spares of one function
+are used up, a patch net that crosses the engine, a spare that loads a
+critical net, an antenna on a long wire of the fix, and the engine in a
+mirrored placement. The review ran a timing analysis of runs E14 and E15
+of its own at the slow corner, OpenROAD's antenna check on both DEF files
+and the layer-by-layer antenna check on both GDS files. No fault was
+found in the function. The findings are listed in the following table.
+
+=====  ==========================================  ========  ==========================================  ==============================  ========
+ID     Failing case                                Severity  Fix                                         Covered by                      State
+=====  ==========================================  ========  ==========================================  ==============================  ========
+M1     The check of the list of spares used        Medium    The list is generated by ``make             ``make check-metal-spare-use``  fixed
+       compares with a committed list that was               metal-spare-use`` from the final fix and    (CI)
+       not committed, so it always stops.                    committed.
+M2     A later fix on the fixed engine is given    Low       A spare or a diode is free only while       ``make metal-checks``: a gate   fixed
+       the nearest AND2, which already drives the            every input is on its tie net, and the      beside D4's spare takes
+       fix of D4, and its edits disconnect D4.               mapping counts the spares in use.           another one
+       Only the final simulation would notice.
+M3     Spares are taken one gate at a time, at     Low       The fix reads release 1.2's decode through  Sign-off slew and capacitance   fixed
+       any distance. D4's gate loaded release                two inverters of the mix beside it, and     checks, record metal-01
+       1.2's decode of next header 59 (a NAND3 at            the mapping stops on a spare over 200 um
+       x 1816 um) with 890 um of new wire: 0.15              from its cells and on a net past the
+       pF, 2.07 ns of slew against 2.507 ns.                 fanout limit of 8. Gates of one master are
+                                                             still chosen in turn, not together.
+M4     The stage put a repair diode by a net's     Low       The stage reads OpenROAD's check of its     The metal stage (no violation   fixed
+       first pin, up to 940 um from the failing              DEF, takes the free diode nearest the       in run E15), the layer-by-
+       gate, and judged antennas by the router's             failing pin, and the layer-by-layer check   layer check on run E15
+       check alone, which passed a violation in              runs on the fixed engine's GDS.
+       run C21.
+M5     Section 12.2 named the 16 bits of           Low       The section says which inputs the split     Documents                       fixed
+       ``pay_len`` and the drop code as 17 of                keeps and that they are not changed ones.
+       D5's 186 changed inputs, but neither is a
+       changed input.
+M6     The draft of Section 12 gave stale counts   Low       Counts corrected, record metal-01 and the   Documents                       fixed
+       and cited a record and a section of the               Integration Notes, Section 11, written
+       Integration Notes that did not exist, and             with the timing before and after.
+       no document gave the fix's timing.
+M7     The bench's reset sweep around a dummy      Low       None yet. The RTL frees the thread and      None                            open
+       ends at its egress, so no test resets an              clears ``life_valid`` on either reset, by
+       engine while a dummy waits for its                    reading.
+       acknowledgement.
+=====  ==========================================  ========  ==========================================  ==============================  ========
+
+The review found the following sound: both kinds of bad padding give a
+dummy its commit, reason 14 and its number in the window; a dummy that
+fails its check, its ICV or its commit sends no update; the hard limit
+reached by a dummy expires the SA while packets past their lookup complete
+with what they hold; 16 waiting dummies are served one update at a time
+with no loss, deadlock or double count; the check order of Section 4.2
+matches the RTL; the fix and its timing do not depend on the placement,
+because the engine is one layout in all four; and the fixed netlist is
+proved equal to the patched RTL.

@@ -133,7 +133,8 @@ Section  Rule
          release.
 2.4      Every drop names one reason. The checks are made in the
          order of the codes, and the first that fails gives the
-         reason.
+         reason. From release 1.4 a dummy packet is not given
+         codes 11 and 12.
 4.1, 5   Packets are dispatched in ingress order. A packet
          behind an ``install`` or ``remove`` waits until its
          last write and invalidation have reached every engine.
@@ -141,7 +142,9 @@ Section  Rule
          the first commit succeeds, and the other is dropped
          with ``replay_commit``. A dummy packet (next header 59)
          commits like a forwarded one and is dropped with
-         ``dummy``, a discard that is not an error.
+         ``dummy``, a discard that is not an error. From
+         release 1.4 it commits whatever its padding and counts
+         toward its SA's lifetime.
 4.4      Packets already past their lookup when their SA
          expires complete with the parameters that they hold.
          Later packets are dropped with ``sa_expired``.
@@ -779,3 +782,50 @@ No spare flip-flop stands within 100 um of the read-data pins of the
 lifetime SRAM or of SA-table word 1, so a fix that adds a capture stage on
 their read data cannot meet the capture margin of the Design
 Specification's Section 8.1 with a spare.
+
+11. Metal Fix
+=============
+
+Release 1.4 fixes findings D4 and D5 of the dummy-packet change in the
+engine's metal layers alone (Sundress-ESP Design Specification, Section
+12). Fourteen spares of release 1.3 are rewired in run E15. No cell is
+added, removed, moved or changed, fill included, and the top is run C24
+kept whole with the fixed engine (run C25). A chip that already carries
+release 1.3 needs only the masks that the XOR of the fixed layouts against
+their starts finds, which are given in the following table (``make
+metal-masks``, changed area in um2). No front-end layer (active, poly,
+implants, wells, contacts) differs, and the same comparison of run E14
+against run E13 fails on those layers, as it must.
+
+==========  ================  ===============  ===============
+Layer       GDS layer         Engine (E15)     Top (C25)
+==========  ================  ===============  ===============
+Metal1      8/0               4.114                  16.456
+Metal2      10/0              110.755                443.021
+Metal3      30/0              352.096                1408.383
+Metal4      50/0              201.251                805.005
+Metal5      67/0              452.418                1809.672
+Via1        19/0              2.247                  8.988
+Via2        29/0              8.371                  33.486
+Via3        49/0              5.162                  20.649
+Via4        66/0              3.863                  15.451
+==========  ================  ===============  ===============
+
+The top's figures are four times the engine's, one for each placement.
+TopMetal1, TopMetal2, their vias and the pad openings do not change, so
+the revision needs the nine masks of the table.
+
+The spares that the fix uses, by master and cluster, and the free spares
+that remain within 100 um of each engine unit's registers are given in
+the following generated list (``make metal-spare-use``). A unit is a
+top-level instance of the engine, and its registers stand for its logic,
+because synthesis flattens the rest.
+
+.. include:: ../spare/esp_engine_metal_spares.txt
+   :literal:
+
+A further fix on the layouts of release 1.4 keeps to the rules of Section
+10. A spare counts as free only while every input is on its tie net, so
+the mapping of a later fix never takes one of the fourteen. The tie nets
+that the fix left without loads keep their tie cells, and their wires are
+removed.

@@ -1003,6 +1003,12 @@ Release 1.3 changes no RTL. It adds spare cells to the routed layouts of
 release 1.2 (Section 11), and make still rebuilds the layouts of releases
 1.1 and 1.2 bit for bit before it.
 
+Release 1.4 changes the engine's completion stage again, by a second patch
+stacked on release 1.2's in a copy of its own, and the engine's layout
+takes it in the metal layers alone, by rewiring spare cells of release 1.3
+(Section 12). Make still rebuilds the layouts of releases 1.1 to 1.3 bit
+for bit before it.
+
 11. Spare Cells
 ===============
 
@@ -1204,3 +1210,127 @@ Replacing fill cells with spares changes the density of the base layers
 a little. The kit's density rules are not checked by the sign-off
 command, whose DRC notes that density was not checked, and they were not
 checked in releases 1.1 and 1.2 either.
+
+12. Metal Fix
+=============
+
+Release 1.4 closes findings D4 and D5 of the dummy-packet change in the
+engine, as Sections 4.2 and 4.4 of the Sundress-ESP Interface
+Specification now state, by a fix in the metal layers alone. It rewires
+spare cells of release 1.3 in the routed engine of run E14 and keeps every
+base layer of that layout. The RTL is release 1.2's with one more patch
+(``eco/metal/rtl.patch``) in the completion stage. The top is not changed:
+it keeps run C24 whole with the fixed engine's views and GDS (run C25).
+Departure D6 (no outbound dummy) stays open.
+
+12.1 The RTL change
+-------------------
+
+Two changes are made in the completion stage. The test for next header 59
+moves ahead of the padding test, so a dummy with a good ICV and padding
+that is not well formed takes reason 14 and its commit, as one with good
+padding did in release 1.2. A new condition, counted, is set for reason 0
+or reason 14, and it replaces forward in the lifetime post, in the DECIDE
+state's choice of the SA read, in the FINISH state's exit and ``done``,
+and in ``done_life``. A committed dummy therefore reads its SA entry,
+sends one lifetime update with its ``pkt_len`` after its descriptor, and
+its thread waits for the acknowledgement, like a forwarded packet. Forward
+still clears ``pay_len`` at DECIDE and sets the descriptor's drop code,
+and it now also enables ``pay_off`` at LENGTH_PAD, so that a dummy's
+descriptor keeps ``pay_off`` at 0. The thread control is not changed.
+
+12.2 The fix at the shared nets
+-------------------------------
+
+Run E14's routed netlist is compared with the synthesis of the patched RTL
+(same script and settings as the frozen engine). The equivalence tool
+lists 222 differing points, of which 218 are register, clock-gate and port
+register inputs (the other 4 are the scan outputs, which the layout
+stitches). They are the 16 threads' reason and state bits and clock-gate
+enables, the completion stage's state, ``pay_off``, ``life_thread`` and
+``life_valid``, and the engine's lifetime port registers.
+
+The fix is written in ``eco/metal/fixes.txt`` as gates on named nets of run
+E14. Each net that it reads or drives again is checked against its RTL
+function by simulation before any edit, so a fix that no longer fits its
+layout stops there. ``flow/common/metal_patch.py`` takes for each gate the
+free spare of its master nearest the cells whose path it enters (or a
+named cell), applies the edits to a copy of the netlist and simulates it
+against the new synthesis on random patterns, on patterns with the
+dummy's fields held, and on the witnesses of the equivalence tool's
+differences. It stops on a spare whose inputs have left their tie nets, on
+a spare over 200 um from its cells, the plan's reach, and on a net that the
+fix takes past the library's fanout limit of 8. The fix is given in the
+following table.
+
+==========  ==============================  ==================  ========================================
+Finding     Net driven again                Spares              Change
+==========  ==============================  ==================  ========================================
+D4          Padding condition, at the two   INV, INV_4, AND2    The condition is cleared for next header
+            gates that rank it ahead of     (3)                 59. Its third load, release 1.2's dummy
+            the dummy test                                      test, keeps it. The inverters beside
+                                                                release 1.2's decode drive the 850 um
+                                                                wire to the AND2.
+D5          The two drivers of forward      NAND3, OR2 (2)      Reason 14 is decoded from the stage's
+                                                                reason register.
+D5          The same                        NAND2, INV_4 each   Both drivers carry counted (reason 0 or
+                                            (4)                 14) to all their loads.
+D5          Forward at the drop code and    INV (1)             The two loads that keep forward are
+            the ``pay_len`` clear                               moved back to it.
+D5          DECIDE gate of the next state   NOR2, NAND2, OR2    A copy takes counted to the next state,
+                                            (3)                 since the gate also feeds the clear.
+D5          ``pay_off`` enable              AND2 (1)            The enable is gated with forward.
+==========  ==============================  ==================  ========================================
+
+The fix takes 14 spares (NAND2 3, INV_4 3, AND2 2, OR2 2, INV 2, NAND3
+1, NOR2 1) from 6 clusters and connects them in 63 edits that touch 40
+nets, 14 of them new. No spare flip-flop is used, so the clock tree, the
+scan chains and the rule of Section 11.4 for a spare flip-flop are not
+exercised. The copy of the DECIDE gate reads the state bits from the nets
+that drive the fewest loads, because the state register's bit 1 and the
+inverter of bit 2 already drive 8. A first mapping of D5 with one AND2 at
+each forward driver met timing with 0.26 ns of setup at sign-off, since
+the drivers' loads reach 250 um west into release 1.2's cells, and a
+first mapping of D4 loaded release 1.2's decode of next header 59 with
+the whole wire (1.9 ns on its NAND3), so both take inverters of the mix
+as drivers (record metal-01).
+
+Driving the two forward drivers again at all their loads makes 178 of
+D5's 186 changed inputs right. It leaves the 8 bits of ``pay_off``, which
+need the new enable, and it breaks 17 inputs that must keep forward and
+are not among the changed ones: the 16 bits of ``pay_len``, which the
+DECIDE state clears, and bit 0 of the descriptor, the drop code. Those two
+loads are moved back to forward. The DECIDE gate that feeds the clear also
+feeds bits 0 and 3 of the completion stage's next state, which need
+counted, so it is copied. The sizing of release 1.3 left 17 of the 186
+inputs to such a split (Sundress-ESP Design Review, finding R11). The
+real patch splits at two loads and one copied gate, and the count of 17 is
+that of the inputs that keep forward, not of changed ones. The trial of
+release 1.3 estimated 6 cells for D4 and about 13 for D5, and the fix
+needs 3 and 11, because it drives the padding condition again rather than
+the reason bits and reuses release 1.2's decode of next header 59, and
+because drivers were added for timing.
+
+12.3 Metal stage
+----------------
+
+The stage (``flow/common/metal.tcl``) reads run E14's final database and
+applies the edits in order. Each edit names the net that the pin must be
+on, so an edit list made from another layout stops. A spare's inputs leave
+their tie nets, whose tie cells stay, and its output gets a new net. The
+touched nets lose their wires and are routed again by incremental global
+and detailed routing. A net that breaks an antenna rule takes the diode of
+the nearest spare cluster, connected in metal, and no cell is added. The
+stage stops if any cell, fill included, is added, removed, moved, turned
+or given another master. It runs at 4 threads, at which it repeats
+exactly. The finish, the views (one session a corner) and the reports are
+those of the other engine stages.
+
+12.4 Masks
+----------
+
+The masks that the revision needs are found by an XOR by GDS layer of the
+fixed layouts against their starts (``make metal-masks``). No front-end
+layer may differ, and the comparison fails on run E14 against run E13,
+where the spares were added in the base layers. The figures are given in
+record metal-01 and in the Integration Notes, Section 11.
