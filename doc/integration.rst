@@ -800,15 +800,15 @@ against run E13 fails on those layers, as it must.
 ==========  ================  ===============  ===============
 Layer       GDS layer         Engine (E15)     Top (C25)
 ==========  ================  ===============  ===============
-Metal1      8/0               4.114                  16.456
-Metal2      10/0              110.755                443.021
-Metal3      30/0              352.096                1408.383
-Metal4      50/0              201.251                805.005
-Metal5      67/0              452.418                1809.672
-Via1        19/0              2.247                  8.988
-Via2        29/0              8.371                  33.486
-Via3        49/0              5.162                  20.649
-Via4        66/0              3.863                  15.451
+Metal1      8/0               2.261            9.043
+Metal2      10/0              112.914          451.656
+Metal3      30/0              276.792          1107.168
+Metal4      50/0              209.842          839.368
+Metal5      67/0              415.489          1661.956
+Via1        19/0              2.707            10.827
+Via2        29/0              9.021            36.085
+Via3        49/0              3.935            15.740
+Via4        66/0              2.888            11.552
 ==========  ================  ===============  ===============
 
 The top's figures are four times the engine's, one for each placement.

@@ -153,7 +153,7 @@ $(METAL_MASKS)/spare_stage.log: $(SPARE_ENGINE)/final.gds $(ECO_ENGINE)/final.gd
 	@mkdir -p $(@D)
 	! $(METAL_COMPARE) --old $(ECO_ENGINE)/final.gds --new $(SPARE_ENGINE)/final.gds --top esp_engine \
 	    --out $(@D)/spare_stage.rpt > $@ 2>&1
-	grep -q 'base layers differ: .*Activ' $(@D)/spare_stage.rpt
+	grep -q '^base layers that differ: Activ' $(@D)/spare_stage.rpt
 
 # The list of spares used and left is committed with its generator and
 # must be what the fix gives now.
