@@ -49,6 +49,31 @@ esp_cluster_eco,setup_slack_ns,0.195272
 esp_cluster_eco,synth_cells,30051
 esp_cluster_eco,timed_endpoints,44891
 esp_cluster_eco,wire_length_um,6.38839e+06
+esp_cluster_metal,bench_cycles_per_packet,6.68
+esp_cluster_metal,bench_fill_latency_e0,4
+esp_cluster_metal,bench_fill_latency_e1,4
+esp_cluster_metal,bench_fill_latency_e2,4
+esp_cluster_metal,bench_fill_latency_e3,4
+esp_cluster_metal,bench_fill_latency_max,4
+esp_cluster_metal,bench_one_sa_cycles_per_packet,8
+esp_cluster_metal,bench_seq_latency_e0,5
+esp_cluster_metal,bench_seq_latency_e1,5
+esp_cluster_metal,bench_seq_latency_e2,5
+esp_cluster_metal,bench_seq_latency_e3,5
+esp_cluster_metal,bench_seq_latency_max,5
+esp_cluster_metal,cell_area_um2,978337
+esp_cluster_metal,core_area_um2,6.49648e+06
+esp_cluster_metal,die_area_um2,6.99889e+06
+esp_cluster_metal,excepted_endpoints,9
+esp_cluster_metal,exceptions,7
+esp_cluster_metal,hold_slack_ns,0.04837
+esp_cluster_metal,max_delays_ns,2
+esp_cluster_metal,period_ns,8
+esp_cluster_metal,power_mw,145.639
+esp_cluster_metal,setup_slack_ns,0.197107
+esp_cluster_metal,synth_cells,30051
+esp_cluster_metal,timed_endpoints,44891
+esp_cluster_metal,wire_length_um,6.39864e+06
 esp_cluster_spare,bench_cycles_per_packet,6.68
 esp_cluster_spare,bench_fill_latency_e0,4
 esp_cluster_spare,bench_fill_latency_e1,4
@@ -122,6 +147,30 @@ esp_engine_eco,setup_slack_ns,0.449118
 esp_engine_eco,synth_cells,26492
 esp_engine_eco,timed_endpoints,34358
 esp_engine_eco,wire_length_um,2.17175e+06
+esp_engine_metal,bench_cycles_per_packet,6.68
+esp_engine_metal,bench_fill_latency_e0,4
+esp_engine_metal,bench_fill_latency_e1,4
+esp_engine_metal,bench_fill_latency_e2,4
+esp_engine_metal,bench_fill_latency_e3,4
+esp_engine_metal,bench_fill_latency_max,4
+esp_engine_metal,bench_one_sa_cycles_per_packet,8
+esp_engine_metal,bench_seq_latency_e0,5
+esp_engine_metal,bench_seq_latency_e1,5
+esp_engine_metal,bench_seq_latency_e2,5
+esp_engine_metal,bench_seq_latency_e3,5
+esp_engine_metal,bench_seq_latency_max,5
+esp_engine_metal,cell_area_um2,625357
+esp_engine_metal,core_area_um2,1.07177e+06
+esp_engine_metal,die_area_um2,1.09166e+06
+esp_engine_metal,excepted_endpoints,0
+esp_engine_metal,exceptions,4
+esp_engine_metal,hold_slack_ns,0.062296
+esp_engine_metal,period_ns,8
+esp_engine_metal,power_mw,24.8615
+esp_engine_metal,setup_slack_ns,0.400293
+esp_engine_metal,synth_cells,26507
+esp_engine_metal,timed_endpoints,34358
+esp_engine_metal,wire_length_um,2.18409e+06
 esp_engine_spare,bench_cycles_per_packet,6.68
 esp_engine_spare,bench_fill_latency_e0,4
 esp_engine_spare,bench_fill_latency_e1,4

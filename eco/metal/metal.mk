@@ -293,3 +293,14 @@ metal-own-checks:
 	$(MAKE) equiv-engine-metal
 	$(MAKE) equiv-cluster-metal
 	$(MAKE) metal-checks
+
+# =====================================================================
+# Picture of the fix
+# =====================================================================
+
+.PHONY: metal-picture
+
+metal-picture: $(METAL_FINAL) eco/metal/fix_picture.py
+	python3 eco/metal/fix_picture.py --def $(METAL_ENGINE)/final.def --edits $(METAL_ENGINE)/metal_edits.txt \
+	    --patch $(METAL_ENGINE)/metal_patch.rpt --spares spare/esp_engine_spares.txt \
+	    --png doc/figures/engine_metal_fix.png $(SPARE_SRAM_LEF)
