@@ -128,7 +128,7 @@ beside those of release 1.3 (record release-04).
 Figure                          Release 1.3     Release 1.4     Run
 ==============================  ==============  ==============  ====================
 Engine setup, hold (ns)         +0.444, +0.062  +0.400, +0.062  signoff-56
-Top setup, hold (ns)            +0.197, +0.048  TOP_TIMING      signoff-57
+Top setup, hold (ns)            +0.197, +0.048  +0.197, +0.048  signoff-57
 Flat setup, hold (ns)           +0.406, +0.045  +0.370, +0.045  ``make
                                                                 check-flat-metal``
 Engine power (mW)               24.86           24.86           signoff-56

@@ -111,6 +111,13 @@ signoff-49  engine  sign-off        +0.444      0         +0.062  n/a           
 signoff-50  top     sign-off        +0.197      0         +0.048  n/a                 0    642,598          release-04.rst
 signoff-51  engine  release         +0.444      0         +0.062  n/a                 0    461,015          release-04.rst
 signoff-52  top     release         +0.197      0         +0.048  n/a                 0    642,598          release-04.rst
+E15         engine  metal fix       +0.385      0         +0.076  n/a                 0    461,015          metal-01.rst
+C25         top     metal fix       +0.403      0         +0.056  n/a                 0    642,598          metal-01.rst
+signoff-53  engine  sign-off        n/a         n/a       n/a     n/a                 n/a  461,015          metal-01.rst
+signoff-54  engine  sign-off        +0.260      0         +0.062  n/a                 0    461,015          metal-01.rst
+signoff-55  engine  slack           +0.313      0         +0.062  n/a                 n/a  461,015          metal-01.rst
+signoff-56  engine  record          +0.400      0         +0.062  n/a                 0    461,015          metal-01.rst
+signoff-57  top     record          +0.197      0         +0.048  n/a                 0    642,598          metal-01.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -170,7 +177,14 @@ signoff-48 signed off the top with spares, open on its die area alone.
 Runs signoff-49 to 52 are the release 1.3 run from a clean checkout at
 commit d0d4f54, with the targets at 44f3962, which rebuilt runs E12 to
 C24 bit for bit (record release-04): 49 and 50 with the usual bars, 51
-and 52 with the release bars. The mutant and
+and 52 with the release bars. Runs E15 and C25 are the layouts of release
+1.4, run E14 with the metal fix of findings D4 and D5 on 14 spares and
+run C24 kept whole with E15's views and GDS (record metal-01). Runs
+signoff-53 to 55 are engine runs while the fix was brought up (53 failed
+on the fanout of two nets and was stopped, 54 failed only on its record
+check, 55 ran the slack checks), 56 wrote the engine's rows and passed,
+and 57 wrote the top's rows. Runs signoff-58 to 61 are the release 1.4
+run from a clean checkout (record release-05). The mutant and
 coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
