@@ -47,13 +47,13 @@ E14    Start, release 1.3                                          0         +0.
        driver, since D4's AND2 stood between the padding gates
        and release 1.2's decode 850 um east
 3      D4 moves only the two gates that rank padding ahead of the  9         +0.369      fanout
-       dummy test; its third load, on the path into the threads'             fails
-       reason bits, keeps the condition
+       dummy test, and its third load, on the path into the                  fails
+       threads' reason bits, keeps the condition
 4      The copy of the DECIDE gate reads state bits from nets      10        +0.360      +0.260
        with room, since the register and inverter it first read
        drove 9 loads against 8
 5      NAND2 and INV_4 at each forward driver in place of AND2,    12        +0.369      +0.313
-       which drove 0.10 pF of loads reaching 250 um west in 0.73 ns
+       which drove 0.10 pF of loads 250 um west in 0.73 ns
 6      Two inverters beside release 1.2's NAND3 decode drive the   14        +0.385      +0.400
        850 um wire to D4's AND2, which took the NAND3 1.9 ns
 =====  ==========================================================  ========  ==========  ==========
