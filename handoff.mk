@@ -64,7 +64,7 @@ $(ENGINE_HANDOFF)/esp_engine.%.sdc: constraints/esp_engine.%.sdc flow/engine/han
                                     flow/engine/plan.tcl flow/common/setup.tcl $(ENGINE_LAYOUT)/final.odb \
                                     $(ENGINE_LAYOUT)/final_timing_slow.rpt $(ENGINE_LAYOUT)/final_timing_fast.rpt
 	$(call run_layout_session,flow/engine/handoff_sdc.tcl,$(HANDOFF_LOGS)/esp_engine_sdc_$*.log, \
-	    CORNERS="slow fast" MODE=$* SDC_FILE=$< HANDOFF_SDC=$@)
+	    LAYOUT_DIR=$(abspath $(ENGINE_LAYOUT)) CORNERS="slow fast" MODE=$* SDC_FILE=$< HANDOFF_SDC=$@)
 
 # =====================================================================
 # Cluster: GDS with and without the engines, abstract, views per
@@ -90,7 +90,8 @@ $(CLUSTER_HANDOFF)/esp_cluster_%.lib: $(CLUSTER_LAYOUT)/final.odb $(CLUSTER_LAYO
                                       constraints/esp_cluster.func.sdc flow/cluster/abstract.tcl flow/common/view_sdc.tcl \
                                       flow/cluster/plan.tcl flow/common/setup.tcl
 	$(call run_layout_session,flow/cluster/abstract.tcl,$(HANDOFF_LOGS)/esp_cluster_abstract_$*.log, \
-	    CORNER=$* HANDOFF_DIR=$(CLUSTER_HANDOFF) VIEW_SDC=$(HANDOFF_WORK)/esp_cluster.view_$*.sdc)
+	    LAYOUT_DIR=$(abspath $(CLUSTER_LAYOUT)) CORNER=$* HANDOFF_DIR=$(CLUSTER_HANDOFF) \
+	    VIEW_SDC=$(HANDOFF_WORK)/esp_cluster.view_$*.sdc)
 
 $(CLUSTER_HANDOFF)/esp_cluster.lef: $(CLUSTER_HANDOFF)/esp_cluster_slow.lib
 	@test -f $@
@@ -117,7 +118,7 @@ $(CLUSTER_HANDOFF)/esp_cluster.%.sdc: constraints/esp_cluster.%.sdc flow/cluster
                                       flow/cluster/plan.tcl flow/common/setup.tcl $(CLUSTER_LAYOUT)/final.odb \
                                       $(CLUSTER_LAYOUT)/final_timing_slow.rpt $(CLUSTER_LAYOUT)/final_timing_fast.rpt $(ENGINE_VIEWS)
 	$(call run_layout_session,flow/cluster/handoff_sdc.tcl,$(HANDOFF_LOGS)/esp_cluster_sdc_$*.log, \
-	    CORNERS="slow fast" MODE=$* SDC_FILE=$< HANDOFF_SDC=$@)
+	    LAYOUT_DIR=$(abspath $(CLUSTER_LAYOUT)) CORNERS="slow fast" MODE=$* SDC_FILE=$< HANDOFF_SDC=$@)
 
 # =====================================================================
 # Budget: the engine's constraints as revised, and the flat timing of
@@ -142,10 +143,12 @@ HANDOFF_COMPARISONS := $(foreach level,esp_engine esp_cluster, \
                            $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECKS)/compare_$(level)_$(mode).rpt))
 
 # $(1) level, $(2) flow folder, $(3) mode, $(4) port groups, $(5) hand-off
-# constraints, $(6) report
+# constraints, $(6) report, $(7) the level's layout folder. The sessions
+# are given the folder of the layout whose views these are, since the
+# session's default is the frozen design's.
 define compare_constraints
 	$(call run_layout_session,scripts/handoff/compare_sdc.tcl,$(HANDOFF_LOGS)/$(notdir $(basename $(6))).log, \
-	    LEVEL_FLOW=$(2) MODE=$(3) PROJECT_SDC=constraints/$(1).$(3).sdc HANDOFF_SDC=$(5) \
+	    LAYOUT_DIR=$(abspath $(7)) LEVEL_FLOW=$(2) MODE=$(3) PROJECT_SDC=constraints/$(1).$(3).sdc HANDOFF_SDC=$(5) \
 	    PORT_GROUPS="$(4)" REPORT_FILE=$(6).tmp)
 	@grep -E '^(PASS|FAIL)  |^compare_sdc' $(HANDOFF_LOGS)/$(notdir $(basename $(6))).log
 	@mv $(6).tmp $(6)
@@ -155,14 +158,14 @@ $(HANDOFF_CHECKS)/compare_esp_engine_%.rpt: $(ENGINE_HANDOFF)/esp_engine.%.sdc c
                                             scripts/handoff/compare_sdc.tcl $(ENGINE_LAYOUT)/final.odb \
                                             $(ENGINE_LAYOUT)/final_timing_slow.rpt $(ENGINE_LAYOUT)/final_timing_fast.rpt
 	@mkdir -p $(@D)
-	$(call compare_constraints,esp_engine,engine,$*,$(ENGINE_PORT_GROUPS),$<,$@)
+	$(call compare_constraints,esp_engine,engine,$*,$(ENGINE_PORT_GROUPS),$<,$@,$(ENGINE_LAYOUT))
 
 $(HANDOFF_CHECKS)/compare_esp_cluster_%.rpt: $(CLUSTER_HANDOFF)/esp_cluster.%.sdc constraints/esp_cluster.%.sdc \
                                              scripts/handoff/compare_sdc.tcl $(CLUSTER_LAYOUT)/final.odb \
                                              $(CLUSTER_LAYOUT)/final_timing_slow.rpt $(CLUSTER_LAYOUT)/final_timing_fast.rpt \
                                              $(ENGINE_VIEWS)
 	@mkdir -p $(@D)
-	$(call compare_constraints,esp_cluster,cluster,$*,$(CLUSTER_PORT_GROUPS),$<,$@)
+	$(call compare_constraints,esp_cluster,cluster,$*,$(CLUSTER_PORT_GROUPS),$<,$@,$(CLUSTER_LAYOUT))
 
 # =====================================================================
 # Hand-off: every view, then the check that each is there and names its
@@ -194,7 +197,7 @@ check-handoff: $(HANDOFF_VIEWS) $(HANDOFF_COMPARISONS) scripts/handoff/check_vie
 	sed -f tests/cases/handoff_sdc_late_ingress.sed $(CLUSTER_HANDOFF)/esp_cluster.func.sdc \
 	    > $(HANDOFF_WORK)/esp_cluster.func.late_ingress.sdc
 	$(call run_layout_session_expecting_failure,scripts/handoff/compare_sdc.tcl,$(HANDOFF_LOGS)/compare_late_ingress.log, \
-	    LEVEL_FLOW=cluster MODE=func PROJECT_SDC=constraints/esp_cluster.func.sdc \
+	    LAYOUT_DIR=$(abspath $(CLUSTER_LAYOUT)) LEVEL_FLOW=cluster MODE=func PROJECT_SDC=constraints/esp_cluster.func.sdc \
 	    HANDOFF_SDC=$(HANDOFF_WORK)/esp_cluster.func.late_ingress.sdc PORT_GROUPS="$(CLUSTER_PORT_GROUPS)" \
 	    REPORT_FILE=$(HANDOFF_WORK)/compare_late_ingress.rpt)
 	grep '^FAIL  ' $(HANDOFF_LOGS)/compare_late_ingress.log
