@@ -417,9 +417,13 @@ R7     A spare reads a far existing net and loads  Low       A rule to time ever
        its driver: 0.16 pF more gives a                      grows and to buffer at the source.
        ``nand2_1`` driver 1.72 ns of transition
        against 0.475 ns of setup slack.
-R8     The kit's density rules have never been     Low       Stated in Section 11.5. No density deck is  None                            open
-       checked at sign-off, and replacing fill               run.
-       changes the base layers' density.
+R8     The kit's density rules have never been     Low       Run once on release 1.4 through the         Runs signoff-62 and 63 (the     open
+       checked at sign-off, and replacing fill               sign-off command's density rules, a         density configurations, drc
+       changes the base layers' density.                     configuration of its own). The base         alone)
+                                                             layers pass in the engine, and the global
+                                                             minimum of every metal above Metal1 fails
+                                                             in both levels, which carry no metal fill
+                                                             (Integration Notes, Section 11).
 R9     Figures in Section 11 do not agree with     Low       The figures were corrected: percentages of  Documents                       fixed
        the data: two percentages on different                synthesized cells, about 110 runs, and the
        bases, 107 runs of fill long enough for a             clock nets' wires named as moved.
@@ -430,11 +434,13 @@ R9     Figures in Section 11 do not agree with     Low       The figures were co
 R10    The make include's banner names release     Low       Banner corrected, record spare-01 written.  Documents                       fixed
        1.2, and record spare-01 is cited but does
        not exist.
-R11    Nothing reproduces the sizing: 17 of D5's   Low       Both fixes together are checked by ``make   ``make spare-readiness``        open
-       186 changed register inputs are not worked            spare-readiness``, and the top's mix is
-       out, the boxes in ``spare/fixes.txt`` are             stated as general. The 17 inputs and a
-       typed in, and the top's mix has no fix                generator of the boxes are not done.
-       behind it.
+R11    Nothing reproduces the sizing: 17 of D5's   Low       Both fixes together are checked by ``make   ``make spare-readiness``,       open
+       186 changed register inputs are not worked            spare-readiness``, and the top's mix is     release 1.4's fix
+       out, the boxes in ``spare/fixes.txt`` are             stated as general. Release 1.4's fix
+       typed in, and the top's mix has no fix                works the 17 inputs out (Design
+       behind it.                                            Specification, Section 12.2). The boxes
+                                                             are still typed in, and the fix's D5 gate
+                                                             on ``pay_off`` stands 136 um from its box.
 R12    The engine's list gives no orientation in   Low       Each placement column gives the cell's      Lists of spares                 fixed
        the mirrored placements 1 and 3, where                orientation.
        every cell's row orientation flips.

@@ -636,6 +636,46 @@ The stand-alone constraints of both levels, the partition budget and the
 top's LEF are the same files as in release 1.2. The check passed all 124
 items on the release 1.3 views.
 
+8.4 Views of release 1.4
+------------------------
+
+Release 1.4 fixes the engine in metal (Section 11). ``make handoff-metal``
+writes the same views below ``build/metal/handoff`` from the fixed engine
+and the top kept whole with it (runs E15 and C25), runs the same check,
+and lists every file as the same as the release 1.3 view in
+``build/spare/handoff``, which it writes first where it is missing, or
+changed from it, in ``build/metal/handoff_changes.txt``. The views that
+changed are listed in the following table. Every other view is the same
+file.
+
+==============================================  ==========================================================
+File                                            Why it changed
+==============================================  ==========================================================
+``esp_engine/esp_engine.gds``,                  The fix's wires and vias on Metal1 to Metal5, in the
+``esp_cluster/esp_cluster.gds``                 engine and in the four engines of the merged top
+``esp_engine/esp_engine.v``,                    The spares' new connections
+``esp_cluster/esp_cluster_flat.v``
+``esp_engine/esp_engine_*.spef``                The parasitics of the touched nets
+``esp_engine/esp_engine_*.lib``,                Arcs moved by the fix, and the top's views take the
+``esp_cluster/esp_cluster_*.lib``               engine's
+``esp_engine/esp_engine.*.sdc``,                The layout named in the header, and the reference register
+``esp_cluster/esp_cluster.*.sdc``,              of the port budgets, the one nearest the mean clock
+``budget/esp_engine.*.sdc``                     arrival, which the fix's loads moved
+``budget/flat_*.rpt``                           Flat timing on the fixed layouts
+==============================================  ==========================================================
+
+The top's own GDS (``esp_cluster/esp_cluster_top.gds``), its netlist,
+LEF and SPEF, and the engine's LEF are the same files as in release 1.3.
+The check passed all 124 items on the release 1.4 views, and the
+stand-alone constraints time both levels equal to the project's within
+1 ps in both modes. Up to release 1.3 the sessions that write the
+stand-alone constraints, compare them and write the top's Liberty views
+read the frozen design's layouts (runs E12 and C22) whatever views were
+asked for, since the make rules did not give them the layout's folder.
+They now do, and the views of releases 1.2 and 1.3 that ``make
+handoff-eco`` and ``make handoff-spare`` write are those of their own
+layouts.
+
 9. Known Limits
 ===============
 
