@@ -864,6 +864,37 @@ because synthesis flattens the rest.
 .. include:: ../spare/esp_engine_metal_spares.txt
    :literal:
 
+The kit's density rules were run once on both layouts of release 1.4
+through the sign-off command (``signoff/esp_engine_metal_density.toml``
+and ``signoff/esp_cluster_metal_density.toml``, with ``--only drc``, runs
+signoff-62 and signoff-63). They do not gate the release. The global
+densities that the deck reports are given in the following table.
+
+============  ==============  ==============  ==============  ============
+Layer         Rule (minimum)  Engine (E15)    Top (C25)       Result
+============  ==============  ==============  ==============  ============
+Activ         35% to 55%      38.39%          35.54%          pass
+GatPoly       15%             17.55%          17.22%          pass
+Metal1        35% to 60%      36.21%          33.75%          top fails
+Metal2        35% to 60%      19.07%          20.61%          fail
+Metal3        35% to 60%      26.84%          26.00%          fail
+Metal4        35% to 60%      19.28%          23.64%          fail
+Metal5        35% to 60%      20.76%          16.23%          fail
+TopMetal1     25% to 70%      23.71%          23.33%          fail
+TopMetal2     25% to 70%      0.00%           16.68%          fail
+============  ==============  ==============  ==============  ============
+
+In the top the deck also fails the coverage of 25% in windows of 800 x 800
+um on Metal1 (1 window), Metal2 (31), Metal3 (15), Metal4 (25) and Metal5
+(29). Neither level carries metal fill, so the chip's fill must add metal
+fill inside the block on Metal1 to TopMetal2 until every global density
+and every window meets the kit's minimum, keeping the fill shapes clear of
+the routing and of the SRAMs' own layers as the kit's fill rules give. The
+base layers need nothing: Activ and GatPoly pass in both levels, the
+top's Activ by 0.54 points. Since fill goes on metal masks, a chip with
+release 1.3's base layers takes it without new base masks, but the fill
+changes every metal mask of the revision.
+
 A further fix on the layouts of release 1.4 keeps to the rules of Section
 10. A spare counts as free only while every input is on its tie net, so
 the mapping of a later fix never takes one of the fourteen. The tie nets

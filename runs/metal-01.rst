@@ -151,6 +151,14 @@ reason bits differing, a copy gate on the nets at fanout 8 stops on the
 fanout limit, and a gate beside D4's spare on run E15 takes another
 spare.
 
+The kit's density rules, run once through the sign-off command's density
+configurations with ``--only drc`` (runs signoff-62 and 63), pass on Activ
+and GatPoly in both levels and fail the global minimum of Metal2 to
+TopMetal2 in both and of Metal1 in the top (33.75% against 35%), and in
+the top the coverage of 800 x 800 um windows on Metal1 to Metal5, since
+neither level carries metal fill. The figures are in the Integration
+Notes, Section 11. The engine's run took 919 s and the top's 1,560 s.
+
 Not done: the mapping chooses the spares of one master in turn, not
 together, so a later gate of a master can stand 164 um away (D5's DECIDE
 copy); no test resets an engine while a dummy waits for its

@@ -118,6 +118,8 @@ signoff-54  engine  sign-off        +0.260      0         +0.062  n/a           
 signoff-55  engine  slack           +0.313      0         +0.062  n/a                 n/a  461,015          metal-01.rst
 signoff-56  engine  record          +0.400      0         +0.062  n/a                 0    461,015          metal-01.rst
 signoff-57  top     record          +0.197      0         +0.048  n/a                 0    642,598          metal-01.rst
+signoff-62  engine  density         n/a         n/a       n/a     n/a                 6    461,015          metal-01.rst
+signoff-63  top     density         n/a         n/a       n/a     n/a                 12   642,598          metal-01.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -184,7 +186,9 @@ signoff-53 to 55 are engine runs while the fix was brought up (53 failed
 on the fanout of two nets and was stopped, 54 failed only on its record
 check, 55 ran the slack checks), 56 wrote the engine's rows and passed,
 and 57 wrote the top's rows. Runs signoff-58 to 61 are the release 1.4
-run from a clean checkout (record release-05). The mutant and
+run from a clean checkout (record release-05), and runs signoff-62 and 63
+ran the kit's density rules once on runs E15 and C25, where the DRC column
+counts the rules that failed. The mutant and
 coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
