@@ -1319,8 +1319,10 @@ applies the edits in order. Each edit names the net that the pin must be
 on, so an edit list made from another layout stops. A spare's inputs leave
 their tie nets, whose tie cells stay, and its output gets a new net. The
 touched nets lose their wires and are routed again by incremental global
-and detailed routing. A net that breaks an antenna rule takes the diode of
-the nearest spare cluster, connected in metal, and no cell is added. The
+and detailed routing. A pin that breaks an antenna rule, by the router's
+check or by OpenROAD's check of the stage's DEF, takes the free spare
+diode nearest that pin, connected in metal, and no cell is added. A spare
+or a diode is free only while its inputs are on their tie nets. The
 stage stops if any cell, fill included, is added, removed, moved, turned
 or given another master. It runs at 4 threads, at which it repeats
 exactly. The finish, the views (one session a corner) and the reports are

@@ -118,6 +118,10 @@ signoff-54  engine  sign-off        +0.260      0         +0.062  n/a           
 signoff-55  engine  slack           +0.313      0         +0.062  n/a                 n/a  461,015          metal-01.rst
 signoff-56  engine  record          +0.400      0         +0.062  n/a                 0    461,015          metal-01.rst
 signoff-57  top     record          +0.197      0         +0.048  n/a                 0    642,598          metal-01.rst
+signoff-58  engine  sign-off        +0.400      0         +0.062  n/a                 0    461,015          release-05.rst
+signoff-59  top     sign-off        +0.197      0         +0.048  n/a                 0    642,598          release-05.rst
+signoff-60  engine  release         +0.400      0         +0.062  n/a                 0    461,015          release-05.rst
+signoff-61  top     release         +0.197      0         +0.048  n/a                 0    642,598          release-05.rst
 signoff-62  engine  density         n/a         n/a       n/a     n/a                 6    461,015          metal-01.rst
 signoff-63  top     density         n/a         n/a       n/a     n/a                 12   642,598          metal-01.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
