@@ -129,7 +129,7 @@ Figure                          Release 1.3     Release 1.4     Run
 ==============================  ==============  ==============  ====================
 Engine setup, hold (ns)         +0.444, +0.062  +0.400, +0.062  signoff-56
 Top setup, hold (ns)            +0.197, +0.048  +0.197, +0.048  signoff-57
-Flat setup, hold (ns)           +0.406, +0.045  +0.370, +0.045  ``make
+Flat setup, hold (ns)           +0.406, +0.045  +0.386, +0.046  ``make
                                                                 check-flat-metal``
 Engine power (mW)               24.86           24.86           signoff-56
 Engine IR drop                  0.02%           0.02%           signoff-56
