@@ -159,6 +159,11 @@ the top the coverage of 800 x 800 um windows on Metal1 to Metal5, since
 neither level carries metal fill. The figures are in the Integration
 Notes, Section 11. The engine's run took 919 s and the top's 1,560 s.
 
+The two ``tool:`` rows of earlier releases were tried again with the same
+command (1.6d): release 1.2's frozen check of the top still refuses its
+start as the final layout (run signoff-64), and release 1.1's top draw
+still catches 25 of 30, with survivor 14 undecided (run signoff-65).
+
 Not done: the mapping chooses the spares of one master in turn, not
 together, so a later gate of a master can stand 164 um away (D5's DECIDE
 copy); no test resets an engine while a dummy waits for its

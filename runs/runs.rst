@@ -124,6 +124,8 @@ signoff-60  engine  release         +0.400      0         +0.062  n/a           
 signoff-61  top     release         +0.197      0         +0.048  n/a                 0    642,598          release-05.rst
 signoff-62  engine  density         n/a         n/a       n/a     n/a                 6    461,015          metal-01.rst
 signoff-63  top     density         n/a         n/a       n/a     n/a                 12   642,598          metal-01.rst
+signoff-64  top     frozen (1.2)    n/a         n/a       n/a     n/a                 n/a  642,598          metal-01.rst
+signoff-65  top     mutants (1.1)   n/a         n/a       n/a     n/a                 n/a  642,598          metal-01.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -192,7 +194,10 @@ check, 55 ran the slack checks), 56 wrote the engine's rows and passed,
 and 57 wrote the top's rows. Runs signoff-58 to 61 are the release 1.4
 run from a clean checkout (record release-05), and runs signoff-62 and 63
 ran the kit's density rules once on runs E15 and C25, where the DRC column
-counts the rules that failed. The mutant and
+counts the rules that failed. Runs signoff-64 and 65 tried release 1.2's
+frozen check of the top and release 1.1's mutant draw of the top again,
+with the same results (the start refused as the final layout, and 25 of
+30 with survivor 14 undecided). The mutant and
 coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.
