@@ -364,6 +364,12 @@ The packet buffer must do the following.
   checksum and protocol or next-header fields, so addresses, TTL or hop
   limit, traffic class, flow label and UDP ports must be correct in the
   template.
+* For an inbound packet with an IPv6 outer header and UDP encapsulation,
+  verify a UDP checksum other than 0 over the whole datagram (Internet
+  Protocol, Version 6 (IPv6) Specification, Section 8.1) and discard a
+  packet whose checksum fails before it reaches ingress. The cluster sees
+  only the header region, so it drops a checksum of 0 with ``bad_header``
+  and cannot verify any other value.
 * Join each forwarded packet's new header region with its payload as the
   egress descriptor directs (Sundress-ESP Interface Specification, Section
   2.3), and free the slot on every forward, drop or response.
@@ -391,6 +397,11 @@ Specification, Section 7).
 * Outbound, encrypt the inner packet with the job's pad length and next
   header, generate the IV, and write the IV, the ciphertext and the ICV
   into the slot after the place of the ESP header.
+* Outbound, return in ``data_sum`` the ones' complement sum of the bytes
+  that it wrote after the ESP header. The engine needs it for the UDP
+  checksum under an IPv6 header, and a wrong sum leaves that packet with a
+  checksum that its peer rejects. It is not read for an IPv4 header or
+  without UDP.
 * Set ``error`` when it cannot run a job. The cluster then drops the packet
   with ``icv_fail``.
 

@@ -188,8 +188,9 @@ Code   Name                   Cause
                               IPv6, IPv4 header checksum wrong, a fragment (MF or offset
                               set), protocol or next header neither 50 nor 17, UDP
                               present where the SA has no ``udp`` or absent where it has,
-                              UDP destination port not 4500, SPI 0, or ``hdr_len`` short
-                              of the headers, the ESP header and the IV. Outbound:
+                              UDP destination port not 4500, UDP checksum 0 under an IPv6
+                              header, SPI 0, or ``hdr_len`` short of the headers, the ESP
+                              header and the IV. Outbound:
                               template neither IPv4 (IHL 5) nor IPv6, or ``hdr_len`` other
                               than its IP header plus 8 with ``udp``
 3      ``bad_length``         Inbound: IPv4 total length, or IPv6 payload length plus 40,
@@ -412,6 +413,14 @@ without inferring the high half again. Of two packets with one number only
 the first commit succeeds. A packet whose check fails is dropped with
 ``replay``, and one whose commit fails with ``replay_commit``.
 
+The cluster never reads an inbound packet's payload, so it cannot verify a
+UDP checksum. Under an IPv4 header any checksum is accepted, 0 included
+(UDP Encapsulation of IPsec ESP Packets, Section 2.1). Under an IPv6 header
+a checksum of 0 gives ``bad_header`` (Internet Protocol, Version 6 (IPv6)
+Specification, Section 8.1), and the packet buffer verifies any other
+value before it sends the packet (Sundress-ESP Integration Notes, Section
+6).
+
 A forwarded inbound packet has ``pay_off`` at the first byte of the inner
 packet, which follows the outer header, the UDP header if any, the ESP
 header and the IV. The padding is correct when the pad-valid flag is set
@@ -477,8 +486,20 @@ with these fields:
 * IPv4: total length, protocol (50, or 17 with UDP), header checksum
   recomputed over the new header.
 * IPv6: payload length, next header (50, or 17 with UDP).
-* UDP: length, checksum 0.
+* UDP: length. Under an IPv4 header the checksum is 0 (UDP Encapsulation
+  of IPsec ESP Packets, Section 2.1).
+* UDP under an IPv6 header: the checksum of Internet Protocol, Version 6
+  (IPv6) Specification, Section 8.1, sent as 0xFFFF where it computes to 0.
 * ESP header appended: SPI and the low 32 bits of the sequence number.
+
+The IPv6 UDP checksum is the complement of the ones' complement sum of
+16-bit words over the pseudo-header (source and destination address, the
+UDP length and next header 17), the UDP header with its checksum field 0,
+the ESP header, and the IV, ciphertext and ICV that the crypto subsystem
+writes. The engine sums the first four from the template and the fields
+that it writes, and adds the completion's ``data_sum`` for the last
+(Section 7). The UDP length counts the UDP header, the ESP header and
+``pay_len``.
 
 The outer length counts the outer headers, 8 bytes of ESP header, the IV,
 ``pkt_len``, P, 2 trailer bytes and the ICV.
@@ -683,7 +704,11 @@ Bits       Field           Meaning
 15:8       ``pad_len``     Inbound: pad length from the trailer
 23:16      ``next``        Inbound: next header from the trailer
 24         ``error``       The crypto subsystem could not run the job
-63:25      reserved        0
+40:25      ``data_sum``    Outbound: ones' complement sum of the bytes written
+                           after the ESP header (IV, ciphertext and ICV), in
+                           16-bit words with the first byte high and a zero
+                           byte after an odd last byte. Inbound: not read
+63:41      reserved        0
 =========  ==============  ==================================================
 
 A completion whose tag names a thread that is not waiting for one is

@@ -53,7 +53,12 @@ always free its slot. Expiry notices are additional egress packets with
 status notice and slot 0.
 
 ESP is handled in tunnel mode only, with an IPv4 or IPv6 outer header and
-optional UDP encapsulation on port 4500. Configuration writes, counter
+optional UDP encapsulation on port 4500. Under an IPv6 header the UDP
+checksum is required, and the cluster sees none of the bytes that the
+crypto subsystem writes, so that subsystem returns their sum with each
+outbound completion and the engine completes the checksum. Inbound, the
+cluster refuses a UDP checksum of 0 under an IPv6 header and leaves any
+other value to the packet buffer. Configuration writes, counter
 reads, read responses and expiry notices all travel as in-band packets.
 
 1.2 Packet flow
@@ -144,7 +149,8 @@ Instance            Module               Function
                                          flip-flops, parameters in two 64x64 SRAMs
 ``u_job_builder``   ``esp_job_builder``  256-bit cipher job, sent as two 128-bit beats
 ``u_completion``    ``esp_completion``   Padding and trailer check, tunnel header build with IPv4
-                                         checksum (outbound) or strip (inbound), egress descriptor
+                                         header or IPv6 UDP checksum (outbound) or strip
+                                         (inbound), egress descriptor
 ==================  ===================  ========================================================
 
 2.3 Wrappers
