@@ -405,7 +405,8 @@ An inbound packet is parsed, its SA is looked up in the engine's cache
 (filling on a miss), and it is checked in this order: header and lengths,
 SA valid and inbound, SA not expired, SPI, then the replay check. The
 check infers the high half of the sequence number from the window (RFC
-4303, Appendix A2, window of 64) and returns the full 64-bit number.
+4303, Appendix A2, window of 64) and returns the full 64-bit number. A
+high half inferred below 0 or above 2^32 - 1 fails the check.
 The engine keeps it, uses it in the cipher job and sends it with the
 commit. After a good completion with good padding, or of a dummy packet,
 the commit compares the kept 64-bit number with the current window
@@ -461,8 +462,9 @@ before either commit                           commit comes second is dropped wi
 Its bytes reach the soft or hard limit         The dummy is dropped with ``dummy``, and the
                                                notice follows as for a forwarded packet
                                                (Section 4.4)
-SA expired or removed before its lookup        ``sa_expired`` or ``sa_invalid``. No commit and
-                                               no lifetime update
+SA expired or removed before its lookup        ``sa_expired``, or ``sa_invalid`` (``bad_header``
+                                               for a UDP packet, Section 4.4). No commit and no
+                                               lifetime update
 SA expired or removed after its lookup         It completes with the parameters that it holds,
                                                like a forwarded packet (Section 4.4)
 =============================================  =================================================
@@ -522,10 +524,12 @@ with the soft and hard limits of the SA entry that the packet looked up,
 and the packet's thread frees only once the update has been acknowledged
 (Section 3.1). No other packet changes the counts.
 
-When the byte count reaches the soft limit (a non-zero limit, in units of
-65,536 bytes) a soft notice is sent once. When it reaches the hard limit a
-hard notice is sent once, and the SA table entry is marked expired with an
-invalidation. The packet whose bytes reached the limit keeps its own
+A soft limit is reached by the first update after which the byte count,
+in units of 65,536 bytes rounded down, is at or above the non-zero limit
+while the word's soft flag is clear. That update sets the flag and sends
+one soft notice, so an installed count already past the limit sends its
+notice with the next update. The hard limit is reached in the same way,
+and the SA table entry is then also marked expired with an invalidation. The packet whose bytes reached the limit keeps its own
 outcome, so a dummy packet is still dropped with ``dummy``. A packet that
 finds its SA expired is dropped with ``sa_expired``. Packets already past
 their lookup when the SA expires, dummy packets among them, complete with
@@ -540,7 +544,9 @@ the SA's window, and its update counts in the SA's lifetime word. This
 holds for a dummy packet as for a forwarded one. If such an update reaches
 the hard limit, the hard notice is sent and the expiry write sets the
 ``expired`` bit of the removed entry, which stays invalid. A packet that
-reaches its lookup after the ``remove`` is dropped with ``sa_invalid``.
+reaches its lookup after the ``remove`` is dropped with ``sa_invalid``, or
+with ``bad_header`` where a code 2 check fails against the zeroed entry
+(Section 2.4), as for a UDP packet or UDP template.
 
 4.5 Outbound order
 ------------------
@@ -656,8 +662,9 @@ holds the byte count (39:0), the packet count (61:40), the soft notice flag
 ==========
 
 A notice is an egress packet with status 3, its SA, ``reason`` 1 for a soft
-limit or 2 for a hard limit, slot 0, and one data beat holding the lifetime
-word (63:0).
+limit or 2 for a hard limit, slot 0 and ``hdr_len`` 8 (``egr_tkeep``
+0x00FF). Its one data beat holds the lifetime word (63:0) as written by the
+update that sent the notice, so that notice's flag is set in it.
 
 7. Cipher Jobs and Completions
 ==============================
