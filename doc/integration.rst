@@ -397,8 +397,8 @@ Specification, Section 7).
 * Outbound, encrypt the inner packet with the job's pad length and next
   header, generate the IV, and write the IV, the ciphertext and the ICV
   into the slot after the place of the ESP header.
-* Outbound, return in ``data_sum`` the ones' complement sum of the bytes
-  that it wrote after the ESP header. The engine needs it for the UDP
+* Outbound, return in ``data_sum`` (bits 23:8 of the completion) the ones'
+  complement sum of the bytes that it wrote after the ESP header. The engine needs it for the UDP
   checksum under an IPv6 header, and a wrong sum leaves that packet with a
   checksum that its peer rejects. It is not read for an IPv4 header or
   without UDP.

@@ -498,10 +498,10 @@ The IPv6 UDP checksum is the complement of the ones' complement sum of
 16-bit words over the pseudo-header (source and destination address, the
 UDP length and next header 17), the UDP header with its checksum field 0,
 the ESP header, and the IV, ciphertext and ICV that the crypto subsystem
-writes. The engine sums the first four from the template and the fields
-that it writes, and adds the completion's ``data_sum`` for the last
-(Section 7). The UDP length counts the UDP header, the ESP header and
-``pay_len``.
+writes. The engine sums the addresses and ports of the template as it
+parses it, adds the completion's ``data_sum`` for the bytes that the crypto
+subsystem wrote (Section 7), and then the fields that it writes itself. The
+UDP length counts the UDP header, the ESP header and ``pay_len``.
 
 The outer length counts the outer headers, 8 bytes of ESP header, the IV,
 ``pkt_len``, P, 2 trailer bytes and the ICV.
@@ -710,12 +710,12 @@ Bits       Field           Meaning
 7          ``pad_valid``   Inbound: the padding bytes are 1, 2, 3 and so on
 15:8       ``pad_len``     Inbound: pad length from the trailer
 23:16      ``next``        Inbound: next header from the trailer
-24         ``error``       The crypto subsystem could not run the job
-40:25      ``data_sum``    Outbound: ones' complement sum of the bytes written
+23:8       ``data_sum``    Outbound: ones' complement sum of the bytes written
                            after the ESP header (IV, ciphertext and ICV), in
                            16-bit words with the first byte high and a zero
-                           byte after an odd last byte. Inbound: not read
-63:41      reserved        0
+                           byte after an odd last byte
+24         ``error``       The crypto subsystem could not run the job
+63:25      reserved        0
 =========  ==============  ==================================================
 
 A completion whose tag names a thread that is not waiting for one is

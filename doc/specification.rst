@@ -56,7 +56,8 @@ ESP is handled in tunnel mode only, with an IPv4 or IPv6 outer header and
 optional UDP encapsulation on port 4500. Under an IPv6 header the UDP
 checksum is required, and the cluster sees none of the bytes that the
 crypto subsystem writes, so that subsystem returns their sum with each
-outbound completion and the engine completes the checksum. Inbound, the
+outbound completion, in the bits that carry the trailer fields inbound,
+and the engine completes the checksum. Inbound, the
 cluster refuses a UDP checksum of 0 under an IPv6 header and leaves any
 other value to the packet buffer. Configuration writes, counter
 reads, read responses and expiry notices all travel as in-band packets.
