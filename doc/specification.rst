@@ -806,8 +806,10 @@ since a drop is one beat, so the arrival queue needs 32 entries of 2 bits.
 The die is as wide as the west strip, the engine (1900 um) and the east
 strip (500 um, set by the keep-out), and 4h + 3c tall for an engine height
 h and a channel width c. The engine width must hold the SA cache row of two
-784.48 um macros. The engine height follows from its cells at 62% of the
+784.48 um macros. The engine height followed from its cells at 62% of the
 placeable area, and the west strip's width from its cells at 62%. The
+engine's 150 rows are fixed with the outline at RTL freeze, and a later
+RTL change keeps them and is judged by its utilization. The
 figures of the placed design (run C5) are given in the following table.
 
 =====================  ===================  ==========================================

@@ -3,31 +3,18 @@
 # ---------------------------------------------------------------------
 
 diff --git a/rtl/esp_completion.sv b/rtl/esp_completion.sv
-index 1736e09..853d58d 100644
+index 1736e09..182d5ca 100644
 --- a/rtl/esp_completion.sv
 +++ b/rtl/esp_completion.sv
-@@ -98,8 +98,10 @@ module esp_completion (
+@@ -98,6 +98,7 @@ module esp_completion (
      logic [7:0]  check_next;
      logic        check_error;
      logic [16:0] check_remaining;
 +    logic [16:0] outbound_sum;
  
--    assign cpl_thread = cpl_data[3:0];
-+    assign cpl_thread   = cpl_data[3:0];
-+    assign outbound_sum = 17'(cpl_pay_base) + 17'(cpl_data[23:8]);
+     assign cpl_thread = cpl_data[3:0];
  
-     always_ff @(posedge clk or negedge rst_n) begin
-         if (!rst_n) begin
-@@ -117,7 +119,7 @@ module esp_completion (
-             if (cpl_valid) begin
-                 check_thread    <= cpl_thread;
-                 check_outbound  <= cpl_outbound;
--                check_pay_base  <= cpl_pay_base;
-+                check_pay_base  <= cpl_outbound ? outbound_sum[15:0] + 16'(outbound_sum[16]) : cpl_pay_base;
-                 check_icv_ok    <= cpl_data[6];
-                 check_pad_valid <= cpl_data[7];
-                 check_pad_len   <= cpl_data[15:8];
-@@ -128,7 +130,10 @@ module esp_completion (
+@@ -128,13 +129,17 @@ module esp_completion (
      end
  
      // An inbound thread keeps its payload length in place of the cipher
@@ -37,8 +24,16 @@ index 1736e09..853d58d 100644
 +    // of the trailer fields, and its thread keeps that sum added to its
 +    // template's sum.
      assign check_remaining = {1'b0, check_pay_base} - 17'(check_pad_len) - 17'd2;
++    assign outbound_sum    = 17'(check_pay_base) + 17'({check_next, check_pad_len});
  
      always_comb begin
+         result_valid   = check_valid;
+         result_thread  = check_thread;
+-        result_pay_len = check_outbound ? check_pay_base : check_remaining[15:0];
++        result_pay_len = check_outbound ? outbound_sum[15:0] + 16'(outbound_sum[16]) : check_remaining[15:0];
+         if (!check_icv_ok || check_error) begin
+             result_reason = ICV_FAIL;
+         end else if (check_outbound) begin
 @@ -241,15 +246,17 @@ module esp_completion (
      logic [2:0] issued;
      logic [2:0] arrived;
@@ -58,11 +53,13 @@ index 1736e09..853d58d 100644
                        || (data_phase && (issued != data_beats) && (credits > 4'(pending)));
      assign hdr_address = {thread, 1'b0, issued};
      assign word_issue  = hdr_request && hdr_grant;
-@@ -368,14 +375,17 @@ module esp_completion (
+@@ -367,15 +374,18 @@ module esp_completion (
+                     udp_length <= pay_len + 16'd16;
                      data_beats <= 3'((hdr_len_out + 8'd7) >> 3);
                      issued     <= '0;
-                     arrived    <= '0;
+-                    arrived    <= '0;
 -                    if (outbound && !ipv6) begin
++                    arrived    <= udp6 ? 3'd5 : 3'd0;
 +                    if (outbound && (!ipv6 || udp)) begin
                          state <= SUM_READ;
                      end else begin
@@ -72,53 +69,64 @@ index 1736e09..853d58d 100644
                  SUM_READ: begin
 -                    if (issued == 3'd3) begin
 +                    if (udp6) begin
-+                        issued <= issued + 3'd1;
++                        arrived <= arrived + 3'd1;
 +                    end
-+                    if ((udp6 && issued == 3'd1) || issued == 3'd3) begin
++                    if ((udp6 && arrived == 3'd6) || issued == 3'd3) begin
                          state <= SUM_WAIT;
                      end
                  end
-@@ -418,11 +428,18 @@ module esp_completion (
+@@ -418,11 +428,19 @@ module esp_completion (
      // The template is streamed from the header buffer one word per beat with
      // its length, protocol and checksum fields replaced and the ESP header
      // appended. An IPv4 template is read once before that to sum its first
 -    // 20 bytes with the checksum field at zero.
 +    // 20 bytes with the checksum field at zero. For the UDP checksum under
 +    // an IPv6 header, the thread holds the sum of the template's addresses
-+    // and ports and of the crypto subsystem's bytes. The sum pass adds next
-+    // header 17, the ESP header and the UDP length twice (pseudo-header and
-+    // UDP header) in two steps without reading the template, starting from
-+    // the thread's sum, which pay_len holds until LENGTH_PAYLOAD.
++    // and ports and of the crypto subsystem's bytes, which pay_len holds
++    // until LENGTH_PAYLOAD. The sum pass starts from it and steps through
++    // words 5 and 6 without reading the template: the ports, already
++    // summed, are replaced by next header 17, and the checksum field by the
++    // pseudo-header's UDP length, beside the UDP length and the ESP
++    // header.
      logic [63:0] rewritten;
      logic [7:0]  protocol;
      logic [63:0] esp_header;
      logic [15:0] checksum;
 +    logic [15:0] udp_checksum;
-+    logic [63:0] udp_step;
      logic [1:0]  variant;
      logic [2:0]  word_index;
  
-@@ -432,6 +449,19 @@ module esp_completion (
+@@ -432,6 +450,17 @@ module esp_completion (
      assign esp_header = {spi, sequence_low};
      assign variant    = {ipv6, udp};
      assign checksum   = sum_phase ? 16'd0 : ~sum;
 +
 +    // A checksum that computes to 0 is sent as all ones.
-+    assign udp_checksum = (sum == 16'hFFFF) ? 16'hFFFF : ~sum;
-+
-+    // Step words in wire order, high byte first
 +    always_comb begin
-+        if (issued == 3'd0) begin
-+            udp_step = {sequence_low[7:0], sequence_low[15:8], sequence_low[23:16], sequence_low[31:24],
-+                        spi[7:0], spi[15:8], spi[23:16], spi[31:24]};
++        if (sum_phase) begin
++            udp_checksum = udp_length;
++        end else if (sum == 16'hFFFF) begin
++            udp_checksum = 16'hFFFF;
 +        end else begin
-+            udp_step = {16'd0, 16'd0, udp_length[7:0], udp_length[15:8], udp_length[7:0], udp_length[15:8]};
++            udp_checksum = ~sum;
 +        end
 +    end
      assign word_index = arrived;
  
      always_comb begin
-@@ -482,8 +512,11 @@ module esp_completion (
+@@ -476,14 +505,23 @@ module esp_completion (
+                         if (p == 6) begin
+                             rewritten[8*i +: 8] = protocol;
+                         end
++                        if (udp && sum_phase && p >= 40 && p <= 42) begin
++                            rewritten[8*i +: 8] = 8'd0;
++                        end
++                        if (udp && sum_phase && p == 43) begin
++                            rewritten[8*i +: 8] = 8'd17;
++                        end
+                         if (udp && p == 44) begin
+                             rewritten[8*i +: 8] = udp_length[15:8];
+                         end
                          if (udp && p == 45) begin
                              rewritten[8*i +: 8] = udp_length[7:0];
                          end
@@ -132,22 +140,20 @@ index 1736e09..853d58d 100644
                          end
                      end
                      for (int v = 0; v < 4; v++) begin
-@@ -504,11 +537,13 @@ module esp_completion (
+@@ -504,11 +542,13 @@ module esp_completion (
      ) u_checksum (
          .clk        (clk),
          .rst_n      (rst_n),
 -        .clear      (state == LENGTH_OUTER),
 -        .step_valid (word_arrive && sum_phase),
--        .step_index ({1'b0, word_index}),
--        .step_data  (rewritten),
--        .step_last  (word_index == 3'd2),
 +        .clear      (state == LENGTH_PAYLOAD),
-+        .start      (udp6 ? 17'(pay_len) + 17'd17 : 17'd0),
++        .start      (udp6 ? 17'(pay_len) : 17'd0),
 +        .span       (udp6 ? 2'd1 : 2'd0),
 +        .step_valid (udp6 ? state == SUM_READ : word_arrive && sum_phase),
-+        .step_index (udp6 ? 4'd0 : {1'b0, word_index}),
-+        .step_data  (udp6 ? udp_step : rewritten),
-+        .step_last  (udp6 ? issued == 3'd1 : word_index == 3'd2),
+         .step_index ({1'b0, word_index}),
+         .step_data  (rewritten),
+-        .step_last  (word_index == 3'd2),
++        .step_last  (word_index == (udp6 ? 3'd6 : 3'd2)),
          .done       (sum_done),
          .sum        (sum)
      );

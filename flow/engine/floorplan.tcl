@@ -36,14 +36,14 @@ foreach row $macro_rows {
     set blocked_area [expr {$blocked_area + $row_width * $row_depth}]
 }
 
-# Height at the target utilization, in whole rows
+# The frozen outline, and the rows that the target utilization would ask
 set core_area [expr {$cell_area / $target_utilization + $blocked_area}]
-set rows [expr {round($core_area / $core_width / $row_height)}]
-set core_height [expr {$rows * $row_height}]
+set target_rows [expr {round($core_area / $core_width / $row_height)}]
+set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 set utilization [expr {100.0 * $cell_area / ($core_width * $core_height - $blocked_area)}]
-puts [format "outline: cells %.0f um2, blocked %.0f um2, die %.2f x %.2f um, utilization %.2f%%" \
-    $cell_area $blocked_area $die_width $die_height $utilization]
+puts [format "outline: cells %.0f um2, blocked %.0f um2, die %.2f x %.2f um, utilization %.2f%%, %d rows at the target" \
+    $cell_area $blocked_area $die_width $die_height $utilization $target_rows]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -8,6 +8,8 @@ set hardened_blocks {}
 # Outline
 set die_width           1900.0
 set target_utilization  0.62
+# Rows of the outline fixed at RTL freeze, which later RTL keeps
+set core_rows           150
 set core_margin_x       4.80
 set core_margin_y       3.78
 set row_height          3.78
