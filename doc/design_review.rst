@@ -522,3 +522,68 @@ with no loss, deadlock or double count; the check order of Section 4.2
 matches the RTL; the fix and its timing do not depend on the placement,
 because the engine is one layout in all four; and the fixed netlist is
 proved equal to the patched RTL.
+
+9. Findings on the IPv6 UDP Checksum
+====================================
+
+The UDP checksum under an IPv6 header (Sundress-ESP Interface
+Specification, Sections 2.4, 4.2, 4.3 and 7, and Sundress-ESP Design
+Specification, Section 4.9) was reviewed twice from the requirements, the
+changed sections and the RTL patch: first in its first form, which read
+the template again in the completion stage and carried the crypto
+subsystem's sum in completion bits 40:25, and then in its final form. The
+reviews worked these cases through it: the pseudo-header's fields and
+lengths, odd lengths, end-around carries and the width of each total, a
+sum of 0, the reuse of the payload base and of ``pay_len``, drops, aborts
+and give-backs of outbound packets, dummy and inbound packets, IPv4
+templates, a reset in the middle of the sum pass, the egress order, the
+rate on one SA and on one home engine shared by two SAs, the completion's
+reserved bits, the parser's capture of the checksum bytes at every
+``HDR_WIDTH`` and the duties of the packet buffer and the crypto
+subsystem. Both ran the bench with a crypto model that returns the sum
+(0, all ones, a value that makes the total 0, and random values). The
+findings are listed in the following table.
+
+=====  ==========================================  ========  ==========================================  ==============================  ========
+ID     Failing case                                Severity  Fix                                         Covered by                      State
+=====  ==========================================  ========  ==========================================  ==============================  ========
+C1     Outbound SA 28 with an IPv6 UDP template    High      The parser sums the template's addresses    The bench's ``one_sa`` run,     fixed
+       and inbound SA 32 share home engine 0: the            and ports as it reads it, the thread keeps  shared-home case with an IPv6
+       first form's sum pass held the header                 the sum, and the completion stage adds the  UDP template (7.67 to 8.70
+       buffer's read port for 6 reads ahead of               rest in two steps without reading the       cycles per packet over 13
+       the parser and waited 4 cycles more, so               template (Design Specification, Section     seeds in the review)
+       the stage took 30 cycles a packet and the             4.9).
+       pair left at 10.30 to 10.77 cycles per
+       packet against 10.
+C2     The first form widened the lane arbiter's   Medium    The sum travels in bits 23:8 of an          The top's synthesis from        fixed
+       completion buffers from 25 to 41 bits, 128            outbound completion, which carry the        release 1.4's RTL
+       flip-flops in the top, and 16 input                   trailer fields inbound, so the top's RTL
+       flip-flops in each engine.                            does not change.
+C3     The rate figures of the documents did not   Low       Restated from the release's bench runs.     Documents                       fixed
+       hold for the first form (an ordered
+       packet's 24 cycles in the completion
+       stage became 30).
+C4     Nothing in the build applied the RTL        Medium    The patched copy in ``build/src`` takes     ``make                          fixed
+       patch or ran a bench of it, and the bench             all three patches, the bench patch          check-checksum-bench`` (CI)
+       being written still took the sum from                 follows Section 7, and its IPv6 cases
+       bits 40:25.                                           must fail on release 1.4's RTL.
+C5     The unit table, the outbound order's        Low       Section 4.9 added, the table and Sections   Documents                       fixed
+       description and the RTL freeze section of             4.6 and 10 brought up to date.
+       the Design Specification still described
+       the first form or left the change out.
+C6     This document had no entry for the change.  Low       This section.                               Documents                       fixed
+=====  ==========================================  ========  ==========================================  ==============================  ========
+
+The reviews found the following sound: the sum covers exactly the
+pseudo-header, the UDP header with a zero checksum field, the ESP header
+and the crypto subsystem's bytes; the written data is always of even
+length and starts at an even offset; every total fits its register and
+closes with one fold and one carry; a total of all ones leaves as 0xFFFF;
+the payload base and ``pay_len`` hold the sum only while nothing else
+needs them, and a packet given back is built again from the same sum;
+drops never enter the sum pass; IPv4 templates keep release 1.4's timing
+and a UDP checksum of 0; inbound completions keep their trailer fields in
+bits 23:8; every new flip-flop is reset; and the checksum-zero check reads
+the right byte lanes at every ``HDR_WIDTH``. The IPv4 shared-home case of
+the ``one_sa`` run varies from 8.27 to 9.40 cycles per packet between
+seeds on release 1.4's RTL as on release 1.5's, close to the limit of 10.

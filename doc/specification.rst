@@ -145,7 +145,9 @@ Instance            Module               Function
 ``u_hdr_buf``       ``esp_hdr_buf``      Two 256x32 two-port SRAMs side by side (64-bit word),
                                          address {thread, word}, 128 bytes per thread
 ``u_parser``        ``esp_parser``       Outer IPv4 (with header checksum check) or IPv6, UDP
-                                         encapsulation, ESP header, length checks
+                                         encapsulation (a zero checksum refused under IPv6), ESP
+                                         header, length checks, an outbound template's address
+                                         and port sum
 ``u_sa_cache``      ``esp_sa_cache``     64 entries, tags, valid bits and hold counts in
                                          flip-flops, parameters in two 64x64 SRAMs
 ``u_job_builder``   ``esp_job_builder``  256-bit cipher job, sent as two 128-bit beats
@@ -365,8 +367,9 @@ responses and notices are served in any order.
 The header of the next ordered packet is built before its permit arrives.
 The engine offers the oldest ordered thread to its completion stage once it
 is complete, with the permit or, when no unordered packet is ready, without
-it. The stage fetches the context, reads the SA and sums the IPv4 template
-as for any packet, and then holds the descriptor beat until the permit
+it. The stage fetches the context, reads the SA and makes the sum pass of
+an IPv4 template or an IPv6 UDP template as for any packet (Section 4.9),
+and then holds the descriptor beat until the permit
 names the thread. When an unordered packet is waiting, a held packet
 without its permit is given back, so that it never stalls the engine's
 other traffic for more than one header build, and it is built again once
@@ -445,6 +448,37 @@ unit round robin, one packet at a time, puts the descriptor into
 ``egr_tuser`` and packs two header beats into each 128-bit egress beat. A
 forwarded outbound packet with a 56-byte header region leaves in 4 egress
 beats.
+
+4.9 UDP checksum under IPv6
+---------------------------
+
+An outbound packet under an IPv6 header with UDP must carry the UDP
+checksum over the pseudo-header, the UDP header, the ESP header and the
+bytes that the crypto subsystem writes (Interface Specification, Section
+4.3). The sum is built in three parts, so that no step reads the template
+again or waits on the header buffer:
+
+* The parser sums the template's addresses and ports (bytes 8 to 43) with
+  the same summing unit that checks an inbound IPv4 header, as it reads
+  the template. The thread keeps the sum in its payload base, which an
+  outbound packet does not use, and an outbound lookup leaves it alone.
+* The completion returns the sum of the crypto subsystem's bytes in the
+  trailer bits of an outbound completion. After the check registers it is
+  added to the thread's sum with an end-around carry, and the result is
+  written back in place of the payload length.
+* The completion stage starts its sum pass from that value and steps
+  through header words 5 and 6 as its rewrite forms them, with the ports
+  replaced by next header 17, the checksum field by the pseudo-header's
+  UDP length, beside the UDP length and the ESP header. It then writes the
+  complement, or 0xFFFF for 0.
+
+The pass takes two steps and the summing unit's three stages, against the
+three header reads of an IPv4 template, so an IPv6 UDP packet spends no
+longer in the completion stage than an IPv4 one. The totals hold at most
+18 words and a start value, so 21 bits hold them and one fold and one
+carry close them. An inbound packet under IPv6 with a UDP checksum of 0 is
+dropped with ``bad_header``. The parser reads both checksum bytes at every
+``HDR_WIDTH`` and keeps only whether each is 0.
 
 5. Special Cases
 ================
@@ -1017,6 +1051,17 @@ stacked on release 1.2's in a copy of its own, and the engine's layout
 takes it in the metal layers alone, by rewiring spare cells of release 1.3
 (Section 12). Make still rebuilds the layouts of releases 1.1 to 1.3 bit
 for bit before it.
+
+Release 1.5 adds the UDP checksum under an IPv6 header (Section 4.9) to
+the engine's parser, thread control and completion stage, by a third patch
+stacked on release 1.4's. Its reason is that release 1.4 sent a UDP
+checksum of 0 under IPv6, which Internet Protocol, Version 6 (IPv6)
+Specification, Section 8.1, forbids. The top's RTL does not change. Both
+levels are laid out anew from the patched RTL with this release's flow,
+and the engine keeps the frozen outline of 150 rows, at 62.68% start
+utilization. Make no longer rebuilds the layouts of releases 1.1 to 1.4,
+whose rules run at commit 01e0066, and the layouts of release 1.5 carry no
+spare cells.
 
 11. Spare Cells
 ===============
