@@ -8,13 +8,45 @@ SHELL := /bin/bash
 
 THREADS ?= 8
 
+# =====================================================================
+# Sources: the RTL and bench with each release's patches, in order
+# =====================================================================
+
+# The RTL is held at its freeze, so each change since is a patch in eco/
+# that make applies to a copy: the dummy packet (release 1.2), its metal
+# fix (release 1.4) and the IPv6 UDP checksum (release 1.5).
+SRC         := build/src
+SRC_PATCHES := eco/rtl.patch eco/tb.patch eco/metal/rtl.patch eco/metal/tb.patch eco/checksum/rtl.patch \
+               $(wildcard eco/checksum/tb.patch)
+SRC_RTL_SUM := $(SRC)/rtl.md5
+
 include tools/tools.mk
 include tools/sim.mk
 
-.PHONY: all model model-fault bench function function-eco function-spare function-metal synth layout early equivalence check-floorplan check-gate ci picture signoff-frozen signoff-eco \
+.PHONY: all model model-fault bench function synth layout early equivalence check-floorplan check-gate ci picture \
         ci signoff handoff clean
 
 all: synth layout
+
+.PHONY: src
+
+src: $(SRC)/applied
+
+$(SRC)/applied: $(SRC_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl tb $(SRC)/
+	for patch_file in $(SRC_PATCHES); do \
+	    patch -d $(SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	find $(SRC) -name '*.rej' -o -name '*.orig' | grep . && exit 1 || true
+	printf '%s\n' $(SRC_PATCHES) > $@
+
+# Synthesis reads the RTL alone. Its sum is rewritten only when it
+# changes, so that a change of the bench does not start the layout again.
+$(SRC_RTL_SUM): $(SRC)/applied
+	cd $(SRC) && md5sum rtl/*.sv > rtl.md5.new
+	cmp -s $(SRC)/rtl.md5.new $@ && rm $(SRC)/rtl.md5.new || mv $(SRC)/rtl.md5.new $@
 
 # =====================================================================
 # Protocol models (outside CI)
@@ -34,27 +66,12 @@ model-fault:
 # Function: lock, design, bench and mutants by the sign-off command
 # =====================================================================
 
-bench:
+bench: $(SRC)/applied
 	signoff run signoff/esp_cluster.toml --only lock,design,bench --out build/signoff/bench-cluster
 
-function:
+function: $(SRC)/applied
 	signoff run signoff/esp_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/function-cluster
 	signoff run signoff/esp_engine.toml --only lock,design --out build/signoff/function-engine
-
-# The ECO's configurations: lock, design and bench on the patched copy
-function-eco: eco-src
-	signoff run signoff/esp_engine_eco.toml --only lock,design,bench --out build/signoff/function-engine-eco
-	signoff run signoff/esp_cluster_eco.toml --only lock,design,bench --out build/signoff/function-cluster-eco
-
-# The configurations with spares: lock, design and bench on the patched copy
-function-spare: eco-src
-	signoff run signoff/esp_engine_spare.toml --only lock,design,bench --out build/signoff/function-engine-spare
-	signoff run signoff/esp_cluster_spare.toml --only lock,design,bench --out build/signoff/function-cluster-spare
-
-# The configurations of the metal fix: lock, design and bench on its copy
-function-metal: metal-src
-	signoff run signoff/esp_engine_metal.toml --only lock,design,bench --out build/signoff/function-engine-metal
-	signoff run signoff/esp_cluster_metal.toml --only lock,design,bench --out build/signoff/function-cluster-metal
 
 # =====================================================================
 # Synthesis and layout
@@ -295,10 +312,10 @@ check-scan: $(ENGINE_LAYOUT)/$(SCAN_STAGE).odb $(CLUSTER_LAYOUT)/$(SCAN_STAGE).o
 
 FORMAL_BUILD := build/formal
 
-check-proofs: rtl/esp_hdr_reader.sv tests/formal/reader_finish.sv tests/formal/reader_finish.sby
+check-proofs: $(SRC)/applied tests/formal/reader_finish.sv tests/formal/reader_finish.sby
 	rm -rf $(FORMAL_BUILD)/reader_finish
 	mkdir -p $(FORMAL_BUILD)/reader_finish
-	cp rtl/esp_hdr_reader.sv tests/formal/reader_finish.sv $(FORMAL_BUILD)/reader_finish/
+	cp $(SRC)/rtl/esp_hdr_reader.sv tests/formal/reader_finish.sv $(FORMAL_BUILD)/reader_finish/
 	sed 's|^../../rtl/esp_hdr_reader.sv|esp_hdr_reader.sv|' tests/formal/reader_finish.sby \
 	    > $(FORMAL_BUILD)/reader_finish/reader_finish.sby
 	cd $(FORMAL_BUILD)/reader_finish && timeout 600 sby -f reader_finish.sby design > design.log 2>&1
@@ -313,6 +330,9 @@ check-proofs: rtl/esp_hdr_reader.sv tests/formal/reader_finish.sv tests/formal/r
 RESET_CLUSTER_FILES := $(shell jq -r '.files[]' design.json)
 RESET_ENGINE_FILES  := $(shell jq -r '.files[]' designs/esp_engine.json)
 
+# Sources relative to the copy, for the bad cases' own copies
+reset_sources = $(patsubst $(SRC)/%,%,$(1))
+
 # Each level runs clean, then on a copy of its RTL with one valid flop's
 # reset removed, which must fail on that output.
 # $(1) level, $(2) sources, $(3) bench, $(4) bad case, $(5) its message
@@ -322,17 +342,56 @@ define reset_check
 	grep -q 'reset_known: PASS' $(SIM_BUILD)/reset/$(1).log
 	rm -rf $(SIM_BUILD)/reset/bad_$(1)
 	mkdir -p $(SIM_BUILD)/reset/bad_$(1)
-	cp -r rtl $(SIM_BUILD)/reset/bad_$(1)/
+	cp -r $(SRC)/rtl $(SIM_BUILD)/reset/bad_$(1)/
 	patch -s -d $(SIM_BUILD)/reset/bad_$(1) -p1 < tests/cases/$(4).patch
-	$(call write_file_list,$(SIM_BUILD)/reset/bad_$(1).f,$(addprefix $(SIM_BUILD)/reset/bad_$(1)/,$(2)) tests/reset/$(3).sv)
+	$(call write_file_list,$(SIM_BUILD)/reset/bad_$(1).f,$(addprefix $(SIM_BUILD)/reset/bad_$(1)/,$(call reset_sources,$(2))) \
+	    tests/reset/$(3).sv)
 	$(call run_simulation_expecting_failure,$(SIM_BUILD)/reset/bad_$(1).f,$(3),$(SIM_BUILD)/reset/bad_$(1).log)
 	grep -q '$(5)' $(SIM_BUILD)/reset/bad_$(1).log
 endef
 
-check-reset: $(RESET_CLUSTER_FILES) $(RESET_ENGINE_FILES) tests/reset/cluster_reset_tb.sv tests/reset/engine_reset_tb.sv \
+check-reset: $(SRC)/applied tests/reset/cluster_reset_tb.sv tests/reset/engine_reset_tb.sv \
              tests/cases/reset_egress_valid.patch tests/cases/reset_completion_life.patch
 	$(call reset_check,cluster,$(RESET_CLUSTER_FILES),cluster_reset_tb,reset_egress_valid,egr_tvalid is x)
 	$(call reset_check,engine,$(RESET_ENGINE_FILES),engine_reset_tb,reset_completion_life,life_valid is x)
+
+# =====================================================================
+# Checksum cases of the bench on release 1.4's RTL and on this release's
+# =====================================================================
+
+# The bench's checksum cases must fail on release 1.4's RTL, which sends a
+# UDP checksum of 0 under IPv6 and forwards an inbound one of 0, and pass
+# on the patched RTL. The error limit is raised on release 1.4 so that the
+# run reaches every grepped case. The bench gives its verdict in a line.
+CHECKSUM_BENCH14         := build/checksum/bench14
+CHECKSUM_BENCH14_PATCHES := eco/rtl.patch eco/tb.patch eco/metal/rtl.patch eco/metal/tb.patch eco/checksum/tb.patch
+CHECKSUM_SOURCES          = $(patsubst $(SRC)/%,%,$(shell jq -r '.files[], .bench.files[]' design.json))
+
+$(CHECKSUM_BENCH14)/applied: $(CHECKSUM_BENCH14_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	rm -rf $(CHECKSUM_BENCH14)
+	mkdir -p $(CHECKSUM_BENCH14)
+	cp -r rtl tb $(CHECKSUM_BENCH14)/
+	for patch_file in $(CHECKSUM_BENCH14_PATCHES); do \
+	    patch -d $(CHECKSUM_BENCH14) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
+	done
+	printf '%s\n' $(CHECKSUM_BENCH14_PATCHES) > $@
+
+.PHONY: check-checksum-bench
+
+check-checksum-bench: $(CHECKSUM_BENCH14)/applied $(SRC)/applied
+	$(call write_file_list,$(CHECKSUM_BENCH14)/sim/checksum.f,$(addprefix $(CHECKSUM_BENCH14)/,$(CHECKSUM_SOURCES)) \
+	    +test=checksum +seed=1 +error_limit=200)
+	$(call run_simulation,$(CHECKSUM_BENCH14)/sim/checksum.f,esp_cluster_tb,$(CHECKSUM_BENCH14)/sim/checksum.log)
+	grep -m 3 '^ERROR' $(CHECKSUM_BENCH14)/sim/checksum.log
+	grep -q 'worked case, sa 241: .* left with UDP checksum 0000, expected 1c8d$$' $(CHECKSUM_BENCH14)/sim/checksum.log
+	grep -q 'UDP checksum that computes to 0: .* left with UDP checksum 0000, expected ffff$$' $(CHECKSUM_BENCH14)/sim/checksum.log
+	grep -q 'UDP checksum 0 under IPv6: .* came out as status 0 none, expected a drop as bad_header$$' \
+	    $(CHECKSUM_BENCH14)/sim/checksum.log
+	grep -q '^BENCH FAIL' $(CHECKSUM_BENCH14)/sim/checksum.log
+	$(call write_file_list,$(SIM_BUILD)/checksum/checksum.f,$(addprefix $(SRC)/,$(CHECKSUM_SOURCES)) +test=checksum +seed=1)
+	$(call run_simulation,$(SIM_BUILD)/checksum/checksum.f,esp_cluster_tb,$(SIM_BUILD)/checksum/checksum.log)
+	! grep -q '^ERROR' $(SIM_BUILD)/checksum/checksum.log
+	tail -1 $(SIM_BUILD)/checksum/checksum.log | grep -q '^BENCH PASS$$'
 
 # The same benches on the final netlists of both levels, with the kit's
 # cell models. The bad case ties off the resets of the reset
@@ -426,18 +485,12 @@ check-flat: $(FLAT_REPORTS)
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-# Three lanes run side by side: the function checks, the frozen design's
-# layout and its checks, and the ECO and the spare stage once both levels
-# are laid out. The spare stage's checks and the metal fix then run side
-# by side. Each step's output goes to its log, and a failed step shows the
-# log's end.
-CI_FUNCTION_STEPS := function check-reset check-proofs function-eco check-eco-bench function-spare function-metal \
-                     check-metal-bench
+# Two lanes run side by side: the function checks, and the layout with
+# its checks. Each step's output goes to its log, and a failed step shows
+# the log's end.
+CI_FUNCTION_STEPS := src function check-reset check-proofs check-checksum-bench
 CI_LAYOUT_STEPS   := synth layout
 CI_CHECK_STEPS    := check-floorplan check-gate check-scan check-reset-final check-flat targets-cases early equivalence
-CI_ECO_STEPS      := eco equiv-engine-eco spare
-CI_SPARE_STEPS    := check-spare-lists spare-readiness equiv-engine-spare equiv-cluster-spare
-CI_METAL_STEPS    := synth-engine-metal metal equiv-engine-metal check-metal-spare-use
 CI_BUILD          := build/ci
 CI_JOBS_check-flat := 4
 
@@ -458,13 +511,10 @@ ci:
 	declare -A jobs=([check-flat]=$(CI_JOBS_check-flat)); \
 	run_steps $(CI_FUNCTION_STEPS) & \
 	{ run_steps $(CI_LAYOUT_STEPS); \
-	  run_steps $(CI_CHECK_STEPS) & \
-	  { run_steps $(CI_ECO_STEPS); run_steps $(CI_SPARE_STEPS) & run_steps $(CI_METAL_STEPS) & wait; } & \
-	  wait; } & \
+	  run_steps $(CI_CHECK_STEPS); } & \
 	wait; \
 	passed=$$(cat $(CI_BUILD)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_BUILD)/failed 2>/dev/null | wc -l); \
-	steps=$$(echo $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS) $(CI_ECO_STEPS) $(CI_SPARE_STEPS) \
-	             $(CI_METAL_STEPS) | wc -w); \
+	steps=$$(echo $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS) | wc -w); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
 
@@ -588,41 +638,36 @@ targets-cases:
 # checks on the final layouts (outside CI)
 # =====================================================================
 
-# The frozen design and the ECO of release 1.2 run side by side once both
-# levels are laid out, since the ECO starts from the frozen databases.
-# Release 1.4: every level is rebuilt, releases 1.1 to 1.3 are compared
-# by their GDS sums, and the configurations of the metal fix run whole.
-# The configurations of releases 1.1 to 1.3 stand on their records, and
-# signoff-frozen, signoff-eco and signoff-spare run them again.
-signoff: layout eco spare
-	$(MAKE) check-releases-metal
-	$(MAKE) signoff-metal
+# The engine runs whole first, since the top's run reads its report.
+# The top, both levels' release bars and the own checks then run side by
+# side, and the targets last. A release-bar run that fails is printed and
+# kept, so that every other step still runs.
+.PHONY: signoff-top signoff-engine-release own-checks
 
-signoff-frozen: layout
+signoff: layout
 	signoff run signoff/esp_engine.toml --out build/signoff/esp_engine
-	signoff run signoff/esp_cluster.toml --out build/signoff/esp_cluster
+	$(MAKE) -j3 signoff-top signoff-engine-release own-checks
 	$(MAKE) targets
+
+signoff-top:
+	signoff run signoff/esp_cluster.toml --out build/signoff/esp_cluster
+	signoff run signoff/esp_cluster.toml --release --out build/signoff/esp_cluster_release \
+	    > build/signoff/esp_cluster_release.log 2>&1; \
+	    echo "esp_cluster --release: exit $$?"; tail -n 1 build/signoff/esp_cluster_release.log
+
+signoff-engine-release:
+	signoff run signoff/esp_engine.toml --release --out build/signoff/esp_engine_release
+
+own-checks:
+	$(MAKE) equivalence
 	$(MAKE) check-flat
 	$(MAKE) check-scan SCAN_STAGE=final
 	$(MAKE) check-reset
 	$(MAKE) check-reset-final
 	$(MAKE) check-proofs
-
-# The ECO on the frozen design's databases: both levels run whole, the
-# engine first, then the own checks on the ECO's layouts.
-signoff-eco: eco
-	signoff run signoff/esp_engine_eco.toml --out build/signoff/esp_engine_eco
-	signoff run signoff/esp_cluster_eco.toml --out build/signoff/esp_cluster_eco
-	$(MAKE) equiv-engine-eco
-	$(MAKE) eco-checks
-	$(MAKE) targets-eco
+	$(MAKE) check-checksum-bench
 
 clean:
 	rm -rf build/*
 
-include eco/eco.mk
-include eco/trial/trial.mk
-include spare/spare.mk
-include eco/metal/metal.mk
-include eco/metal/bench.mk
 include handoff.mk

@@ -1,18 +1,18 @@
 {
   "top": "esp_engine",
   "files": [
-    "rtl/esp_clock_gate.sv",
-    "rtl/esp_sram_2p_256x32.sv",
-    "rtl/esp_sram_1p_64x64.sv",
-    "rtl/esp_ipv4_checksum.sv",
-    "rtl/esp_hdr_reader.sv",
-    "rtl/esp_hdr_buf.sv",
-    "rtl/esp_parser.sv",
-    "rtl/esp_sa_cache.sv",
-    "rtl/esp_job_builder.sv",
-    "rtl/esp_completion.sv",
-    "rtl/esp_thread_ctl.sv",
-    "rtl/esp_engine.sv"
+    "build/src/rtl/esp_clock_gate.sv",
+    "build/src/rtl/esp_sram_2p_256x32.sv",
+    "build/src/rtl/esp_sram_1p_64x64.sv",
+    "build/src/rtl/esp_ipv4_checksum.sv",
+    "build/src/rtl/esp_hdr_reader.sv",
+    "build/src/rtl/esp_hdr_buf.sv",
+    "build/src/rtl/esp_parser.sv",
+    "build/src/rtl/esp_sa_cache.sv",
+    "build/src/rtl/esp_job_builder.sv",
+    "build/src/rtl/esp_completion.sv",
+    "build/src/rtl/esp_thread_ctl.sv",
+    "build/src/rtl/esp_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,23 +30,23 @@
   "bench": {
     "top": "esp_cluster_tb",
     "files": [
-      "rtl/esp_reset_sync.sv",
-      "rtl/esp_sram_1p_256x64.sv",
-      "rtl/esp_sram_1p_512x64.sv",
-      "rtl/esp_latency_monitor.sv",
-      "rtl/esp_replay_bank.sv",
-      "rtl/esp_replay.sv",
-      "rtl/esp_sa_table.sv",
-      "rtl/esp_lifetime.sv",
-      "rtl/esp_config.sv",
-      "rtl/esp_dispatch.sv",
-      "rtl/esp_lane_arb.sv",
-      "rtl/esp_egress.sv",
-      "rtl/esp_cluster.sv",
-      "tb/esp_ref_pkg.sv",
-      "tb/esp_pkt_buffer_model.sv",
-      "tb/esp_crypto_model.sv",
-      "tb/esp_cluster_tb.sv"
+      "build/src/rtl/esp_reset_sync.sv",
+      "build/src/rtl/esp_sram_1p_256x64.sv",
+      "build/src/rtl/esp_sram_1p_512x64.sv",
+      "build/src/rtl/esp_latency_monitor.sv",
+      "build/src/rtl/esp_replay_bank.sv",
+      "build/src/rtl/esp_replay.sv",
+      "build/src/rtl/esp_sa_table.sv",
+      "build/src/rtl/esp_lifetime.sv",
+      "build/src/rtl/esp_config.sv",
+      "build/src/rtl/esp_dispatch.sv",
+      "build/src/rtl/esp_lane_arb.sv",
+      "build/src/rtl/esp_egress.sv",
+      "build/src/rtl/esp_cluster.sv",
+      "build/src/tb/esp_ref_pkg.sv",
+      "build/src/tb/esp_pkt_buffer_model.sv",
+      "build/src/tb/esp_crypto_model.sv",
+      "build/src/tb/esp_cluster_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_engine0",
@@ -68,7 +68,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "tb/esp_ref_pkg.sv",
+  "model": "build/src/tb/esp_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_64x64_c2_bm_bist"
