@@ -29,7 +29,60 @@ diff --git a/tb/esp_cluster_tb.sv b/tb/esp_cluster_tb.sv
          end else begin
            if (cpl0_ready || cpl1_ready)
              sb.error($sformatf("cpl ready high %0d cycles after release, before ingress opened", since_release));
-@@ -1722,7 +1725,15 @@
+@@ -736,10 +739,7 @@
+   // outbound header waits for its turn in every engine.
+   task automatic shared_home(ref int sas[$]);
+     esp_packet stream[$];
+-    esp_packet p;
+-    real in_rate;
+-    real out_rate;
+-    real figure;
++    int forwards;
+     string label;
+     outer_version[28] = 4;
+     install(28, new_sa(1, 0, 0, 1, 1, 1), 0, 0, 0, 4);
+@@ -748,6 +748,32 @@
+     sas.push_back(28);
+     sas.push_back(32);
+     drain();
++    shared_home_stream(stream, "outbound sa 28 and inbound sa 32 at home in engine 0");
++
++    // SA 28 again on an IPv6 template with UDP, whose checksum adds to
++    // the completion stage's work for every outbound packet
++    install(28, new_sa(1, 0, 1, 1, 1, 1), 0, 0, 0, 6);
++    drain();
++    label = "outbound sa 28 with an IPv6 and UDP template and inbound sa 32 at home in engine 0";
++    stream.delete();
++    shared_home_stream(stream, label);
++    forwards = 0;
++    foreach (stream[i])
++      if (stream[i].sa == 28) begin
++        expect_outcome(stream[i], STATUS_FORWARD, 0, label);
++        if (stream[i].forwarded())
++          forwards++;
++      end
++    sb.info($sformatf("%s: %0d outbound packets forwarded with their UDP checksums checked", label, forwards));
++  endtask
++
++  // Three packets of SA 28 to one of SA 32, then the order, rate and
++  // engine spread of the stream
++  task automatic shared_home_stream(ref esp_packet stream[$], input string label);
++    esp_packet p;
++    real in_rate;
++    real out_rate;
++    real figure;
+     for (int i = 0; i < 800; i++) begin
+       p = i % 4 == 3 ? inbound(32, plain_64(32), 64) : outbound(28, 64);
+       stream.push_back(p);
+@@ -755,7 +781,6 @@
+     end
+     drain();
+ 
+-    label = "outbound sa 28 and inbound sa 32 at home in engine 0";
+     out_rate = report_case(stream, 50, label);
+     in_rate = ingress_rate(stream, 50);
+     figure = in_rate > out_rate ? in_rate : out_rate;
+@@ -1722,7 +1747,15 @@
        else
          send(inbound(sa, plain_for(sa, rng.range(1, 12)), rng.chance(50) ? 128 : 0));
      end
@@ -46,7 +99,7 @@ diff --git a/tb/esp_cluster_tb.sv b/tb/esp_cluster_tb.sv
    endtask
  
    task automatic run_cache();
-@@ -3050,6 +3061,329 @@
+@@ -3050,6 +3083,329 @@
    endtask
  
    // ===================================================================
@@ -376,7 +429,7 @@ diff --git a/tb/esp_cluster_tb.sv b/tb/esp_cluster_tb.sv
    // Main
    // ===================================================================
  
-@@ -3071,7 +3405,14 @@
+@@ -3071,7 +3427,14 @@
        "config":    run_config();
        "errors":    run_errors();
        "order":     run_order();
