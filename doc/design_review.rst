@@ -549,10 +549,10 @@ ID     Failing case                                Severity  Fix                
 =====  ==========================================  ========  ==========================================  ==============================  ========
 C1     Outbound SA 28 with an IPv6 UDP template    High      The parser sums the template's addresses    The bench's ``one_sa`` run,     fixed
        and inbound SA 32 share home engine 0: the            and ports as it reads it, the thread keeps  shared-home case with an IPv6
-       first form's sum pass held the header                 the sum, and the completion stage adds the  UDP template (7.67 to 8.70
-       buffer's read port for 6 reads ahead of               rest in two steps without reading the       cycles per packet over 13
-       the parser and waited 4 cycles more, so               template (Design Specification, Section     seeds in the review)
-       the stage took 30 cycles a packet and the             4.9).
+       first form's sum pass held the header                 the sum, and the completion stage adds the  UDP template (7.54 to 9.36
+       buffer's read port for 6 reads ahead of               rest in two steps without reading the       cycles per packet over seeds 1
+       the parser and waited 4 cycles more, so               template (Design Specification, Section     to 13, against 10.29 to 11.11
+       the stage took 30 cycles a packet and the             4.9).                                       with the first form)
        pair left at 10.30 to 10.77 cycles per
        packet against 10.
 C2     The first form widened the lane arbiter's   Medium    The sum travels in bits 23:8 of an          The top's synthesis from        fixed

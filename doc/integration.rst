@@ -587,6 +587,10 @@ through DRC or LVS on its own.
 8.2 Views of release 1.2
 ------------------------
 
+Sections 8.2 to 8.4 give the views of earlier releases, which the make
+rules of commit 01e0066 write. The views of release 1.5 are those of
+Section 8.1.
+
 Release 1.2 changes the engine by an ECO on its routed database (Design
 Specification, Section 5.4, and record eco-01). ``make handoff-eco``
 writes the same views below ``build/eco/handoff`` from the patched engine
@@ -758,6 +762,9 @@ Test patterns are not part of the hand-off.
 
 10. Spare Cells
 ===============
+
+Release 1.5 is laid out anew and carries no spare cells. The spares of
+this section are those of releases 1.3 and 1.4.
 
 Release 1.3 carries spare cells in both levels for a fix made in the
 metal layers alone (Sundress-ESP Design Specification, Section 11). Each

@@ -1066,6 +1066,9 @@ spare cells.
 11. Spare Cells
 ===============
 
+This section gives the spare cells of releases 1.3 and 1.4. Release 1.5
+is laid out anew and carries none (Section 10).
+
 Release 1.3 is a base-layer revision of the layouts of release 1.2 that
 adds spare cells to both levels, so that a functional fix found after
 tape-out can be made in the metal layers alone. The RTL is that of release
