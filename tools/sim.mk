@@ -20,8 +20,10 @@ SIM_OPTIONS  := --timescale 1ns/1ps -nospecify --seed 1 \
 # Runs
 # =====================================================================
 
-# One run: $(1) file lists, $(2) bench top, $(3) log. The bench stops
-# with an error on any failed check, and the simulator then exits 1.
+# One run: $(1) file lists, $(2) bench top, $(3) log. The scan and reset
+# benches stop with an error on any failed check, and the simulator then
+# exits 1. The cluster's bench ends with a verdict line and exits 0 either
+# way, so its callers read that line.
 define run_simulation
 	$(SIM_PREFIX) $(POPPY) sim $(foreach list,$(1),-f $(list)) --top $(2) $(SIM_OPTIONS) > $(3) 2>&1 \
 	    || { tail -30 $(3); exit 1; }
