@@ -91,6 +91,21 @@ ENGINE_FLOW_FILES  := flow/engine/plan.tcl flow/common/setup.tcl flow/common/pic
 CLUSTER_FLOW_FILES := flow/cluster/plan.tcl flow/cluster/strips.tcl flow/common/setup.tcl flow/common/picture.tcl \
                       flow/common/scan.tcl
 
+# Sign-off extraction of each final layout at the RC corners: maximum RC
+# with the slow corner, minimum with the fast one. The engine's views and
+# the flat timing read it, so the engine's final layout comes first, then
+# its extraction, its views and the top. Every run has a folder of its
+# own, since the command empties the folder that it writes.
+PARASITICS_BUILD   ?= build/signoff/parasitics
+ENGINE_CONFIG      ?= esp_engine
+CLUSTER_CONFIG     ?= esp_cluster
+ENGINE_PARASITICS  ?= $(PARASITICS_BUILD)/$(ENGINE_CONFIG)
+CLUSTER_PARASITICS ?= $(PARASITICS_BUILD)/$(CLUSTER_CONFIG)
+RC_CORNER_slow     := slow_1p08V_125C
+RC_CORNER_typ      := typ_1p20V_25C
+RC_CORNER_fast     := fast_1p32V_m40C
+rc_spef             = $(1)/parasitics/$(RC_CORNER_$(2)).spef
+
 .PHONY: layout-engine layout-cluster
 
 layout: layout-engine layout-cluster
@@ -118,9 +133,12 @@ $(eval $(call layout_rule,engine,esp_engine,global_route,place,$(ENGINE_FLOW_FIL
 $(ENGINE_LAYOUT)/ir.rpt: $(ENGINE_LAYOUT)/place.odb flow/engine/ir.tcl flow/common/ir.tcl
 	$(call run_layout_stage,engine,ir,esp_engine)
 
-# Views from the routed engine: one corner a session; the slow session also writes the LEF
-$(ENGINE_LAYOUT)/esp_engine_%.lib: $(ENGINE_LAYOUT)/final.odb flow/engine/abstract.tcl flow/common/view_sdc.tcl
-	$(call run_layout_stage,engine,abstract,esp_engine,_$*,ABSTRACT_STAGE=final CORNER=$*)
+# Views from the routed engine and its sign-off extraction of the same
+# corner: one corner a session; the slow session also writes the LEF
+$(ENGINE_LAYOUT)/esp_engine_%.lib: $(ENGINE_LAYOUT)/final.odb $(call rc_spef,$(ENGINE_PARASITICS),slow) \
+                                   flow/engine/abstract.tcl flow/common/view_sdc.tcl
+	$(call run_layout_stage,engine,abstract,esp_engine,_$*,ABSTRACT_STAGE=final CORNER=$* \
+	    VIEW_SPEF=$(call rc_spef,$(ENGINE_PARASITICS),$*))
 
 $(ENGINE_LAYOUT)/esp_engine.lef: $(ENGINE_LAYOUT)/esp_engine_slow.lib
 	@test -f $@
@@ -155,6 +173,18 @@ $(ENGINE_LAYOUT)/final.odb: $(ENGINE_LAYOUT)/eco.odb flow/engine/finish.tcl flow
 	$(call run_layout_stage,engine,finish,esp_engine)
 $(ENGINE_LAYOUT)/final.def $(ENGINE_LAYOUT)/final.gds $(ENGINE_LAYOUT)/final.v: $(ENGINE_LAYOUT)/final.odb
 	@test -f $@
+
+# $(1) configuration, $(2) folder, $(3) layout files that it reads. The
+# three corners come from one run.
+define parasitics_rule
+$(foreach corner,slow typ fast,$(call rc_spef,$(2),$(corner))) &: $(3) signoff/$(1).toml
+	@mkdir -p $(dir $(2))
+	signoff run signoff/$(1).toml --only parasitics -j $(THREADS) --out $(2) > $(2).log 2>&1 \
+	    || { tail -n 5 $(2).log; exit 1; }
+	@grep -E '^(PASS|FAIL)  parasitics' $(2).log
+endef
+
+$(eval $(call parasitics_rule,$(ENGINE_CONFIG),$(ENGINE_PARASITICS),$(ENGINE_LAYOUT)/final.def))
 
 # Timing of the final engine, one corner a session
 $(ENGINE_LAYOUT)/final_timing_%.rpt: $(ENGINE_LAYOUT)/final.odb flow/engine/report.tcl flow/common/report.tcl \
@@ -218,6 +248,8 @@ $(CLUSTER_LAYOUT)/final.def $(CLUSTER_LAYOUT)/final.gds $(CLUSTER_LAYOUT)/final.
 $(CLUSTER_LAYOUT)/final_timing_%.rpt: $(CLUSTER_LAYOUT)/final.odb flow/cluster/report.tcl flow/common/report.tcl \
                                        flow/common/timing_report.tcl
 	$(call run_layout_stage,cluster,report,esp_cluster,_final_$*,REPORT_STAGE=final CORNER=$*)
+
+$(eval $(call parasitics_rule,$(CLUSTER_CONFIG),$(CLUSTER_PARASITICS),$(CLUSTER_LAYOUT)/final.def $(ENGINE_VIEWS)))
 
 # =====================================================================
 # Floorplan check on both levels, and its bad cases
@@ -454,13 +486,17 @@ FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(FLAT_BUIL
 .PHONY: flat check-flat
 flat: $(FLAT_REPORTS)
 
-$(FLAT_BUILD)/%.rpt: $(CLUSTER_LAYOUT)/final.v $(ENGINE_LAYOUT)/final.v $(CLUSTER_REPORTS) $(ENGINE_REPORTS) \
-                     scripts/flat_timing.tcl signoff/pending constraints/esp_cluster.func.sdc constraints/esp_cluster.shift.sdc
+# Both levels' sign-off extraction of the report's corner: maximum RC at
+# slow, minimum at fast. The script fails on any other parasitics.
+$(FLAT_BUILD)/%.rpt: $(CLUSTER_LAYOUT)/final.v $(ENGINE_LAYOUT)/final.v \
+                     $(call rc_spef,$(CLUSTER_PARASITICS),slow) $(call rc_spef,$(ENGINE_PARASITICS),slow) \
+                     scripts/flat_timing.tcl signoff/pending constraints/esp_cluster.func.sdc constraints/esp_cluster.shift.sdc \
+                     constraints/esp_engine.func.sdc constraints/esp_engine.shift.sdc
 	@mkdir -p $(@D)
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
 	CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
-	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/final_$(word 2,$(subst _, ,$*)).spef \
-	ENGINE_SPEF=$(ENGINE_LAYOUT)/final_$(word 2,$(subst _, ,$*)).spef \
+	CLUSTER_SPEF=$(call rc_spef,$(CLUSTER_PARASITICS),$(word 2,$(subst _, ,$*))) \
+	ENGINE_SPEF=$(call rc_spef,$(ENGINE_PARASITICS),$(word 2,$(subst _, ,$*))) \
 	CLUSTER_SDC=constraints/esp_cluster.$(word 1,$(subst _, ,$*)).sdc \
 	ENGINE_SDC=constraints/esp_engine.$(word 1,$(subst _, ,$*)).sdc \
 	PENDING_FILE=signoff/pending REPORT_FILE=$@.tmp \
@@ -469,17 +505,28 @@ $(FLAT_BUILD)/%.rpt: $(CLUSTER_LAYOUT)/final.v $(ENGINE_LAYOUT)/final.v $(CLUSTE
 	@grep -E '^flat_timing' $(FLAT_BUILD)/$*.log
 	@mv $@.tmp $@
 
-# The check must fail on a setup miss that the pending list does not hold.
-check-flat: $(FLAT_REPORTS)
+# The check must fail on a setup miss that the pending list does not hold,
+# and on the layout's own extraction, which has the nominal RC at every
+# corner.
+FLAT_CASE := MODE=func CORNER=slow CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
+             PENDING_FILE=signoff/pending
+
+check-flat: $(FLAT_REPORTS) $(CLUSTER_LAYOUT)/final_timing_slow.rpt $(ENGINE_LAYOUT)/final_timing_slow.rpt \
+            tests/cases/flat_uncertainty.sdc
 	@mkdir -p $(FLAT_BUILD)/case
-	! MODE=func CORNER=slow \
-	CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
-	CLUSTER_SPEF=$(CLUSTER_LAYOUT)/final_slow.spef ENGINE_SPEF=$(ENGINE_LAYOUT)/final_slow.spef \
+	! $(FLAT_CASE) CLUSTER_SPEF=$(call rc_spef,$(CLUSTER_PARASITICS),slow) ENGINE_SPEF=$(call rc_spef,$(ENGINE_PARASITICS),slow) \
 	CLUSTER_SDC=tests/cases/flat_uncertainty.sdc ENGINE_SDC=constraints/esp_engine.func.sdc \
-	PENDING_FILE=signoff/pending REPORT_FILE=$(FLAT_BUILD)/case/func_slow.rpt \
+	REPORT_FILE=$(FLAT_BUILD)/case/func_slow.rpt \
 	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/case/func_slow.log 2>&1
 	grep -q '^flat_timing func slow setup: WNS -' $(FLAT_BUILD)/case/func_slow.log
 	tail -n 1 $(FLAT_BUILD)/case/func_slow.log | grep -qx FAIL
+	! $(FLAT_CASE) CLUSTER_SPEF=$(CLUSTER_LAYOUT)/final_slow.spef ENGINE_SPEF=$(ENGINE_LAYOUT)/final_slow.spef \
+	CLUSTER_SDC=constraints/esp_cluster.func.sdc ENGINE_SDC=constraints/esp_engine.func.sdc \
+	REPORT_FILE=$(FLAT_BUILD)/case/nominal_rc.rpt \
+	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/case/nominal_rc.log 2>&1
+	grep -q '^flat_timing: esp_cluster parasitics .* are not the sign-off extraction with maximum RC' \
+	    $(FLAT_BUILD)/case/nominal_rc.log
+	tail -n 1 $(FLAT_BUILD)/case/nominal_rc.log | grep -qx FAIL
 
 # =====================================================================
 # Continuous integration: every step runs, and the count is printed

@@ -21,6 +21,8 @@ CLUSTER_PORT_GROUPS := ing_* egr_* job* cpl*
 # remaking any of them, however new the checkout is.
 HANDOFF_INPUTS := $(addprefix $(ENGINE_LAYOUT)/,final.odb final.gds final.v $(notdir $(ENGINE_VIEWS) $(ENGINE_REPORTS))) \
                   $(addprefix $(CLUSTER_LAYOUT)/,final.odb final.gds final.v $(notdir $(CLUSTER_REPORTS))) \
+                  $(foreach corner,slow typ fast,$(call rc_spef,$(ENGINE_PARASITICS),$(corner)) \
+                      $(call rc_spef,$(CLUSTER_PARASITICS),$(corner))) \
                   $(FLAT_REPORTS)
 
 .PHONY: check-handoff handoff-inputs
@@ -33,8 +35,10 @@ define copy_view
 	cp $< $@
 endef
 
-# The final report of each corner writes that corner's extraction, so a
-# rule that reads a SPEF names the report as its prerequisite.
+# The final report of each corner writes the layout's own extraction of
+# that corner, which the constraint sessions read, so their rules name
+# the report as a prerequisite. The delivered parasitics and Liberty views
+# come from the sign-off extraction at the RC corners.
 
 # =====================================================================
 # Engine: the layout's views, and constraints that stand alone
@@ -56,9 +60,9 @@ $(ENGINE_HANDOFF)/esp_engine_%.lib: $(ENGINE_LAYOUT)/esp_engine_%.lib
 $(ENGINE_HANDOFF)/esp_engine.v: $(ENGINE_LAYOUT)/final.v
 	$(copy_view)
 
-$(ENGINE_HANDOFF)/esp_engine_%.spef: $(ENGINE_LAYOUT)/final_timing_%.rpt
+$(ENGINE_HANDOFF)/esp_engine_%.spef: $(call rc_spef,$(ENGINE_PARASITICS),slow)
 	@mkdir -p $(@D)
-	cp $(ENGINE_LAYOUT)/final_$*.spef $@
+	cp $(call rc_spef,$(ENGINE_PARASITICS),$*) $@
 
 $(ENGINE_HANDOFF)/esp_engine.%.sdc: constraints/esp_engine.%.sdc flow/engine/handoff_sdc.tcl flow/common/handoff_sdc.tcl \
                                     flow/engine/plan.tcl flow/common/setup.tcl $(ENGINE_LAYOUT)/final.odb \
@@ -85,13 +89,13 @@ $(CLUSTER_HANDOFF)/esp_cluster_top.gds: $(CLUSTER_LAYOUT)/final.gds scripts/hand
 
 # One corner a session, with the engine's view of that corner; the slow
 # session also writes the LEF.
-$(CLUSTER_HANDOFF)/esp_cluster_%.lib: $(CLUSTER_LAYOUT)/final.odb $(CLUSTER_LAYOUT)/final_timing_%.rpt \
+$(CLUSTER_HANDOFF)/esp_cluster_%.lib: $(CLUSTER_LAYOUT)/final.odb $(call rc_spef,$(CLUSTER_PARASITICS),slow) \
                                       $(ENGINE_LAYOUT)/esp_engine_%.lib $(ENGINE_LAYOUT)/esp_engine.lef \
                                       constraints/esp_cluster.func.sdc flow/cluster/abstract.tcl flow/common/view_sdc.tcl \
                                       flow/cluster/plan.tcl flow/common/setup.tcl
 	$(call run_layout_session,flow/cluster/abstract.tcl,$(HANDOFF_LOGS)/esp_cluster_abstract_$*.log, \
 	    LAYOUT_DIR=$(abspath $(CLUSTER_LAYOUT)) CORNER=$* HANDOFF_DIR=$(CLUSTER_HANDOFF) \
-	    VIEW_SDC=$(HANDOFF_WORK)/esp_cluster.view_$*.sdc)
+	    VIEW_SDC=$(HANDOFF_WORK)/esp_cluster.view_$*.sdc VIEW_SPEF=$(abspath $(call rc_spef,$(CLUSTER_PARASITICS),$*)))
 
 $(CLUSTER_HANDOFF)/esp_cluster.lef: $(CLUSTER_HANDOFF)/esp_cluster_slow.lib
 	@test -f $@
@@ -110,9 +114,9 @@ $(CLUSTER_HANDOFF)/esp_cluster_flat.v: $(ENGINE_LAYOUT)/final.v $(CLUSTER_LAYOUT
 	      "and $(word 2,$^), joined unchanged."; \
 	  echo; cat $^; } > $@
 
-$(CLUSTER_HANDOFF)/esp_cluster_%.spef: $(CLUSTER_LAYOUT)/final_timing_%.rpt
+$(CLUSTER_HANDOFF)/esp_cluster_%.spef: $(call rc_spef,$(CLUSTER_PARASITICS),slow)
 	@mkdir -p $(@D)
-	cp $(CLUSTER_LAYOUT)/final_$*.spef $@
+	cp $(call rc_spef,$(CLUSTER_PARASITICS),$*) $@
 
 $(CLUSTER_HANDOFF)/esp_cluster.%.sdc: constraints/esp_cluster.%.sdc flow/cluster/handoff_sdc.tcl flow/common/handoff_sdc.tcl \
                                       flow/cluster/plan.tcl flow/common/setup.tcl $(CLUSTER_LAYOUT)/final.odb \

@@ -122,7 +122,7 @@ $(ECO_CLUSTER)/final_timing_%.rpt: $(ECO_CLUSTER)/final.odb $(ECO_VIEWS) flow/cl
 ECO_BUILT := $(addprefix -o ,$(ECO_FINAL) $(ECO_VIEWS) $(ECO_REPORTS) $(ECO_CLUSTER_FINAL) $(ECO_CLUSTER_REPORTS) \
                               $(ECO_ENGINE)/eco_logic.odb $(ECO_CLUSTER)/antenna.odb)
 ECO_LEVELS := ENGINE_LAYOUT=$(ECO_ENGINE) CLUSTER_LAYOUT=$(ECO_CLUSTER) BLOCK_VIEWS_DIR=$(abspath build/eco/layout) \
-              $(ECO_BUILT)
+              ENGINE_CONFIG=esp_engine_eco CLUSTER_CONFIG=esp_cluster_eco $(ECO_BUILT)
 ECO_FLAT   := $(foreach mode,func shift,$(foreach corner,slow fast,build/eco/flat/$(mode)_$(corner).rpt))
 
 .PHONY: eco-checks check-eco-bench check-scan-eco check-reset-final-eco check-flat-eco targets-eco handoff-eco

@@ -45,6 +45,66 @@ foreach path [list $cluster_netlist $engine_netlist $cluster_spef $engine_spef $
 }
 
 # =====================================================================
+# Parasitics at the RC corners
+# =====================================================================
+
+# Setup is timed with maximum RC at the slow corner, hold with minimum RC
+# at the fast corner. The sign-off extraction writes each corner's file
+# under parasitics/ with the corner's capacitance scale in its C_UNIT
+# line, so each level must give that corner's file, and its scale must
+# lie above (slow) or below (fast) that of the typical file beside it.
+# The layout's own extraction has one scale at every corner.
+set rc_files {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef}
+set rc_names {slow maximum fast minimum}
+if {![dict exists $rc_files $corner]} {
+    fail "no RC corner for corner $corner"
+}
+
+proc spef_header {spef_file} {
+    set header {}
+    set handle [open $spef_file r]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line]} break
+        if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> name]} {
+            dict set header design $name
+        } elseif {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+            set units {PF 1.0 FF 1e-3 NF 1e3}
+            if {[string is double -strict $value] && [dict exists $units [string toupper $unit]]} {
+                dict set header scale [expr {$value * [dict get $units [string toupper $unit]]}]
+            }
+        }
+    }
+    close $handle
+    return $header
+}
+
+proc check_rc_corner {design spef_file} {
+    set expected [dict get $::rc_files $::corner]
+    set rc [dict get $::rc_names $::corner]
+    set folder [file dirname $spef_file]
+    set typical [file join $folder typ_1p20V_25C.spef]
+    if {[file tail $spef_file] ne $expected || [file tail $folder] ne "parasitics" || ![file exists $typical]} {
+        fail "$design parasitics $spef_file are not the sign-off extraction with $rc RC (parasitics/$expected)"
+    }
+    set header [spef_header $spef_file]
+    set typical_header [spef_header $typical]
+    if {![dict exists $header design] || [dict get $header design] ne $design} {
+        fail "$spef_file is not an extraction of $design"
+    }
+    if {![dict exists $header scale] || ![dict exists $typical_header scale]} {
+        fail "no capacitance unit in $spef_file or $typical"
+    }
+    set ratio [expr {[dict get $header scale] / [dict get $typical_header scale]}]
+    if {($::corner eq "slow" && $ratio < 1.05) || ($::corner eq "fast" && $ratio > 0.95)} {
+        fail [format "%s parasitics %s scale capacitance by %.3f of typical, which is not %s RC" \
+            $design $spef_file $ratio $rc]
+    }
+    puts [format "flat_timing: %s parasitics with %s RC, capacitance %.3f of typical" $design $rc $ratio]
+}
+check_rc_corner esp_cluster $cluster_spef
+check_rc_corner esp_engine $engine_spef
+
+# =====================================================================
 # Engine port budgets
 # =====================================================================
 
@@ -152,12 +212,18 @@ foreach line [split $parasitics_text "\n"] {
     } elseif {[regexp {^Found \d+ partially} $line]} {
         set section partial
     } elseif {$section eq "full" && [regexp {^ (\S+)$} $line -> name]} {
+        # A top input port that nothing reads has no wire to extract
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
-            fail "unannotated driver $name is no pin"
+        if {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+            set others 1
+        } elseif {[get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+            set others 0
+        } else {
+            fail "unannotated driver $name is neither pin nor port"
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 1} {
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $others} {
             incr unannotated
         }
     }

@@ -230,7 +230,8 @@ spare-pictures: $(SPARE_FINAL) $(SPARE_CLUSTER_FINAL)
 SPARE_BUILT  := $(addprefix -o ,$(SPARE_FINAL) $(SPARE_VIEWS) $(SPARE_REPORTS) $(SPARE_CLUSTER_FINAL) \
                                  $(SPARE_CLUSTER_REPORTS) $(SPARE_ENGINE)/spare.odb $(SPARE_CLUSTER)/spare.odb)
 SPARE_LEVELS := ENGINE_LAYOUT=$(SPARE_ENGINE) CLUSTER_LAYOUT=$(SPARE_CLUSTER) \
-                BLOCK_VIEWS_DIR=$(abspath build/spare/layout) $(SPARE_BUILT)
+                BLOCK_VIEWS_DIR=$(abspath build/spare/layout) ENGINE_CONFIG=esp_engine_spare \
+                CLUSTER_CONFIG=esp_cluster_spare $(SPARE_BUILT)
 SPARE_FLAT   := $(foreach mode,func shift,$(foreach corner,slow fast,build/spare/flat/$(mode)_$(corner).rpt))
 
 .PHONY: spare-checks check-scan-spare check-reset-final-spare check-flat-spare targets-spare handoff-spare

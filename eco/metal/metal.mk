@@ -207,7 +207,8 @@ $(METAL_ENGINE)/fix_in_use.log: $(METAL_FINAL) tests/cases/metal_fix_in_use.txt 
 METAL_BUILT  := $(addprefix -o ,$(METAL_FINAL) $(METAL_VIEWS) $(METAL_REPORTS) $(METAL_CLUSTER_FINAL) \
                                  $(METAL_CLUSTER_REPORTS) $(METAL_ENGINE)/metal.odb)
 METAL_LEVELS := ENGINE_LAYOUT=$(METAL_ENGINE) CLUSTER_LAYOUT=$(METAL_CLUSTER) \
-                BLOCK_VIEWS_DIR=$(abspath build/metal/layout) $(METAL_BUILT)
+                BLOCK_VIEWS_DIR=$(abspath build/metal/layout) ENGINE_CONFIG=esp_engine_metal \
+                CLUSTER_CONFIG=esp_cluster_metal $(METAL_BUILT)
 METAL_FLAT   := $(foreach mode,func shift,$(foreach corner,slow fast,build/metal/flat/$(mode)_$(corner).rpt))
 
 .PHONY: metal-checks check-scan-metal check-reset-final-metal check-flat-metal targets-metal handoff-metal

@@ -17,8 +17,13 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 set_kit_rc
 
-# The final report's extraction of this corner
-read_spef $build_dir/final_$corner.spef
+# The sign-off extraction of this corner: maximum RC for slow, minimum RC
+# for fast, nominal for typical
+set view_spef [setting VIEW_SPEF ""]
+if {$view_spef eq "" || ![file exists $view_spef]} {
+    error "abstract: no parasitics for the $corner view ($view_spef)"
+}
+read_spef $view_spef
 
 # Timing model of this corner
 write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib

@@ -17,7 +17,11 @@ set_kit_rc
 
 # Placed stages have ideal clocks and estimated wires. Once there is a
 # tree, the clock is propagated so that the view carries the insertion
-# delay, and a routed stage is extracted.
+# delay, and a routed stage is extracted. The final views read the
+# sign-off extraction of their corner (VIEW_SPEF): maximum RC for slow,
+# minimum RC for fast, nominal for typical. The layout's own extraction
+# has the nominal RC at every corner and serves only where none is given.
+set view_spef [setting VIEW_SPEF ""]
 switch -- $stage {
     floorplan - macros - pins - scan - pdn - place {
         estimate_parasitics -placement
@@ -28,10 +32,20 @@ switch -- $stage {
     }
     default {
         set_propagated_clock [all_clocks]
-        extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-        write_spef $build_dir/${stage}_view_$corner.spef
-        read_spef $build_dir/${stage}_view_$corner.spef
+        if {$view_spef ne ""} {
+            if {![file exists $view_spef]} {
+                error "abstract: no parasitics $view_spef"
+            }
+            read_spef $view_spef
+        } else {
+            extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+            write_spef $build_dir/${stage}_view_$corner.spef
+            read_spef $build_dir/${stage}_view_$corner.spef
+        }
     }
+}
+if {$view_spef ne ""} {
+    puts "abstract: $corner view from $view_spef"
 }
 
 write_timing_model -library_name ${design}_$corner $build_dir/${design}_$corner.lib
