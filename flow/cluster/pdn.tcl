@@ -19,15 +19,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid: Metal1 rails, TopMetal1 straps in the strips, TopMetal2
 # straps over the whole die. TopMetal2 stays at 5 um wide, so its wide
 # line spacing rule never applies, and the gaps are wider than 5 um anyway.
-# The TopMetal1 straps stand 30 um apart, because at 60 um the repair
-# buffers beside the engine column drew 2.3% of drop through the few via
-# stacks near them, and the short VDD! stripes of the turned SRAMs fell
-# between straps.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-# TopMetal1 pairs every 60 um: each strap brings a via stack down to the
-# rails that closes Metal2 to Metal5 tracks beside it, and the logic
-# columns need those vertical tracks. The drop stays under 1%.
+# TopMetal1 straps in VDD and VSS pairs every 60 um, 8 um apart within a
+# pair. Each strap brings a via stack down to the rails that closes
+# Metal2 to Metal5 tracks beside it, and the logic columns need those
+# vertical tracks. The drop stays under 1%.
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.0 -pitch 60.0 -spacing 8.0 -offset 20.0
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width 5.0 -pitch 60.0 -spacing 25.0 -offset 10.0
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
