@@ -18,7 +18,7 @@ THREADS ?= 8
 SRC         := build/src
 SRC_PATCHES := eco/rtl.patch eco/tb.patch eco/metal/rtl.patch eco/metal/tb.patch eco/checksum/rtl.patch \
                $(wildcard eco/checksum/tb.patch)
-SRC_RTL_SUM := $(SRC)/rtl.md5
+SRC_RTL_SUM := build/src_rtl.md5
 
 include tools/tools.mk
 include tools/sim.mk
@@ -44,9 +44,10 @@ $(SRC)/applied: $(SRC_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
 
 # Synthesis reads the RTL alone. Its sum is rewritten only when it
 # changes, so that a change of the bench does not start the layout again.
+# It lies outside the copy, which each application makes afresh.
 $(SRC_RTL_SUM): $(SRC)/applied
-	cd $(SRC) && md5sum rtl/*.sv > rtl.md5.new
-	cmp -s $(SRC)/rtl.md5.new $@ && rm $(SRC)/rtl.md5.new || mv $(SRC)/rtl.md5.new $@
+	cd $(SRC) && md5sum rtl/*.sv > $(abspath $@).new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # =====================================================================
 # Protocol models (outside CI)
