@@ -201,7 +201,8 @@ $(eval $(call layout_rule,cluster,esp_cluster,macros,floorplan,$(CLUSTER_FLOW_FI
 $(eval $(call layout_rule,cluster,esp_cluster,pdn,macros,$(CLUSTER_FLOW_FILES)))
 $(eval $(call layout_rule,cluster,esp_cluster,pins,pdn,$(CLUSTER_FLOW_FILES)))
 $(eval $(call layout_rule,cluster,esp_cluster,scan,pins,$(CLUSTER_FLOW_FILES)))
-$(eval $(call layout_rule,cluster,esp_cluster,place,scan,$(CLUSTER_FLOW_FILES) flow/common/gate.tcl))
+$(eval $(call layout_rule,cluster,esp_cluster,pin_buffers,scan,$(CLUSTER_FLOW_FILES)))
+$(eval $(call layout_rule,cluster,esp_cluster,place,pin_buffers,$(CLUSTER_FLOW_FILES) flow/common/gate.tcl))
 $(eval $(call layout_rule,cluster,esp_cluster,global_route,place,$(CLUSTER_FLOW_FILES) flow/common/global_route.tcl flow/common/congestion_map.py))
 
 $(CLUSTER_LAYOUT)/ir.rpt: $(CLUSTER_LAYOUT)/place.odb $(ENGINE_LAYOUT)/esp_engine_typ.lib flow/cluster/ir.tcl flow/common/ir.tcl

@@ -68,11 +68,15 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
+# An engine pin with a buffer beside it needs none: its net is that
+# buffer's short wire, and a diode there was legalized up to 200 um away
+# in the full band beside the engine column, which put up to 73 fF on
+# the pin.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "esp_engine"} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
         if {[$iterm isInputSignal]} {
             lappend diode_pins $iterm
         } elseif {[$iterm isOutputSignal]} {
@@ -118,6 +122,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -cap_margin [setting CAP_MARGIN 15]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Hold buffers into the data pins of the SA table's SRAMs left a path 0.09
+# ns short of setup (with buffers beside the engine pins), so setup is
+# repaired once more after them.
+repair_timing -setup -setup_margin $setup_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 check_placement

@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] .. common scan.tcl]
 source [file join [file dirname [info script]] .. common gate.tcl]
 source [file join [file dirname [info script]] strips.tcl]
 
-load_stage scan
+load_stage pin_buffers
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1

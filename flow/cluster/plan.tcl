@@ -61,6 +61,18 @@ set side_fanout_limit  64
 # routed clean in detail (run C11).
 set routing_adjustments {0.30 0.30 0.10}
 
+# Engine pin buffers. Every engine pin that both levels use has a
+# buffer beside it: sg13g2_buf_4, the driver that the engine's budget
+# names at its inputs. The budget gives that driver an ideal input edge,
+# which no cell beside the pin can give from the top's real edges; a
+# buffer and two inverters at each input would, and then filled the west
+# logic column beside engines 0 and 3 until detailed routing failed
+# (Design Specification, Section 8.12).
+set pin_output_buffer  sg13g2_buf_4
+set pin_input_buffer   sg13g2_buf_4
+set pin_port_buffer    sg13g2_buf_1
+set pin_branch_buffer  sg13g2_buf_8
+
 # Longest wire that design repair leaves without a repeater. Two-pin nets
 # of 4.2 mm from the replay unit to the west column read 2.99 ns of slew
 # at sign-off before the routed ECO split them (run C17).

@@ -212,10 +212,16 @@ route_reports_clean [list $build_dir/route_drc.rpt $build_dir/route_antenna.rpt]
 # Reports
 # =====================================================================
 
-estimate_parasitics -global_routing
+# The routes are judged by their extraction. On global-route estimates
+# the routed top read 0.21 ns short of setup where its extracted routes
+# met it by 0.23 ns. The database is written first, since extraction
+# drops the router's patches.
+save_stage route
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+write_spef $build_dir/route_extracted.spef
+read_spef $build_dir/route_extracted.spef
+write_timing_figures $build_dir/route_timing.rpt
 report_design_area
 report_row_utilization $build_dir/route_utilization.rpt
 
 stage_gate route
-
-save_stage route
