@@ -508,27 +508,35 @@ $(FLAT_BUILD)/%.rpt: $(CLUSTER_LAYOUT)/final.v $(ENGINE_LAYOUT)/final.v \
 	@mv $@.tmp $@
 
 # The check must fail on a setup miss that the pending list does not hold,
-# and on the layout's own extraction, which has the nominal RC at every
-# corner.
-FLAT_CASE := MODE=func CORNER=slow CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v \
-             PENDING_FILE=signoff/pending
+# on the layout's own extraction, which has the nominal RC at every
+# corner, and on engine pins held to a budget of 5 fF and an edge of
+# sg13g2_buf_16.
+FLAT_CASE := MODE=func CORNER=slow CLUSTER_NETLIST=$(CLUSTER_LAYOUT)/final.v ENGINE_NETLIST=$(ENGINE_LAYOUT)/final.v
 
 check-flat: $(FLAT_REPORTS) $(CLUSTER_LAYOUT)/final_timing_slow.rpt $(ENGINE_LAYOUT)/final_timing_slow.rpt \
-            tests/cases/flat_uncertainty.sdc
+            tests/cases/flat_uncertainty.sdc tests/cases/flat_pin_budget.sdc
 	@mkdir -p $(FLAT_BUILD)/case
 	! $(FLAT_CASE) CLUSTER_SPEF=$(call rc_spef,$(CLUSTER_PARASITICS),slow) ENGINE_SPEF=$(call rc_spef,$(ENGINE_PARASITICS),slow) \
-	CLUSTER_SDC=tests/cases/flat_uncertainty.sdc ENGINE_SDC=constraints/esp_engine.func.sdc \
+	CLUSTER_SDC=tests/cases/flat_uncertainty.sdc ENGINE_SDC=constraints/esp_engine.func.sdc PENDING_FILE=signoff/pending \
 	REPORT_FILE=$(FLAT_BUILD)/case/func_slow.rpt \
 	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/case/func_slow.log 2>&1
 	grep -q '^flat_timing func slow setup: WNS -' $(FLAT_BUILD)/case/func_slow.log
 	tail -n 1 $(FLAT_BUILD)/case/func_slow.log | grep -qx FAIL
 	! $(FLAT_CASE) CLUSTER_SPEF=$(CLUSTER_LAYOUT)/final_slow.spef ENGINE_SPEF=$(ENGINE_LAYOUT)/final_slow.spef \
-	CLUSTER_SDC=constraints/esp_cluster.func.sdc ENGINE_SDC=constraints/esp_engine.func.sdc \
+	CLUSTER_SDC=constraints/esp_cluster.func.sdc ENGINE_SDC=constraints/esp_engine.func.sdc PENDING_FILE=signoff/pending \
 	REPORT_FILE=$(FLAT_BUILD)/case/nominal_rc.rpt \
 	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/case/nominal_rc.log 2>&1
 	grep -q '^flat_timing: esp_cluster parasitics .* are not the sign-off extraction with maximum RC' \
 	    $(FLAT_BUILD)/case/nominal_rc.log
 	tail -n 1 $(FLAT_BUILD)/case/nominal_rc.log | grep -qx FAIL
+	! $(FLAT_CASE) CLUSTER_SPEF=$(call rc_spef,$(CLUSTER_PARASITICS),slow) ENGINE_SPEF=$(call rc_spef,$(ENGINE_PARASITICS),slow) \
+	CLUSTER_SDC=constraints/esp_cluster.func.sdc ENGINE_SDC=tests/cases/flat_pin_budget.sdc PENDING_FILE=/dev/null \
+	REPORT_FILE=$(FLAT_BUILD)/case/pin_budget.rpt \
+	$(FLAT_SESSION) scripts/flat_timing.tcl > $(FLAT_BUILD)/case/pin_budget.log 2>&1
+	grep -q '^flat_timing func slow worst_load u_engine0 .* (budget 5.0 fF)' $(FLAT_BUILD)/case/pin_budget.log
+	grep -q '^flat_timing func slow pins: [1-9][0-9]* loads over the budget$$' $(FLAT_BUILD)/case/pin_budget.log
+	grep -q '^flat_timing func slow pins: [1-9][0-9]* input edges over the budget$$' $(FLAT_BUILD)/case/pin_budget.log
+	tail -n 1 $(FLAT_BUILD)/case/pin_budget.log | grep -qx FAIL
 
 # =====================================================================
 # Continuous integration: every step runs, and the count is printed

@@ -119,11 +119,33 @@ interp eval $budget_interp {
     proc all_inputs {} { return [list ports *] }
     proc all_outputs {} { return [list ports *] }
     proc at_mean_arrival {clock} { return [list -clock $clock] }
-    proc source {file_name} {}
+    # The project's own files are read; the sign-off helper's commands
+    # are stubbed above.
+    proc source {file_name} {
+        if {[file pathtype $file_name] ne "relative"} return
+        set handle [open $file_name r]
+        set text [read $handle]
+        close $handle
+        uplevel #0 $text
+    }
     foreach name {create_clock set_clock_uncertainty set_timing_derate set_case_analysis
-                  set_driving_cell set_load set_max_transition set_max_capacitance
+                  set_max_transition set_max_capacitance
                   set_max_fanout set_false_path set_clock_transition} {
         proc $name {args} {}
+    }
+    set driving_cell ""
+    proc set_driving_cell {args} {
+        set index [lsearch -exact $args -lib_cell]
+        if {$index < 0 || [lindex $args end] ne [list ports *]} {
+            error "unparsed budget line: set_driving_cell $args"
+        }
+        set ::driving_cell [lindex $args [expr {$index + 1}]]
+    }
+    proc set_load {args} {
+        if {[llength $args] != 2 || ![string is double -strict [lindex $args 0]]} {
+            error "unparsed budget line: set_load $args"
+        }
+        record load $args
     }
     proc record {kind arguments} {
         set limit ""
@@ -156,13 +178,17 @@ if {[catch {interp eval $budget_interp $budget_text} message]} {
     fail "engine budget: $message"
 }
 set budgets [interp eval $budget_interp {set budgets}]
+set budget_driver [interp eval $budget_interp {set driving_cell}]
 interp delete $budget_interp
+if {$budget_driver eq ""} {
+    fail "engine budget: no driving cell"
+}
 
-proc port_budget {port_name side} {
+proc port_budget {port_name side {budget_kind {input output}}} {
     set found ""
     foreach entry $::budgets {
         lassign $entry kind entry_side pattern value
-        if {$entry_side eq $side && [string match $pattern $port_name]} {
+        if {$kind in $budget_kind && $entry_side eq $side && [string match $pattern $port_name]} {
             set found $value
         }
     }
@@ -170,13 +196,77 @@ proc port_budget {port_name side} {
 }
 
 # =====================================================================
-# Flat design
+# Engine alone: its input edges under its own constraints
 # =====================================================================
 
 read_liberty $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
 foreach master $sram_masters {
     read_liberty $kit_ref/sg13g2_sram/lib/${master}_[dict get $sram_corners $corner].lib
 }
+
+# Leaf input pins on a net, which are the loads of an engine pin inside it
+proc leaf_loads {net} {
+    if {$net eq ""} {
+        return {}
+    }
+    lmap pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+        set pin
+    }
+}
+
+# Rise and fall slew at a pin, or nothing where no edge arrives (a pin
+# held by case analysis)
+proc pin_edges {pin} {
+    set edges {}
+    foreach edge {rise fall} {
+        set value [get_property $pin slew_max_$edge]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            return {}
+        }
+        lappend edges $value
+    }
+    if {[lindex $edges 0] == 0.0 && [lindex $edges 1] == 0.0} {
+        return {}
+    }
+    return $edges
+}
+
+# The budget's driving cell gives each engine input an edge at the
+# engine's own loads of that pin. These edges, from the engine timed
+# alone with its constraints and parasitics, are the budget that the top
+# must meet at the same loads in the flat design.
+read_verilog $engine_netlist
+link_design esp_engine
+set ::clock_tree_built 1
+read_sdc $engine_sdc
+set_propagated_clock [all_clocks]
+read_spef $engine_spef
+set engine_inputs {}
+set engine_outputs {}
+set edge_budgets [dict create]
+foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    if {$port_name eq "clk"} continue
+    if {[get_property $port direction] eq "output"} {
+        lappend engine_outputs $port_name
+        continue
+    }
+    lappend engine_inputs $port_name
+    foreach pin [leaf_loads [get_nets -quiet $port_name]] {
+        dict set edge_budgets $port_name [get_full_name $pin] [pin_edges $pin]
+    }
+}
+set engine_inputs [lsort -dictionary $engine_inputs]
+set engine_outputs [lsort -dictionary $engine_outputs]
+if {[dict size $edge_budgets] == 0} {
+    fail "no engine input with a load in $engine_netlist"
+}
+
+# =====================================================================
+# Flat design
+# =====================================================================
+
 read_verilog $engine_netlist
 read_verilog $cluster_netlist
 link_design esp_cluster
@@ -225,6 +315,116 @@ foreach line [split $parasitics_text "\n"] {
         }
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > $others} {
             incr unannotated
+        }
+    }
+}
+
+# =====================================================================
+# Engine pin loads and input edges
+# =====================================================================
+
+# The load that the top presents at an engine output is the wire of its
+# net in the top's extraction, scaled by the file's capacitance unit, and
+# the pins of the top's cells on that net. Only the nets that reach an
+# engine pin are taken from the file.
+set spef_scale [dict get [spef_header $cluster_spef] scale]
+set engine_names [join [lmap engine $engines {string map {. \\.} $engine}] |]
+set spef_nets [exec awk -v "engines=^($engine_names)\$" {
+    /^\*NAME_MAP/ { in_map = 1; next }
+    /^\*(PORTS|D_NET)/ { in_map = 0 }
+    in_map && /^\*[0-9]+ / { name[$1] = $2; if ($2 ~ engines) engine[$1] = $2; next }
+    /^\*D_NET/ { net = $2; total = $3; in_conn = 0; pins = ""; loads = ""; next }
+    /^\*CONN/ { in_conn = 1; next }
+    in_conn && /^\*[IP] / {
+        split($2, parts, ":")
+        if (parts[1] in engine) {
+            pins = pins " " engine[parts[1]] "/" parts[2] ":" $3
+        } else if ($1 == "*P") {
+            loads = loads " port:" $2
+        } else if ($3 == "I") {
+            cell = ""
+            for (field = 4; field < NF; field++) if ($field == "*D") cell = $(field + 1)
+            loads = loads " " cell "/" parts[2]
+        }
+        next
+    }
+    in_conn { in_conn = 0; if (pins != "") print (net in name ? name[net] : net), total, pins, "|", loads }
+} $cluster_spef]
+set top_loads [dict create]
+foreach line [split $spef_nets "\n"] {
+    if {$line eq ""} continue
+    lassign [split $line |] head loads
+    set pins [lassign $head net_name total]
+    set load [expr {$total * $spef_scale}]
+    foreach load_pin $loads {
+        if {[string match port:* $load_pin]} {
+            fail "top net $net_name joins engine pins to port [string range $load_pin 5 end]"
+        }
+        set lib_pin [get_lib_pins -quiet */$load_pin]
+        if {$lib_pin eq ""} {
+            fail "no Liberty pin $load_pin on top net $net_name"
+        }
+        set load [expr {$load + [get_property [lindex $lib_pin 0] capacitance]}]
+    }
+    set outputs [lsearch -all -inline $pins *:O]
+    if {[llength $outputs] == 0} continue
+    if {[llength $pins] > 1} {
+        fail "top net $net_name joins engine pins [join $pins]"
+    }
+    dict set top_loads [lindex [split [lindex $outputs 0] :] 0] $load
+}
+
+# Each figure against the budget: the top's load at every output, and
+# at every input the slew at each of the engine's own loads, rise and
+# fall, less the budget's slew there. The largest difference of a pin
+# stands for it.
+set load_budget [port_budget * max load]
+if {$load_budget eq ""} {
+    fail "engine budget: no output load"
+}
+set pin_figures [dict create]
+set loads_over 0
+set edges_over 0
+foreach engine $engines {
+    foreach port_name $engine_outputs {
+        set pin_name $engine/$port_name
+        if {![dict exists $top_loads $pin_name]} {
+            # An output that the top leaves unread has no wire to extract
+            if {[llength [leaf_loads [get_nets -quiet -of_objects [get_pins $pin_name]]]] > 0} {
+                fail "top net of $pin_name is missing from $cluster_spef"
+            }
+            continue
+        }
+        set load [dict get $top_loads $pin_name]
+        dict set pin_figures $engine $port_name [list $load [expr {$load - $load_budget}]]
+        if {$load > $load_budget} {
+            incr loads_over
+        }
+    }
+    foreach port_name $engine_inputs {
+        if {![dict exists $edge_budgets $port_name]} continue
+        set worst ""
+        dict for {load_name budget} [dict get $edge_budgets $port_name] {
+            set pin [get_pins -quiet $engine/$load_name]
+            if {$pin eq ""} {
+                fail "no pin $engine/$load_name in the flat design"
+            }
+            set edges [pin_edges $pin]
+            if {$budget eq "" && $edges eq ""} continue
+            if {$budget eq "" || $edges eq ""} {
+                fail "$engine/$load_name has an edge in one design and none in the other"
+            }
+            foreach edge {0 1} {
+                set excess [expr {[lindex $edges $edge] - [lindex $budget $edge]}]
+                if {$worst eq "" || $excess > [lindex $worst 1]} {
+                    set worst [list [lindex $edges $edge] $excess [lindex $budget $edge] [lindex {rise fall} $edge]]
+                }
+            }
+        }
+        if {$worst eq ""} continue
+        dict set pin_figures $engine $port_name $worst
+        if {[lindex $worst 1] > 0.0} {
+            incr edges_over
         }
     }
 }
@@ -301,6 +501,57 @@ puts $report ""
 puts $report [format "worst_port_setup     %.3f ns" $worst_port_setup]
 puts $report [format "worst_port_hold      %.3f ns" $worst_port_hold]
 puts $report ""
+
+# Loads in fF at the outputs and edges in ps at the inputs, each against
+# its budget. An input's figure is the slew of the edge furthest over its
+# budget, shown with that budget, and a star marks a figure over budget.
+puts $report "Engine pin loads (fF) and input edges (ps) against the budget:"
+puts $report "outputs load at most [format %.1f [expr {1000 * $load_budget}]] fF,\
+    inputs no slower than $budget_driver from an ideal edge at the engine's own loads"
+puts $report [format "%-28s %-6s  %s" port dir [join [lmap engine $engines {format "%17s" $engine}] " "]]
+set worst_figures [dict create]
+foreach port_name [concat $engine_outputs $engine_inputs] {
+    set direction [expr {$port_name in $engine_outputs ? "output" : "input"}]
+    set columns {}
+    foreach engine $engines {
+        if {![dict exists $pin_figures $engine $port_name]} {
+            lappend columns [format %17s -]
+            continue
+        }
+        set figure [dict get $pin_figures $engine $port_name]
+        set mark [expr {[lindex $figure 1] > 0.0 ? "*" : " "}]
+        if {$direction eq "output"} {
+            lappend columns [format "%16.1f%s" [expr {1000 * [lindex $figure 0]}] $mark]
+        } else {
+            lappend columns [format "%4s %5.1f/%5.1f%s" [lindex $figure 3] [expr {1000 * [lindex $figure 0]}] \
+                [expr {1000 * [lindex $figure 2]}] $mark]
+        }
+        set key [list $engine $direction]
+        if {![dict exists $worst_figures $key] || [lindex $figure 1] > [lindex [dict get $worst_figures $key] 2]} {
+            dict set worst_figures $key [list $port_name {*}$figure]
+        }
+    }
+    puts $report [format "%-28s %-6s  %s" $port_name $direction [join $columns " "]]
+}
+puts $report ""
+foreach engine $engines {
+    foreach direction {output input} {
+        if {![dict exists $worst_figures [list $engine $direction]]} continue
+        lassign [dict get $worst_figures [list $engine $direction]] port_name figure excess budget edge
+        if {$direction eq "output"} {
+            set line [format "worst_load           %s %.1f fF at %s (budget %.1f fF)" $engine \
+                [expr {1000 * $figure}] $port_name [expr {1000 * $load_budget}]]
+        } else {
+            set line [format "worst_input_edge     %s %.1f ps %s at %s (budget %.1f ps)" $engine \
+                [expr {1000 * $figure}] $edge $port_name [expr {1000 * $budget}]]
+        }
+        puts $report $line
+        puts "flat_timing $mode $corner [string trim [regsub {\s+} $line { }]]"
+    }
+}
+puts $report [format "loads_over_budget    %d" $loads_over]
+puts $report [format "edges_over_budget    %d" $edges_over]
+puts $report ""
 report_checks -path_delay max -group_path_count 5 -format end >> $report_file
 close $report
 report_checks -path_delay max -fields {slew cap} -digits 3 >> $report_file
@@ -311,7 +562,8 @@ report_checks -path_delay min -fields {slew cap} -digits 3 >> $report_file
 # =====================================================================
 
 # Negative slack passes only where signoff/pending lists it by key
-# esp_cluster:flat:<setup|hold>/<mode>/<corner>.
+# esp_cluster:flat:<setup|hold>/<mode>/<corner>, and engine pins over the
+# budget only where it lists flat_engine_pin_loads or flat_engine_pin_edges.
 set pending {}
 set handle [open $pending_file r]
 foreach line [split [read $handle] "\n"] {
@@ -325,6 +577,13 @@ set ok 1
 if {$unannotated > 0} {
     puts "flat_timing: $unannotated drivers without parasitics"
     set ok 0
+}
+foreach {kind count key} [list loads $loads_over flat_engine_pin_loads "input edges" $edges_over flat_engine_pin_edges] {
+    set listed [expr {[lsearch -exact $pending $key] >= 0}]
+    puts "flat_timing $mode $corner pins: $count $kind over the budget[expr {$count > 0 && $listed ? " (listed in signoff/pending)" : ""}]"
+    if {$count > 0 && !$listed} {
+        set ok 0
+    }
 }
 foreach {check wns} [list setup $setup_wns hold $hold_wns] {
     set key "esp_cluster:flat:$check/$mode/$corner"
