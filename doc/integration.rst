@@ -180,7 +180,16 @@ Each crossing between the levels is one path from a flip-flop to a
 flip-flop through the top's wires. The delays count from the mean clock
 arrival at the engine's flip-flops, so the engine's insertion delay
 cancels and no clock latency is set at its ports. Inputs are driven by
-sg13g2_buf_4, and outputs drive 50 fF.
+sg13g2_buf_4 from an ideal edge, and outputs drive 50 fF.
+
+The top presents these at every engine pin that both levels use with an
+sg13g2_buf_4 beside the pin, which it keeps, with its net to the pin, from
+later repair. An output drives only that buffer and the wire to it, at
+most 31.8 fF at the slow corner. An input is driven by the buffer, whose
+edge follows the edge of the top's net, so at the engine's own loads it is
+up to 77.8 ps slower than the budget's driver gives at the slow corner and
+33.0 ps at the fast corner. That miss is an open item, and the flat timing
+reports every pin's load and edge in each placement.
 
 The budget was revised once, on the early side alone. With a minimum of
 0 ns, flat timing on runs C14 and E8 left the outputs that feed the lane
@@ -193,49 +202,47 @@ in both modes, so that the engine keeps 0.1 ns of hold at its own pins.
 Every other port keeps the first budget.
 
 The revised budget of the functional mode is given in the following
-table, with the worst flat slack of each group over the four placements
-and the slow and fast corners (flat timing on runs C22 and E12).
+table, with the worst flat slack of each group over the four placements,
+with maximum RC at the slow corner and minimum RC at the fast corner, on
+the layout with the pin buffers.
 
 ====  ====  ========================================  ======  =======  ==========================  ============================
 Edge  Dir   Ports                                     Max     Min      Worst setup (placement)     Worst hold (placement)
 ====  ====  ========================================  ======  =======  ==========================  ============================
-West  In    ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,  4.5 ns  0 ns     +1.814 ns,                  +0.320 ns,
-            ``pkt_data*``, ``pkt_desc*``,                              ``fill_rsp_data[127]`` (0)  ``out_permit_thread[3]`` (0)
+West  In    ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,  4.5 ns  0 ns     +1.606 ns,                  +0.348 ns,
+            ``pkt_data*``, ``pkt_desc*``,                              ``fill_rsp_data[98]`` (0)   ``out_permit_thread[3]`` (3)
             ``out_credit``, ``out_permit_*``,
             ``fill_rsp_*``, ``life_ack``
-West  Out   ``pkt_credit``, ``fill_req_*``,           4.5 ns  0 ns     +4.490 ns,                  +0.140 ns,
-            ``life_valid``, ``life_sa*``,                              ``fill_req_valid`` (3)      ``fill_req_sa[7]`` (0)
+West  Out   ``pkt_credit``, ``fill_req_*``,           4.5 ns  0 ns     +1.739 ns,                  +0.271 ns,
+            ``life_valid``, ``life_sa*``,                              ``fill_req_valid`` (1)      ``life_hard[22]`` (3)
             ``life_bytes*``, ``life_soft*``,
             ``life_hard*``
-West  Out   ``out_valid``, ``out_data*``,             4.5 ns  -0.1 ns  +1.483 ns,                  +0.279 ns,
-            ``out_last``, ``out_ordered``,                             ``out_data[43]`` (0)        ``out_ordered`` (1)
+West  Out   ``out_valid``, ``out_data*``,             4.5 ns  -0.1 ns  +0.938 ns,                  +0.325 ns,
+            ``out_last``, ``out_ordered``,                             ``out_valid`` (2)           ``out_thread[0]`` (3)
             ``out_thread*``
-West  In    ``rst_n``                                 4.5 ns  0 ns     +1.102 ns (0)               +1.044 ns (1)
-West  Both  ``scan_in*``, ``scan_out*``               4.5 ns  0 ns     +2.354 ns,                  +0.167 ns,
-                                                                       ``scan_in[2]`` (3)          ``scan_in[0]`` (0)
-East  In    ``seq_slot``, ``seq_rsp_*``,              4.5 ns  0 ns     +2.871 ns,                  +0.319 ns,
-            ``job_credit``, ``cpl_valid``,                             ``seq_rsp_thread[2]`` (2)   ``job_credit`` (3)
+West  In    ``rst_n``                                 4.5 ns  0 ns     +0.995 ns (2)               +1.166 ns (1)
+West  Both  ``scan_in*``, ``scan_out*``               4.5 ns  0 ns     +1.218 ns,                  +0.362 ns,
+                                                                       ``scan_out[2]`` (3)         ``scan_in[0]`` (0)
+East  In    ``seq_slot``, ``seq_rsp_*``,              4.5 ns  0 ns     +2.392 ns,                  +0.433 ns,
+            ``job_credit``, ``cpl_valid``,                             ``seq_rsp_seq[21]`` (2)     ``job_credit`` (2)
             ``cpl_data*``
-East  Out   ``seq_req_*``, ``job_data*``              4.5 ns  -0.1 ns  +3.938 ns,                  +0.056 ns,
-                                                                       ``job_data[50]`` (0)        ``job_data[85]`` (2)
-East  Out   ``job_valid``                             4.5 ns  0 ns     +5.313 ns (1)               +0.093 ns (2)
+East  Out   ``seq_req_*``, ``job_data*``              4.5 ns  -0.1 ns  +5.083 ns,                  +0.178 ns,
+                                                                       ``seq_req_valid`` (0)       ``job_data[85]`` (3)
+East  Out   ``job_valid``                             4.5 ns  0 ns     +5.622 ns (2)               +0.231 ns (3)
 ====  ====  ========================================  ======  =======  ==========================  ============================
 
-Three figures moved notably from release 1.0 (runs C18 and E10). The
-setup of the egress outputs fell from +2.863 to +1.483 ns, because in the
-top two minimum-size inverters (sg13g2_inv_1) drive the wire from
-``out_data[43]`` of placement 0 to its slot in the egress merge, with
-184 fF and 119 fF of load. The worst hold at an engine port fell from
-+0.091 to +0.056 ns (``job_data[85]``), and that of ``job_valid`` from
-+0.195 to +0.093 ns. Both are in placement 2, where the output reaches its
-flip-flop in the lane arbiter through at most one cell of the top, and
-that flip-flop's clock arrives 0.22 to 0.24 ns after the engine's launch
-clock at the fast corner.
+Against runs C22 and E12, timed with the nominal RC at every corner, the
+hold of every group rose, the worst from +0.056 to +0.178 ns, because each
+crossing now passes one more buffer. The setup of the egress outputs fell
+from +1.483 to +0.938 ns and that of the SA fill requests from +4.490 to
++1.739 ns. Those figures include the maximum RC at the slow corner, which
+on runs C22 and E12 alone took the worst engine port from +1.102 to
++0.896 ns of setup.
 
 In shift every engine port has 20 ns, half the 40 ns period, with the
-same minimums. There the worst flat slack at an engine port is +22.612 ns
-of setup (``rst_n``, placement 0) and +0.056 ns of hold (``job_data[85]``,
-placement 2), on the same runs. The budget files and the flat timing of
+same minimums. There the worst flat slack at an engine port is +22.671 ns
+of setup (``rst_n``, placement 2) and +0.178 ns of hold (``job_data[85]``,
+placement 3), on the same layout. The budget files and the flat timing of
 every port in every placement are part of the hand-off (Section 8.1).
 
 3. Clock
@@ -456,11 +463,11 @@ File                            Contents                            Made from   
                                 TopMetal1 closed over the outline   slow session of ``flow/engine/abstract.tcl``
                                                                     on ``final.odb``
 ``esp_engine_slow.lib``,        Timing model at each corner         ``build/layout/esp_engine/esp_engine_*.lib``,   None
-``esp_engine_typ.lib``,                                             one session a corner on ``final.odb``
-``esp_engine_fast.lib``
+``esp_engine_typ.lib``,                                             one session a corner on ``final.odb`` with
+``esp_engine_fast.lib``                                             the sign-off extraction of that corner
 ``esp_engine.v``                Routed netlist                      Copy of ``build/layout/esp_engine/final.v``     None
-``esp_engine_slow.spef``,       Parasitics of the engine's wires    Extraction of the final report of each corner   None
-``esp_engine_typ.spef``,                                            (``build/layout/esp_engine/final_*.spef``)
+``esp_engine_slow.spef``,       Parasitics of the engine's wires    Sign-off extraction of each corner              None
+``esp_engine_typ.spef``,                                            (``build/signoff/parasitics/esp_engine``)
 ``esp_engine_fast.spef``
 ``esp_engine.func.sdc``,        Stand-alone partition budget        ``flow/common/handoff_sdc.tcl`` from            None
 ``esp_engine.shift.sdc``                                            ``constraints/esp_engine.*.sdc`` on
@@ -482,14 +489,14 @@ File                            Contents                            Made from   
                                 obstructions and the keep-out open  on ``final.odb``
                                 below TopMetal2
 ``esp_cluster_slow.lib``,       Timing model at each corner         ``flow/cluster/abstract.tcl``, one session a    Arcs of the engine
-``esp_cluster_typ.lib``,                                            corner with the engine's view of that corner    scan ports and the
-``esp_cluster_fast.lib``                                                                                            clock tree paths
+``esp_cluster_typ.lib``,                                            corner with the engine's view and the top's     scan ports and the
+``esp_cluster_fast.lib``                                            sign-off extraction of that corner              clock tree paths
 ``esp_cluster.v``               Routed netlist of the top, with     Copy of ``build/layout/esp_cluster/final.v``    None
                                 ``esp_engine`` as a module
 ``esp_cluster_flat.v``          The engine's routed netlist         ``handoff.mk`` from both ``final.v`` files      None
                                 followed by the top's
-``esp_cluster_slow.spef``,      Parasitics of the top's wires       Extraction of the final report of each corner   None
-``esp_cluster_typ.spef``,                                           (``build/layout/esp_cluster/final_*.spef``)
+``esp_cluster_slow.spef``,      Parasitics of the top's wires       Sign-off extraction of each corner              None
+``esp_cluster_typ.spef``,                                           (``build/signoff/parasitics/esp_cluster``)
 ``esp_cluster_fast.spef``
 ``esp_cluster.func.sdc``,       Stand-alone constraints             ``flow/common/handoff_sdc.tcl`` from            None
 ``esp_cluster.shift.sdc``                                           ``constraints/esp_cluster.*.sdc`` on
@@ -505,10 +512,11 @@ File                                Contents                            Made fro
 ``esp_engine.func.sdc``,            Partition budget with its one       Copies of the engine's stand-alone          None
 ``esp_engine.shift.sdc``            revision (Design Specification,     constraints, run E12
                                     Section 8.12)
-``flat_func_slow.rpt``,             Flat timing of both levels, with    ``build/flat``, ``make flat`` on runs       None
-``flat_func_fast.rpt``,             each engine port's budget and its   C22 and E12
-``flat_shift_slow.rpt``,            worst slack in each of the four
-``flat_shift_fast.rpt``             placements
+``flat_func_slow.rpt``,             Flat timing of both levels at the   ``build/flat``, ``make flat`` on both       None
+``flat_func_fast.rpt``,             RC corners, with each engine        levels' sign-off extraction
+``flat_shift_slow.rpt``,            port's budget, its worst slack and
+``flat_shift_fast.rpt``             each pin's load or input edge in
+                                    each of the four placements
 ``compare_esp_engine_func.rpt``,    Timing of each routed level under   ``scripts/handoff/compare_sdc.tcl``, runs   The top's figures
 ``compare_esp_engine_shift.rpt``,   the project's and the stand-alone   E12 and C22
 ``compare_esp_cluster_func.rpt``,   constraints
@@ -569,9 +577,15 @@ setup WNS is 0.5638 ns in function and 17.1899 ns in shift, its hold WNS is
 (``pkt_*``, ``out_*``, ``fill_*``, ``life_*``, ``seq_*``, ``job_*`` and
 ``cpl_*``) is the same under both files.
 
-The kit has one set of extraction rules, so the three SPEF files of each
-level carry the same parasitics and differ only in rounding. No maximum or
-minimum RC corner is delivered. The cluster's Liberty views time ``rst_n``
+The SPEF files and the Liberty views of both levels come from the sign-off
+command's extraction of each final layout, one run for each level with a
+folder of its own. The kit has one set of extraction rules, whose
+capacitance that extraction scales by 1.12 at the slow corner (maximum RC)
+and by 0.88 at the fast corner (minimum RC) and keeps as it is at the
+typical corner. The resistance is the same at every corner. The
+stand-alone constraints and their comparison read the layout's own
+extraction, which has the nominal RC at every corner, because both files
+of a comparison are timed on the same parasitics. The cluster's Liberty views time ``rst_n``
 without the exception that cuts the synchronizer's bypass in function,
 because the model writer leaves out exceptions with ``-through``, so its
 check there is tighter than the constraints. The LEF of the cluster is

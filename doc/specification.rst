@@ -934,9 +934,9 @@ top 2.3 ns over its east need and 2.8 ns over its west need, and the engine
 3.26 ns for its side. Mirroring an engine about its horizontal axis moves
 its east pins between bands of its east edge but not between edges, and the
 budget is set by the farthest pin of any placement, so it holds for R0 and
-MX alike. Inputs are driven by sg13g2_buf_4 (the top's repeater at the pin)
-and outputs load 50 fF (up to 250 um of top wire to the first repeater and a
-repeater input). The delays count from the mean clock arrival at the
+MX alike. Inputs are driven by sg13g2_buf_4 from an ideal edge, and outputs
+load 50 fF, which the top presents with a buffer beside every engine pin
+(below). The delays count from the mean clock arrival at the
 engine's registers, so the engine's insertion delay cancels and no clock
 latency is set at its ports. The top's clock tree is balanced against the
 insertion delay of the routed engine, which the sign-off command measures
@@ -962,6 +962,107 @@ and E10 the worst flat hold at an engine port was +0.127 ns at the fast
 corner (``job_data[90]``, placement 2). On runs C18 and E10 of release
 1.0 it was +0.091 ns (``seq_req_seq[7]``, placement 1), and on runs C22
 and E12 of release 1.1 it is +0.056 ns (``job_data[85]``, placement 2).
+
+The flat timing reads the sign-off command's extraction of both final
+layouts at the corners of Section 6.1: maximum RC at the slow corner and
+minimum RC at the fast corner. The kit has one set of extraction rules,
+and the command scales their capacitance by 1.12 and 0.88 for these
+corners and keeps the resistance. The flat timing fails on any other
+parasitics, the layout's own extraction included, because that has the
+nominal RC at every corner. The engine's Liberty views are written from the
+same extraction, one corner a session, the typical view from the nominal
+file. Against views written from the nominal extraction, the slow view's
+clock-to-output at ``job_data[56]`` grows by 67 ps and the fast view's
+shrinks by 40 ps.
+
+The top's flow puts sg13g2_buf_4 beside every engine pin that both levels
+use, once the engines are placed. At an output the buffer takes over the
+top's net, so that the engine drives only the buffer's input and the wire
+to it. At an input the buffer drives the pin. Each buffer and its net to
+the pin are kept from later removal, resizing and buffering. An input that
+the engine leaves unread (no capacitance in its view) and an output that
+the top leaves unread keep their nets. The buffers are placed on the
+nearest free row sites with a quarter of their width kept free on either
+side, the inputs first and among them the pins with the least load of the
+engine's own. A top port on such a net gets a plain buffer of its own
+between it and the pin buffer, because port buffering and hold repair
+leave a net alone whose driver or load is kept. The reset and the scan
+enable reach the pin buffers through a buffer of their own, away from the
+repair tree of the top's flip-flops. The stage gives the figures in the
+following table on the layout of this revision.
+
+==============================  ==========================================
+Item                            Value
+==============================  ==========================================
+Outputs buffered                1,432 (48 more are unread by the top)
+Inputs buffered                 1,732 (212 more are unread by the engine)
+Port and branch buffers         34 and 2
+Input buffer to its pin         Median 23.0 um, largest 69.0 um
+Output buffer to its pin        Median 45.4 um, largest 95.0 um
+==============================  ==========================================
+
+The load budget holds with wide margin, because the buffer's input and at
+most about 100 um of wire stay far under 50 fF. The input edge does not.
+The budget's driver has an ideal input edge, and the kit's buffers pass
+much of their own input edge on to their output. The following table
+gives the edge at an engine input with 2.3 fF of the engine's own load
+(the least of any input that the engine reads) behind 10 fF of the top's
+wire (about 50 um), from the Liberty tables, as rise and fall in ps, for an
+input edge of 2.51 ns (the kit's limit) and of 0.5 ns.
+
+========================================  =============  ============  =============  ============
+Driver at the pin                         Slow, 2.51 ns  Slow, 0.5 ns  Fast, 2.51 ns  Fast, 0.5 ns
+========================================  =============  ============  =============  ============
+Budget: sg13g2_buf_4, ideal               31.8 / 26.7    31.8 / 26.7   13.3 / 10.8    13.3 / 10.8
+sg13g2_buf_4                              140.4 / 129.5  70.2 / 59.4   83.2 / 78.7    39.6 / 35.4
+sg13g2_buf_16                             116.2 / 117.4  50.9 / 49.6   71.8 / 72.4    30.0 / 31.1
+sg13g2_buf_2, sg13g2_buf_16               32.1 / 31.9    29.1 / 29.5   15.5 / 15.4    13.6 / 13.6
+sg13g2_buf_1, sg13g2_inv_4, sg13g2_inv_8  27.6 / 25.0    26.0 / 23.5   12.3 / 10.9    11.5 / 10.1
+========================================  =============  ============  =============  ============
+
+No single buffer comes near the budget's edge. A buffer followed by two
+inverters does, because the buffer takes the slow edge and drives only the
+first inverter, whose edge into the second is then sharp. That chain takes
+9.6 um of row for each of the 1,732 inputs, 62,850 um2 in all, and it was
+laid out once. Beside engines 0 and 3 the west logic column already held
+92 to 94% of its rows in cells, the chains took it to 97%, and the first
+detailed route left 156,244 violations there against 1 without them. The
+top therefore drives each input with one sg13g2_buf_4, whose edge follows
+the edge that the top's net brings it. The budget's driver must be given a
+real input edge before the input side of the budget can be met in this
+floorplan, and until then the miss stands as an open item with the
+figures below.
+
+The flat timing reports every engine pin's load and input edge against the
+budget in each placement and fails where one is over. The load is the
+wire of the pin's net in the top's extraction and the pins of the top's
+cells on it. The edge is the slew at each of the engine's own loads of
+the pin, against the slew there of the engine timed alone with its own
+constraints and parasitics. The worst figures at the slow corner are
+given in the following table, before the pin buffers (the top of runs C22
+and E12, timed at the RC corners) and with them.
+
+=========  ========================  ======================  ========================  ===================================
+Placement  Load before (fF)          Load with (fF)          Edge before (ps)          Edge with (ps, budget)
+=========  ========================  ======================  ========================  ===================================
+0          229.6, ``job_data[108]``  20.8, ``job_data[53]``  1328.6, ``pkt_data[26]``  108.2 (33.9), ``pkt_data[109]``
+1          237.5, ``job_data[29]``   31.8, ``job_data[23]``  1328.6, ``pkt_data[26]``  114.9 (37.1), ``seq_rsp_seq[26]``
+2          224.6, ``scan_out[1]``    18.7, ``job_data[32]``  1245.2, ``pkt_data[37]``  101.6 (33.0), ``fill_rsp_data[98]``
+3          227.3, ``life_sa[4]``     21.0, ``job_data[99]``  1389.6, ``pkt_desc[28]``  100.4 (35.7), ``fill_rsp_data[56]``
+=========  ========================  ======================  ========================  ===================================
+
+Before the pin buffers, 896 engine outputs carried more than 50 fF and
+1,727 of the 1,732 inputs that the engines read had a slower edge than
+the budget's at the slow corner. With
+them no load is over, and 1,599 of those inputs at the slow corner and
+1,605 at the fast corner still have a slower edge. With the pin
+buffers and the RC corners, the flat setup WNS is +0.266 ns at the slow
+corner and the flat hold WNS +0.027 ns at the fast corner. The worst flat
+slack at an engine port is +0.938 ns of setup (``out_valid``, placement 2)
+and +0.178 ns of hold (``job_data[85]``, placement 3). At the RC corners
+without the buffers it was +0.896 ns of setup (``rst_n``, placement 0) and
++0.066 ns of hold (``job_data[85]``, placement 2), and the buffers' own
+delay gives most of the gain in hold.
 
 9. Protocol Models
 ==================
