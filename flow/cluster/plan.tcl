@@ -64,8 +64,8 @@ set routing_adjustments {0.30 0.30 0.10}
 # Engine pin buffers. Every engine pin that both levels use has a
 # buffer beside it: sg13g2_buf_4, the driver that the engine's budget
 # names at its inputs. The budget gives that driver an ideal input edge,
-# which no cell beside the pin can give from the top's real edges; a
-# buffer and two inverters at each input would, and then filled the west
+# which no cell beside the pin can give from the top's real edges. A
+# buffer and two inverters at each input would, but they filled the west
 # logic column beside engines 0 and 3 until detailed routing failed
 # (Design Specification, Section 8.12).
 set pin_output_buffer  sg13g2_buf_4
