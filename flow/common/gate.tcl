@@ -38,7 +38,7 @@ proc is_unused_input {block name} {
     return [expr {$net eq "NULL" || [llength [$net getITerms]] == 0}]
 }
 
-proc stage_gate {stage} {
+proc stage_gate {stage {judge_slack 1}} {
     set failures {}
     set report [open $::build_dir/gate_$stage.rpt w]
     set block [ord::get_db_block]
@@ -157,10 +157,13 @@ proc stage_gate {stage} {
         lappend failures "[expr {$open_supplies - 10}] more unconnected supply pins"
     }
 
-    # Negative slack only where pending lists it
+    # Negative slack only where pending lists it. A stage whose slack the
+    # next stage repairs and judges only reports it.
     set worst [sta::worst_slack -max]
     puts $report "worst setup slack [format %.3f $worst] ns"
-    if {$worst < 0.0} {
+    if {!$judge_slack} {
+        puts $report "setup slack is judged after the next stage's repair"
+    } elseif {$worst < 0.0} {
         if {[is_pending "$::design:slack:setup/func/slow"]} {
             puts $report "negative setup slack is listed in signoff/pending"
         } else {
