@@ -542,10 +542,12 @@ check-flat: $(FLAT_REPORTS) $(CLUSTER_LAYOUT)/final_timing_slow.rpt $(ENGINE_LAY
 # Continuous integration: every step runs, and the count is printed
 # =====================================================================
 
-# Two lanes run side by side: the function checks, and the layout with
-# its checks. Each step's output goes to its log, and a failed step shows
-# the log's end.
-CI_FUNCTION_STEPS := src function check-reset check-proofs check-checksum-bench
+# The patched copy of the sources comes first, since both lanes read it.
+# Two lanes then run side by side: the function checks, and the layout
+# with its checks. Each step's output goes to its log, and a failed step
+# shows the log's end.
+CI_SOURCE_STEPS   := src
+CI_FUNCTION_STEPS := function check-reset check-proofs check-checksum-bench
 CI_LAYOUT_STEPS   := synth layout
 CI_CHECK_STEPS    := check-floorplan check-gate check-scan check-reset-final check-flat targets-cases early equivalence
 CI_BUILD          := build/ci
@@ -566,12 +568,13 @@ ci:
 	    done; \
 	}; \
 	declare -A jobs=([check-flat]=$(CI_JOBS_check-flat)); \
+	run_steps $(CI_SOURCE_STEPS); \
 	run_steps $(CI_FUNCTION_STEPS) & \
 	{ run_steps $(CI_LAYOUT_STEPS); \
 	  run_steps $(CI_CHECK_STEPS); } & \
 	wait; \
 	passed=$$(cat $(CI_BUILD)/passed 2>/dev/null | wc -l); failed=$$(cat $(CI_BUILD)/failed 2>/dev/null | wc -l); \
-	steps=$$(echo $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS) | wc -w); \
+	steps=$$(echo $(CI_SOURCE_STEPS) $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS) | wc -w); \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -eq $$steps
 
