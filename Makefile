@@ -32,15 +32,21 @@ all: synth layout
 
 src: $(SRC)/applied
 
-$(SRC)/applied: $(SRC_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
-	rm -rf $(SRC)
-	mkdir -p $(SRC)
-	cp -r rtl tb $(SRC)/
-	for patch_file in $(SRC_PATCHES); do \
-	    patch -d $(SRC) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
+# A copy of rtl/ and tb/ with patches applied in order: $(1) folder,
+# $(2) patches. A patch that does not apply exactly stops it.
+define apply_patches
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl tb $(1)/
+	for patch_file in $(2); do \
+	    patch -d $(1) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
 	done
-	find $(SRC) -name '*.rej' -o -name '*.orig' | grep . && exit 1 || true
-	printf '%s\n' $(SRC_PATCHES) > $@
+	find $(1) -name '*.rej' -o -name '*.orig' | grep . && exit 1 || true
+	printf '%s\n' $(2) > $(1)/applied
+endef
+
+$(SRC)/applied: $(SRC_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	$(call apply_patches,$(SRC),$(SRC_PATCHES))
 
 # Synthesis reads the RTL alone. Its sum is rewritten only when it
 # changes, so that a change of the bench does not start the layout again.
@@ -402,13 +408,7 @@ CHECKSUM_BENCH14_PATCHES := eco/rtl.patch eco/tb.patch eco/metal/rtl.patch eco/m
 CHECKSUM_SOURCES          = $(patsubst $(SRC)/%,%,$(shell jq -r '.files[], .bench.files[]' design.json))
 
 $(CHECKSUM_BENCH14)/applied: $(CHECKSUM_BENCH14_PATCHES) $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
-	rm -rf $(CHECKSUM_BENCH14)
-	mkdir -p $(CHECKSUM_BENCH14)
-	cp -r rtl tb $(CHECKSUM_BENCH14)/
-	for patch_file in $(CHECKSUM_BENCH14_PATCHES); do \
-	    patch -d $(CHECKSUM_BENCH14) -p1 --fuzz=0 --batch --no-backup-if-mismatch < $$patch_file || exit 1; \
-	done
-	printf '%s\n' $(CHECKSUM_BENCH14_PATCHES) > $@
+	$(call apply_patches,$(CHECKSUM_BENCH14),$(CHECKSUM_BENCH14_PATCHES))
 
 .PHONY: check-checksum-bench
 
