@@ -185,10 +185,10 @@ sg13g2_buf_4 from an ideal edge, and outputs drive 50 fF.
 The top presents these at every engine pin that both levels use with an
 sg13g2_buf_4 beside the pin, which it keeps, with its net to the pin, from
 later repair. An output drives only that buffer and the wire to it, at
-most 31.8 fF at the slow corner. An input is driven by the buffer, whose
-edge follows the edge of the top's net, so at the engine's own loads it is
-up to 77.8 ps slower than the budget's driver gives at the slow corner and
-33.0 ps at the fast corner. That miss is an open item, and the flat timing
+most 28.5 fF at the slow corner (runs C26 and E16). An input is driven by
+the buffer, whose edge follows the edge of the top's net, so at the
+engine's own loads it is up to 70.9 ps slower than the budget's driver
+gives at the slow corner and 29.2 ps at the fast corner. That miss is an open item, and the flat timing
 reports every pin's load and edge in each placement.
 
 The budget was revised once, on the early side alone. With a minimum of
@@ -209,40 +209,39 @@ the layout with the pin buffers.
 ====  ====  ========================================  ======  =======  ==========================  ============================
 Edge  Dir   Ports                                     Max     Min      Worst setup (placement)     Worst hold (placement)
 ====  ====  ========================================  ======  =======  ==========================  ============================
-West  In    ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,  4.5 ns  0 ns     +1.606 ns,                  +0.348 ns,
-            ``pkt_data*``, ``pkt_desc*``,                              ``fill_rsp_data[98]`` (0)   ``out_permit_thread[3]`` (3)
+West  In    ``pkt_valid``, ``pkt_sop``, ``pkt_eop``,  4.5 ns  0 ns     +1.205 ns,                  +0.424 ns,
+            ``pkt_data*``, ``pkt_desc*``,                              ``fill_rsp_data[94]`` (0)   ``life_ack`` (1)
             ``out_credit``, ``out_permit_*``,
             ``fill_rsp_*``, ``life_ack``
-West  Out   ``pkt_credit``, ``fill_req_*``,           4.5 ns  0 ns     +1.739 ns,                  +0.271 ns,
-            ``life_valid``, ``life_sa*``,                              ``fill_req_valid`` (1)      ``life_hard[22]`` (3)
+West  Out   ``pkt_credit``, ``fill_req_*``,           4.5 ns  0 ns     +4.596 ns,                  +0.149 ns,
+            ``life_valid``, ``life_sa*``,                              ``pkt_credit`` (0)          ``life_hard[23]`` (2)
             ``life_bytes*``, ``life_soft*``,
             ``life_hard*``
-West  Out   ``out_valid``, ``out_data*``,             4.5 ns  -0.1 ns  +0.938 ns,                  +0.325 ns,
-            ``out_last``, ``out_ordered``,                             ``out_valid`` (2)           ``out_thread[0]`` (3)
+West  Out   ``out_valid``, ``out_data*``,             4.5 ns  -0.1 ns  +2.309 ns,                  +0.188 ns,
+            ``out_last``, ``out_ordered``,                             ``out_data[8]`` (3)         ``out_data[22]`` (1)
             ``out_thread*``
-West  In    ``rst_n``                                 4.5 ns  0 ns     +0.995 ns (2)               +1.166 ns (1)
-West  Both  ``scan_in*``, ``scan_out*``               4.5 ns  0 ns     +1.218 ns,                  +0.362 ns,
-                                                                       ``scan_out[2]`` (3)         ``scan_in[0]`` (0)
-East  In    ``seq_slot``, ``seq_rsp_*``,              4.5 ns  0 ns     +2.392 ns,                  +0.433 ns,
-            ``job_credit``, ``cpl_valid``,                             ``seq_rsp_seq[21]`` (2)     ``job_credit`` (2)
+West  In    ``rst_n``                                 4.5 ns  0 ns     +0.785 ns (0)               +1.323 ns (2)
+West  Both  ``scan_in*``, ``scan_out*``               4.5 ns  0 ns     +0.765 ns,                  +0.369 ns,
+                                                                       ``scan_out[1]`` (2)         ``scan_in[1]`` (0)
+East  In    ``seq_slot``, ``seq_rsp_*``,              4.5 ns  0 ns     +2.633 ns,                  +0.405 ns,
+            ``job_credit``, ``cpl_valid``,                             ``seq_rsp_seq[12]`` (2)     ``cpl_data[22]`` (2)
             ``cpl_data*``
-East  Out   ``seq_req_*``, ``job_data*``              4.5 ns  -0.1 ns  +5.083 ns,                  +0.178 ns,
-                                                                       ``seq_req_valid`` (0)       ``job_data[85]`` (3)
-East  Out   ``job_valid``                             4.5 ns  0 ns     +5.622 ns (2)               +0.231 ns (3)
+East  Out   ``seq_req_*``, ``job_data*``              4.5 ns  -0.1 ns  +4.664 ns,                  +0.154 ns,
+                                                                       ``job_data[65]`` (0)        ``seq_req_seq[25]`` (1)
+East  Out   ``job_valid``                             4.5 ns  0 ns     +5.482 ns (0)               +0.241 ns (2)
 ====  ====  ========================================  ======  =======  ==========================  ============================
 
-Against runs C22 and E12, timed with the nominal RC at every corner, the
-hold of every group rose, the worst from +0.056 to +0.178 ns, because each
-crossing now passes one more buffer. The setup of the egress outputs fell
-from +1.483 to +0.938 ns and that of the SA fill requests from +4.490 to
-+1.739 ns. Those figures include the maximum RC at the slow corner, which
-on runs C22 and E12 alone took the worst engine port from +1.102 to
-+0.896 ns of setup.
+These figures are those of runs C26 and E16 (make check-flat). Against
+runs C22 and E12 of release 1.1, timed with the nominal RC at every
+corner, the worst hold of an engine port rose from +0.056 to +0.149 ns,
+because each crossing now passes one more buffer, and the worst setup
+fell from +1.102 to +0.765 ns, which includes the maximum RC at the slow
+corner.
 
 In shift every engine port has 20 ns, half the 40 ns period, with the
-same minimums. There the worst flat slack at an engine port is +22.671 ns
-of setup (``rst_n``, placement 2) and +0.178 ns of hold (``job_data[85]``,
-placement 3), on the same layout. The budget files and the flat timing of
+same minimums. There the worst flat slack at an engine port is +22.241 ns
+of setup (``rst_n``, placement 0) and +0.149 ns of hold
+(``life_hard[23]``, placement 2), on the same layouts. The budget files and the flat timing of
 every port in every placement are part of the hand-off (Section 8.1).
 
 3. Clock

@@ -989,7 +989,7 @@ between it and the pin buffer, because port buffering and hold repair
 leave a net alone whose driver or load is kept. The reset and the scan
 enable reach the pin buffers through a buffer of their own, away from the
 repair tree of the top's flip-flops. The stage gives the figures in the
-following table on the layout of this revision.
+following table on run C26.
 
 ==============================  ==========================================
 Item                            Value
@@ -997,8 +997,8 @@ Item                            Value
 Outputs buffered                1,432 (48 more are unread by the top)
 Inputs buffered                 1,732 (212 more are unread by the engine)
 Port and branch buffers         34 and 2
-Input buffer to its pin         Median 23.0 um, largest 69.0 um
-Output buffer to its pin        Median 45.4 um, largest 95.0 um
+Input buffer to its pin         Median 23.0 um, largest 57.5 um
+Output buffer to its pin        Median 41.8 um, largest 83.6 um
 ==============================  ==========================================
 
 The load budget holds with wide margin, because the buffer's input and at
@@ -1040,26 +1040,26 @@ cells on it. The edge is the slew at each of the engine's own loads of
 the pin, against the slew there of the engine timed alone with its own
 constraints and parasitics. The worst figures at the slow corner are
 given in the following table, before the pin buffers (the top of runs C22
-and E12, timed at the RC corners) and with them.
+and E12, timed at the RC corners) and with them (runs C26 and E16).
 
-=========  ========================  ======================  ========================  ===================================
-Placement  Load before (fF)          Load with (fF)          Edge before (ps)          Edge with (ps, budget)
-=========  ========================  ======================  ========================  ===================================
-0          229.6, ``job_data[108]``  20.8, ``job_data[53]``  1328.6, ``pkt_data[26]``  108.2 (33.9), ``pkt_data[109]``
-1          237.5, ``job_data[29]``   31.8, ``job_data[23]``  1328.6, ``pkt_data[26]``  114.9 (37.1), ``seq_rsp_seq[26]``
-2          224.6, ``scan_out[1]``    18.7, ``job_data[32]``  1245.2, ``pkt_data[37]``  101.6 (33.0), ``fill_rsp_data[98]``
-3          227.3, ``life_sa[4]``     21.0, ``job_data[99]``  1389.6, ``pkt_desc[28]``  100.4 (35.7), ``fill_rsp_data[56]``
-=========  ========================  ======================  ========================  ===================================
+=========  ========================  ===========================  ========================  ==============================
+Placement  Load before (fF)          Load with (fF)               Edge before (ps)          Edge with (ps, budget)
+=========  ========================  ===========================  ========================  ==============================
+0          229.6, ``job_data[108]``  18.9, ``job_data[9]``        1328.6, ``pkt_data[26]``  103.7 (32.9), ``pkt_data[21]``
+1          237.5, ``job_data[29]``   28.5, ``seq_req_seq[47]``    1328.6, ``pkt_data[26]``  103.8 (32.9), ``pkt_data[21]``
+2          224.6, ``scan_out[1]``    18.6, ``seq_req_thread[1]``  1245.2, ``pkt_data[37]``  102.3 (32.9), ``pkt_data[21]``
+3          227.3, ``life_sa[4]``     23.2, ``seq_req_sa[1]``      1389.6, ``pkt_desc[28]``  103.2 (33.9), ``pkt_data[25]``
+=========  ========================  ===========================  ========================  ==============================
 
 Before the pin buffers, 896 engine outputs carried more than 50 fF and
 1,727 of the 1,732 inputs that the engines read had a slower edge than
 the budget's at the slow corner. With
-them no load is over, and 1,599 of those inputs at the slow corner and
-1,605 at the fast corner still have a slower edge. With the pin
-buffers and the RC corners, the flat setup WNS is +0.266 ns at the slow
-corner and the flat hold WNS +0.027 ns at the fast corner. The worst flat
-slack at an engine port is +0.938 ns of setup (``out_valid``, placement 2)
-and +0.178 ns of hold (``job_data[85]``, placement 3). At the RC corners
+them no load is over, and 1,696 of those inputs at the slow corner and
+1,699 at the fast corner still have a slower edge. With the pin
+buffers and the RC corners, the flat setup WNS is +0.130 ns at the slow
+corner and the flat hold WNS +0.018 ns at the fast corner. The worst flat
+slack at an engine port is +0.765 ns of setup (``scan_out[1]``, placement
+2) and +0.149 ns of hold (``life_hard[23]``, placement 2). At the RC corners
 without the buffers it was +0.896 ns of setup (``rst_n``, placement 0) and
 +0.066 ns of hold (``job_data[85]``, placement 2), and the buffers' own
 delay gives most of the gain in hold.
