@@ -126,6 +126,13 @@ signoff-62  engine  density         n/a         n/a       n/a     n/a           
 signoff-63  top     density         n/a         n/a       n/a     n/a                 12   642,598          metal-01.rst
 signoff-64  top     frozen (1.2)    n/a         n/a       n/a     n/a                 n/a  642,598          metal-01.rst
 signoff-65  top     mutants (1.1)   n/a         n/a       n/a     n/a                 n/a  642,598          metal-01.rst
+E16         engine  detailed route  +0.410      0         +0.078  n/a                 0    464,064          layout-09.rst
+C26/1       top     detailed route  -0.329      n/a       n/a     11,123              0    639,512          layout-09.rst
+C26/2       top     detailed route  n/a         n/a       n/a     n/a                 542  639,512          layout-09.rst
+C26/3       top     detailed route  n/a         n/a       n/a     n/a                 n/a  639,512          layout-09.rst
+C26         top     ECO             +0.279      0         +0.058  10,399              0    639,512          layout-09.rst
+signoff-66  engine  sign-off        +0.459      0         +0.068  n/a                 0    464,064          layout-09.rst
+signoff-67  top     sign-off        +0.306      0         +0.038  n/a                 0    639,512          layout-09.rst
 ==========  ======  ==============  ==========  ========  ======  ==================  ===  ===============  ==============
 
 Placed slack before global route: E3 +0.766 ns, C5 +0.118 ns, C6 +0.137
@@ -197,7 +204,14 @@ ran the kit's density rules once on runs E15 and C25, where the DRC column
 counts the rules that failed. Runs signoff-64 and 65 tried release 1.2's
 frozen check of the top and release 1.1's mutant draw of the top again,
 with the same results (the start refused as the final layout, and 25 of
-30 with survivor 14 undecided). The mutant and
+30 with survivor 14 undecided). Runs E16 and C26 are the layouts of
+release 1.5, laid out anew with the IPv6 UDP checksum, the engine pin
+buffers and the RC-corner views (record layout-09). Runs C26/1 to C26/3
+are the top's first routes with the pin buffers from the same placement:
+1 missed setup on its extracted routes, 2 left router violations and 3
+was stopped in routing. Their cell area, and that of E16 and C26, is
+counted from the synthesized netlist with the kit's cell sizes. Runs
+signoff-66 and 67 signed off both levels with ``--record``. The mutant and
 coverage runs of the bench are recorded in
 mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
 of runs signoff-09 and layout-06.

@@ -1,5 +1,5 @@
 name,figure,value
-esp_cluster,bench_cycles_per_packet,6.68
+esp_cluster,bench_cycles_per_packet,6.62
 esp_cluster,bench_fill_latency_e0,4
 esp_cluster,bench_fill_latency_e1,4
 esp_cluster,bench_fill_latency_e2,4
@@ -11,19 +11,19 @@ esp_cluster,bench_seq_latency_e1,5
 esp_cluster,bench_seq_latency_e2,5
 esp_cluster,bench_seq_latency_e3,5
 esp_cluster,bench_seq_latency_max,5
-esp_cluster,cell_area_um2,965644
+esp_cluster,cell_area_um2,953168
 esp_cluster,core_area_um2,6.49648e+06
 esp_cluster,die_area_um2,6.99889e+06
 esp_cluster,excepted_endpoints,9
 esp_cluster,exceptions,7
-esp_cluster,hold_slack_ns,0.048395
+esp_cluster,hold_slack_ns,0.038368
 esp_cluster,max_delays_ns,2
 esp_cluster,period_ns,8
-esp_cluster,power_mw,145.57
-esp_cluster,setup_slack_ns,0.195272
-esp_cluster,synth_cells,30051
+esp_cluster,power_mw,144.051
+esp_cluster,setup_slack_ns,0.305969
+esp_cluster,synth_cells,29931
 esp_cluster,timed_endpoints,44891
-esp_cluster,wire_length_um,6.38837e+06
+esp_cluster,wire_length_um,6.23495e+06
 esp_cluster_eco,bench_cycles_per_packet,6.68
 esp_cluster_eco,bench_fill_latency_e0,4
 esp_cluster_eco,bench_fill_latency_e1,4
@@ -99,7 +99,7 @@ esp_cluster_spare,setup_slack_ns,0.197107
 esp_cluster_spare,synth_cells,30051
 esp_cluster_spare,timed_endpoints,44891
 esp_cluster_spare,wire_length_um,6.39864e+06
-esp_engine,bench_cycles_per_packet,6.68
+esp_engine,bench_cycles_per_packet,6.62
 esp_engine,bench_fill_latency_e0,4
 esp_engine,bench_fill_latency_e1,4
 esp_engine,bench_fill_latency_e2,4
@@ -111,18 +111,18 @@ esp_engine,bench_seq_latency_e1,5
 esp_engine,bench_seq_latency_e2,5
 esp_engine,bench_seq_latency_e3,5
 esp_engine,bench_seq_latency_max,5
-esp_engine,cell_area_um2,614134
+esp_engine,cell_area_um2,623364
 esp_engine,core_area_um2,1.07177e+06
 esp_engine,die_area_um2,1.09166e+06
 esp_engine,excepted_endpoints,0
 esp_engine,exceptions,4
-esp_engine,hold_slack_ns,0.062211
+esp_engine,hold_slack_ns,0.067544
 esp_engine,period_ns,8
-esp_engine,power_mw,24.8466
-esp_engine,setup_slack_ns,0.457919
-esp_engine,synth_cells,26420
-esp_engine,timed_endpoints,34358
-esp_engine,wire_length_um,2.15836e+06
+esp_engine,power_mw,24.332
+esp_engine,setup_slack_ns,0.458576
+esp_engine,synth_cells,26927
+esp_engine,timed_endpoints,34382
+esp_engine,wire_length_um,2.13762e+06
 esp_engine_eco,bench_cycles_per_packet,6.68
 esp_engine_eco,bench_fill_latency_e0,4
 esp_engine_eco,bench_fill_latency_e1,4
