@@ -9,7 +9,7 @@ with 7 SRAMs. Four copies of one hardened partition, `esp_engine`, each with
 complete the packets. The cluster has 137,662 cells at synthesis (26,931 in
 each engine and 29,938 in the top).
 
-**Release 1.5 is commit «REL». The engine is signed off (SIGNOFF PASS);
+**Release 1.5 is commit 78b2170. The engine is signed off (SIGNOFF PASS);
 the top is not.** After it only this README changed. Release 1.5 computes the UDP checksum
 of an outbound packet under an IPv6 outer header, which release 1.4 sent as
 0, and drops an inbound one whose checksum is 0 (Interface Specification,
