@@ -213,5 +213,6 @@ was stopped in routing. Their cell area, and that of E16 and C26, is
 counted from the synthesized netlist with the kit's cell sizes. Runs
 signoff-66 and 67 signed off both levels with ``--record``. The mutant and
 coverage runs of the bench are recorded in
-mutants-01.rst to mutants-05.rst, and the flat timing runs in the records
-of runs signoff-09 and layout-06.
+mutants-01.rst to mutants-05.rst, the flat timing runs in the records
+of runs signoff-09 and layout-06, and the packet rate at fixed crypto
+round trips in rate-01.rst.
