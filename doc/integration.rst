@@ -25,9 +25,11 @@ with the interface resets of the packet buffer and of the crypto subsystem,
 so that no job, completion or partly sent packet survives on either side.
 It must stay low for at least 4 rising edges of ``clk``, which covers the
 two synchronizer stages with a margin of two edges. Assertion may be
-asynchronous and clears every flip-flop at once, and the cluster
-synchronizes the release (Sundress-ESP Interface Specification, Section
-1.1).
+asynchronous and clears at once every control flip-flop (valid bits,
+states, counters, pointers and credits) and every flip-flop of the
+engines. The top's data and list registers are not reset and are read
+only behind a control flip-flop that is. The cluster synchronizes the
+release (Sundress-ESP Interface Specification, Section 1.1).
 
 After release the cluster sweeps its SA table, replay and lifetime entries
 to zero for 512 cycles. From the assertion until the sweep ends,
@@ -159,7 +161,9 @@ Section  Rule
          discarded. The old SA's hard notice is still sent.
 5        Whether a packet accepted before a ``read`` is counted
          in the values read is free.
-7        Each job goes to the free lane, lane 0 first on a tie.
+7        Each job goes to a free lane, one that holds no job
+         (``jobN_valid`` low) whatever its ready, lane 0 first
+         when both are free.
          Completions are matched to their jobs by the tag
          {``engine``, ``thread``}, and a completion for a thread
          that waits for none is dropped and counted as stale.
@@ -370,6 +374,15 @@ The packet buffer must do the following.
   checksum and protocol or next-header fields, so addresses, TTL or hop
   limit, traffic class, flow label and UDP ports must be correct in the
   template.
+* Set DF in an IPv4 template. Every packet of an SA carries the
+  template's Identification, which IP allows only for atomic datagrams
+  (Updated Specification of the IPv4 ID Field, Section 4.1).
+* Handle DSCP and ECN between inner and outer headers, since the cluster
+  neither reads nor writes an inner header (Security Architecture for the
+  Internet Protocol, Section 5.1.2, and Tunnelling of Explicit Congestion
+  Notification, Section 4): set them in each outbound template, and on
+  decapsulation apply the outer header's ECN to the inner header, which
+  the slot holds together with the outer header.
 * For an inbound packet with an IPv6 outer header and UDP encapsulation,
   verify a UDP checksum other than 0 over the whole datagram (Internet
   Protocol, Version 6 (IPv6) Specification, Section 8.1) and discard a
@@ -412,9 +425,10 @@ Specification, Section 7).
   with ``icv_fail``.
 
 At one packet every 10 cycles the 64 threads of the cluster allow a mean
-residence of 640 cycles for each packet, and the crypto round trip must fit
-within it for the rate to hold (Sundress-ESP Design Specification, Section
-8.4).
+residence of 640 cycles for each packet. The cluster's own steps take about
+125 cycles of it besides the crypto round trip (job taken to completion
+offered), so the rate holds only up to a mean round trip of about 515
+cycles (Sundress-ESP Design Specification, Section 8.4).
 
 8. Hand-off Views
 =================

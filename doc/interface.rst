@@ -41,7 +41,12 @@ Port                 Dir    Function
 ``rst_n`` is the gateway's datapath reset. It is asserted together with the
 interface resets of the packet buffer and the crypto subsystem, so no job,
 completion or partly sent packet survives it on either side. Assertion
-clears every flip-flop at once. Release passes through a two-stage
+clears every control flip-flop (valid bits, states, counters, pointers and
+credits) at once, and every flip-flop of the engines. The top's data and
+list registers (the egress buffer entries, the lane arbiter's job buffer,
+the order list's SA and link fields, the grant queues, the replay request
+fields and the data outputs) are not reset and are read only behind a
+control flip-flop that is. Release passes through a two-stage
 synchronizer (``esp_reset_sync``), and the engines receive the synchronized
 reset. SRAM contents are not reset.
 
@@ -298,7 +303,8 @@ consecutive cycles, and it sends a packet to an engine only when it holds
 a credit for that engine. The engine writes each beat into its header
 buffer as two 64-bit words in the two cycles that follow.
 
-Each engine starts with 16 credits after reset. An engine pulses
+Each engine starts with 16 credits after reset, and takes a ``pkt_`` beat
+in any cycle after its ``rst_n`` is released. An engine pulses
 ``pkt_credit`` once for each thread that frees. A thread frees only after
 its packet's last egress beat has left the engine, and after its lifetime
 update, if any, has been acknowledged.
@@ -317,12 +323,12 @@ engine's oldest list entry is thread T, and no older entry of any engine
 has its SA. The engine sends its ordered packets in grant order, and sends
 the descriptor beat of one only while the permit names its thread with
 ``out_permit_valid`` high. A permit never names a thread before that
-thread's packet may be sent, and it moves to the next entry 3 cycles after
-the packet's first beat reaches the merge, 4 at the engine's input
-flip-flop. Until then it names the thread just sent. That thread is no
-longer in the engine's outbound queue and cannot be queued again before it
-frees and takes a new packet, so the leftover permit never matches the
-thread that waits.
+thread's packet may be sent. Once a packet's first beat is on ``out_``,
+the new permit is at the engine pin in the third cycle after that cycle,
+and at the engine's input flip-flop in the fourth. Until then it names the
+thread just sent. That thread is no longer in the engine's outbound queue
+and cannot be queued again before it frees and takes a new packet, so the
+leftover permit never matches the thread that waits.
 
 Unordered packets (every inbound packet, and outbound packets that hold no
 list entry because they were dropped before or at assign) can be sent at
@@ -392,10 +398,11 @@ completion in every cycle.
 
 A data packet goes to its home engine (SA index modulo 4) when that engine
 has a credit, otherwise to the engine with the most credits (lowest index
-on a tie), otherwise ingress stalls. A control packet goes to the
-configuration unit. A packet with ``kind`` 3 or a bad ``hdr_len`` is not
-sent to an engine, and the configuration unit returns its drop. Packets
-are dispatched in ingress order. A packet behind a configuration write is
+on a tie). With no credit at all the dispatcher takes the packet's first
+beat and then holds ``ing_tready`` low until that packet is dispatched. A
+control packet goes to the configuration unit. A packet with ``kind`` 3 or
+a bad ``hdr_len`` is not sent to an engine, and the configuration unit
+returns its drop. Packets are dispatched in ingress order. A packet behind a configuration write is
 not dispatched until that write has ended (Section 5).
 
 4.2 Inbound processing
@@ -404,9 +411,10 @@ not dispatched until that write has ended (Section 5).
 An inbound packet is parsed, its SA is looked up in the engine's cache
 (filling on a miss), and it is checked in this order: header and lengths,
 SA valid and inbound, SA not expired, SPI, then the replay check. The
-check infers the high half of the sequence number from the window (RFC
-4303, Appendix A2, window of 64) and returns the full 64-bit number. A
-high half inferred below 0 or above 2^32 - 1 fails the check.
+check infers the high half of the sequence number from the window (IP
+Encapsulating Security Payload (ESP), Appendix A2, window of 64) and
+returns the full 64-bit number. A high half inferred below 0 or above
+2^32 - 1 fails the check.
 The engine keeps it, uses it in the cipher job and sends it with the
 commit. After a good completion with good padding, or of a dummy packet,
 the commit compares the kept 64-bit number with the current window
@@ -584,11 +592,14 @@ Op     Name                Beats
 4      ``read_status``     One beat, ignored
 =====  ==================  ===================================================
 
-Every control packet leaves one egress descriptor with status response
-(or drop with ``bad_descriptor`` for an unknown ``op`` or a beat count
-other than the table's). The response's data beats are as follows, and its
-``hdr_len`` counts their bytes (40 for ``read``, 12 for ``read_status``,
-0 otherwise).
+A control packet's ``hdr_len`` sets only its beat count (``hdr_len``/16
+rounded up), and each field is taken whole from its beat, so an
+``install`` with ``hdr_len`` 33 to 39 still writes the whole lifetime
+word. Every control packet leaves one egress descriptor with status
+response (or drop with ``bad_descriptor`` for an unknown ``op`` or a beat
+count other than the table's). The response's data beats are as follows,
+and its ``hdr_len`` counts their bytes (40 for ``read``, 12 for
+``read_status``, 0 otherwise).
 
 =================  ======================================================
 Op                 Response data
@@ -610,11 +621,12 @@ lifetime pipelines are idle, and then writes the replay entry, the lifetime
 entry and the new SA entry, in that order, the last with its invalidation.
 ``remove`` writes the SA entry to zero with its invalidation, so a later
 ``read`` returns an all-zero entry, unless a packet still in flight then
-reaches the hard limit (Section 4.4). Ingress is held
-behind either operation until its last write and invalidation have reached
-every engine. A hard expiry of the SA is discarded from the time the
-``install`` is accepted until its new SA entry is written, so it can never
-mark the new SA expired, and the wait never depends on it. The
+reaches the hard limit (Section 4.4). Behind either operation the
+dispatcher takes the first beat of the next packet and then holds
+``ing_tready`` low until the operation's last write and invalidation have
+reached every engine. A hard expiry of the SA is discarded from the time
+the ``install`` is accepted until its new SA entry is written, so it can
+never mark the new SA expired, and the wait never depends on it. The
 configuration unit examines the lifetime unit's expiry request in every
 cycle of that window, and never writes the new SA entry while a request for
 that SA is still waiting. The old SA's hard notice is still sent.
@@ -654,9 +666,10 @@ packets are dropped with ``sa_invalid``.
 
 The ESN word of an inbound SA is the highest authenticated sequence number
 T, and bit i of its window word is set when T - i has been received. The
-ESN word of an outbound SA is the last assigned number. The lifetime word
-holds the byte count (39:0), the packet count (61:40), the soft notice flag
-(62) and the hard expiry flag (63).
+ESN word of an outbound SA is the last assigned number, and assign leaves
+its window word unchanged. The lifetime word holds the byte count (39:0),
+the packet count (61:40), the soft notice flag (62) and the hard expiry
+flag (63).
 
 6. Notices
 ==========
@@ -669,9 +682,10 @@ update that sent the notice, so that notice's flag is set in it.
 7. Cipher Jobs and Completions
 ==============================
 
-The lane arbiter sends each engine's jobs to the lane that is free (lane 0
-first on a tie) and adds the engine number to the tag. The following table
-defines ``job0_data`` and ``job1_data``.
+The lane arbiter sends each engine's jobs to a free lane, one that holds
+no job (``jobN_valid`` low) whatever its ready, lane 0 first when both are
+free, and adds the engine number to the tag. The following table defines
+``job0_data`` and ``job1_data``.
 
 ===========  ==============  ================================================
 Bits         Field           Meaning

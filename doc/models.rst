@@ -236,9 +236,9 @@ needed, and the model confirms it.
 
 The sequence number is scaled to a high half of 2 values and a low half of
 2 bits (full numbers 0 to 7), with a window of 2 bits. High-half inference
-(RFC 4303, Appendix A2) depends only on the low half modulo its size and on
-the window, so with the window below half of the low-half range every case
-of the inference is still reached: the window inside one low-half period,
+(IP Encapsulating Security Payload (ESP), Appendix A2) depends only on the
+low half modulo its size and on the window, so with the window below half
+of the low-half range every case of the inference is still reached: the window inside one low-half period,
 the window across the low-half wrap, and numbers on both sides of it. An
 inferred high half outside the number space is treated as number 0, which
 always fails.

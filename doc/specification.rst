@@ -219,7 +219,9 @@ logic that drives it. SRAM contents are not reset (Section 5.1).
 The dispatcher keeps a credit count of free thread contexts for each engine,
 16 after reset. A data packet goes to its home engine (SA index modulo 4)
 when that engine has a credit, otherwise to the engine with the most
-credits (the lowest index on a tie), otherwise ingress stalls. Packets are
+credits (the lowest index on a tie). With no credit at all the dispatcher
+takes the packet's first beat into its one-beat ingress register and holds
+``ing_tready`` low until that packet is dispatched. Packets are
 dispatched in ingress order. An SA therefore stays with one engine while
 that engine keeps up, and its packets are spread over the other engines
 when it does not.
@@ -379,11 +381,13 @@ first beat's arrival, the list update, the permit flip-flop, the engine's
 input flip-flop and the engine's output flip-flop, 5 cycles, which lets one
 SA use all four engines (Section 8.5).
 
-The permit that an engine sees names the thread just sent for 4 cycles
-after its first beat, until the list update reaches the engine's input
-flip-flop. That thread can be queued again only after it frees and takes
-a new packet, whose header write and 5-cycle assign alone take at least 9
-cycles, so the leftover permit never matches a waiting thread. The
+The permit that an engine sees names the thread just sent until the list
+update reaches it: the new permit is at the engine pin in the third cycle
+after the cycle in which the first beat is on ``out_``, and at the
+engine's input flip-flop in the fourth. That thread can be queued again
+only after it frees and takes a new packet, whose header write and 5-cycle
+assign alone take at least 9 cycles, so the leftover permit never matches
+a waiting thread. The
 merge's assertion that every ordered first beat is first in its SA would
 stop the bench if it did. First beats that arrive in one cycle are queued
 in engine order, which is free, since two entries of one SA are never
@@ -489,8 +493,13 @@ dropped with ``bad_header``. The parser reads both checksum bytes at every
 There is one clock and one reset. ``rst_n`` is the gateway's datapath reset
 and is asserted together with the interface resets of the packet buffer and
 the crypto subsystem, so no job, completion or partly sent packet survives
-it on either side. It is asserted asynchronously, clears every flip-flop at
-once, and is released through ``esp_reset_sync``. The engines take the
+it on either side. It is asserted asynchronously and clears at once every
+control flip-flop (valid bits, states, counters, pointers and credits) and
+every flip-flop of the engines. The top's data and list registers (the
+egress buffer entries, the lane arbiter's job buffer, the order list's SA
+and link fields, the grant queues, the replay request fields and the data
+outputs) are not reset and are read only behind a control flip-flop that
+is. It is released through ``esp_reset_sync``. The engines take the
 synchronized reset. Packets inside the cluster are lost, and the packet
 buffer frees their slots on its own reset.
 
@@ -658,31 +667,33 @@ the Sundress-ESP Floorplan document. Packets come from the packet buffer on
 the west edge, pass through an engine, leave for the crypto lanes on the
 east edge and return to the same engine. The four engines stand in one
 column between a west strip and an east strip of top logic. The regions
-of the placed design (run C5) are listed in the following table.
+of the layout (run C26) are listed in the following table.
 
 ==============  ========================  ===============================================
 Region          Size or place (um)        Contents
 ==============  ========================  ===============================================
-Die             2909.28 x 2400.30         6.983 mm2 against the ceiling of 7.0 mm2
+Die             2957.76 x 2366.28         6.999 mm2 against the ceiling of 7.0 mm2
 Engine          1900.00 x 574.56 each     Header buffer SRAMs along the north edge, SA
                                           cache SRAMs along the south edge, logic between
-Engine column   x 509.28 to 2409.28       Engines 0 to 3 from the south, R0, MX, R0, MX,
-                                          with 34.02 um channels
-West strip      x 0 to 509.28             SA table and lifetime SRAMs turned R90 against
+Engine column   x 557.76 to 2457.76       Engines 0 to 3 from the south, R0, MX, R0, MX,
+                                          with 22.68 um channels
+West strip      x 0 to 557.76             SA table and lifetime SRAMs turned R90 against
                                           the die edge, dispatcher and egress merge at
                                           mid-height
-East strip      x 2409.28 to 2909.28      Replay SRAMs in two columns facing pin to pin
+East strip      x 2457.76 to 2957.76      Replay SRAMs in two columns facing pin to pin
                                           (inner R90, outer R270), lane arbiter by the pins
 Keep-out        500 x 400                 North-east corner, no cells and no signal routing
 ==============  ========================  ===============================================
 
 The plan's die of 2800 x 2420 um assumed a 400 um west strip and 20 um
 channels. At 62% a 400 um strip holds about 279,000 um2 of cells, and the
-west units need 441,480 um2, so the west strip is sized from its cells like
-the engine. The top's wires between the strips can only pass through the
-channels, because the engines close every signal layer and TopMetal1 runs
-north to south. The channels are therefore the widest whole number of rows,
-at most 40 um, that keeps the die within 7.0 mm2, which is nine rows.
+west units need 441,480 um2, so the west strip is wider. The top's wires
+between the strips can only pass through the channels, because the
+engines close every signal layer and TopMetal1 runs north to south. The
+channels take the fewest whole rows that reach the plan's 20 um, six rows
+(22.68 um), which carry the crossing nets, and the west strip takes the
+rest of the 7.0 mm2, since its logic column carries every engine bus
+(Sundress-ESP Floorplan, Sections 2.2 and 2.3).
 
 The mirrored engines put their SRAM backs against those of their
 neighbours, so the channels carry no pins. Engine west-edge pins lie between
@@ -780,8 +791,15 @@ least two engines. Mixed SAs spread over their home engines, and a single SA
 spreads by diversion (Section 8.5).
 
 The 64 threads of the cluster can hold each packet for a mean of up to 640
-cycles (5.1 us) at one packet every 10 cycles. This bounds the mean crypto
-round trip at which the rate holds.
+cycles (5.1 us) at one packet every 10 cycles. A thread is taken from its
+packet's first beat until its credit returns, and besides the crypto round
+trip (job taken to completion offered) the cluster's own steps hold it
+about 125 cycles, so the rate holds up to a mean round trip of about 515
+cycles (4.1 us). With 64-byte inbound packets on 8 SAs and every output
+ready (record rate-01), round trips of 500 and 520 cycles gave 9.72 to
+9.77 and 9.97 to 10.05 cycles per packet over three seeds, and each
+packet's mean residence from ingress to egress exceeded the round trip by
+107 to 122 cycles.
 
 8.5 Single-SA throughput
 ------------------------
@@ -841,28 +859,31 @@ The die is as wide as the west strip, the engine (1900 um) and the east
 strip (500 um, set by the keep-out), and 4h + 3c tall for an engine height
 h and a channel width c. The engine width must hold the SA cache row of two
 784.48 um macros. The engine height followed from its cells at 62% of the
-placeable area, and the west strip's width from its cells at 62%. The
-engine's 150 rows are fixed with the outline at RTL freeze, and a later
-RTL change keeps them and is judged by its utilization. The
-figures of the placed design (run C5) are given in the following table.
+placeable area. The channels take the fewest rows that reach 20 um, and
+the west strip takes the rest of the 7.0 mm2. The engine's 150 rows are
+fixed with the outline at RTL freeze, and a later RTL change keeps them
+and is judged by its utilization. The figures of the layout (run C26) are
+given in the following table.
 
 =====================  ===================  ==========================================
 Item                   Value                Derivation
 =====================  ===================  ==========================================
-Engine height h        574.56 um            460,990 um2 / 0.62 plus 327,684 um2 of
-                                            blocked macro rows, over 1900 um
-Channel width c        34.02 um             Nine rows, the widest within 7.0 mm2
-Die height             2400.30 um           4h + 3c
-West strip             509.28 um            441,480 um2 of west cells at 62% beside
-                                            the 191 um SRAM column
-Die width              2909.28 um           509.28 + 1900 + 500
-Die area               6.983 mm2            Ceiling 7.0 mm2
+Engine height h        574.56 um            150 rows: 460,990 um2 / 0.62 plus 327,684
+                                            um2 of blocked macro rows, over 1900 um
+                                            (run E3)
+Channel width c        22.68 um             Six rows, the fewest that reach 20 um
+Die height             2366.28 um           4h + 3c, 626 rows
+Die width              2957.76 um           7.0 mm2 / 2366.28 um, rounded down to a
+                                            0.48 um site
+West strip             557.76 um            2957.76 - 1900 - 500
+Die area               6.999 mm2            Ceiling 7.0 mm2, over the 6.72 mm2 outline
+                                            of Section 10
 =====================  ===================  ==========================================
 
 The die height also has a lower bound: the west strip's column of three
-512x64 macros turned R90 is 2353 um tall. The margin to the ceiling is
-0.017 mm2, so the west cells may grow to about 452,000 um2 before the
-channels must narrow by a row.
+512x64 macros turned R90 is 2353 um tall. The floorplan fails where the
+west cells would fill the west logic column at more than 62% (Sundress-ESP
+Floorplan, Section 2.2).
 
 ``HDR_WIDTH`` is set to the value, within its range, whose cluster total
 comes nearest 130,000 cells among those whose die stays within 7.0 mm2 at
